@@ -1,0 +1,31 @@
+// Behavioural model of the platform's 128 x 64 register file, with its LEF pin names.
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  // A read on the edge that writes the same entry returns the old contents.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
