@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading only, against the requirements. A second round of cases (S1 to S3) came later, also by reading the plan. Each row gives the failing case as found, its severity, the fix taken into the specification, and the test or run that covers it. Bench runs are named by their plusargs (`+test=NAME`) in `tb/ccb_tb.sv`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - At minimum fill a lane at -100 ppm ran the buffer empty after about 3,470 blocks. The tick then read an unwritten entry, replayed a block 128 entries old, and the 8-bit fill wrapped to 255 and deleted a filler. The latency table had counted one cycle of residence, so the spare stages did not exist.
+     - serious
+     - The read pointer never passes the write pointer. A tick with no entry written at least one cycle before sends a filler. Inserts may fall anywhere and deletes take only incoming fillers. Latency is F + R with F = 8 and R = 1 to 3. The hysteresis band of two entries is derived from the 1.18-cycle slide between fillers (plan.rst, Hysteresis).
+     - `+test=ppm` (no stale or repeated block, worst latency per lane), `+test=workload` (`latency_cycles`, `latency_spread_cycles`), `model/fill_study.py`
+   * - R2
+     - An APB write 0.5 us into a 2 us core reset saw no error, waited about 150 APB cycles, and landed with OKAY after the release. A read whose acknowledge was in flight returned cleared data with OKAY.
+     - serious
+     - The core reset state is synchronized into `apb_clk`. Accesses end at once with PSLVERR while it is set, and a waiting access ends with PSLVERR when it sets. The held read data has no reset, the acknowledge is not cleared mid-handshake, and after reset the core half ignores the request until it has seen it low.
+     - `+test=core_reset`
+   * - R3
+     - About 120 `apb_clk` flops had no scan chain, because all 16 chains threaded `core_clk` partition chains.
+     - serious
+     - 17 top chains: 0 to 15 on `core_clk`, chain 16 for the `apb_clk` flops.
+     - scan shift simulation through every chain, with the flop count on chains equal to the netlist's
+   * - R4
+     - Registered `scan_en` and `test_mode` at the partition ports made the partition's chain segments shift one bit less on entry to shift, and stopped case analysis at the register, so `func` timed every scan path.
+     - moderate
+     - `core_clk`, `scan_en` and `test_mode` are not registered at the partition ports. They are buffered straight to the tree and the SE pins.
+     - scan shift simulation entering and leaving shift, `signoff run --early` in both modes
+   * - R5
+     - After a core reset the pace ran free from release, and the first `frame_sync` up to 10 ms later jumped the tick grid by up to 2.88 cycles on all lanes, moving every delay reading and allowing two reads in two cycles.
+     - moderate
+     - Lanes start only once the time base has started at the first `frame_sync` (or `free_run`). A later off-boundary `frame_sync` is counted, flagged and realigned, a tick next to a tick is dropped, and readings across the jump are marked.
+     - `+test=delay` on the case `delay_realign` from the reference model
+   * - R6
+     - A byte write of 0x20 to one lane's fill target also overwrote the three other bytes of the register, because the register bus carried no strobe.
+     - moderate
+     - `reg_strobe[3:0]` on the partition's register bus, honoured by every register.
+     - `+test=registers` (partial strobes on `LANE_CONTROL`)
+   * - R7
+     - An IR split of 1.0% in the partition and 2.0% at the top failed at the top, where bumps fed as points 50 um apart dropped 2.7% at 1.6 W/mm2, while the partition fed over its M6 pins drops about 0.2%.
+     - serious
+     - Split of 0.5% in the partition and 2.5% at the top. Bumps given as points along the M9 straps under each 16 um pad, a via stack at every crossing of straps of one net, and a tighter M9 pitch over the SRAM pairs.
+     - `signoff` ir at both levels with the bump sources, and a check of the worst M6 segment between stacks
+   * - R8
+     - A lane budget of 380 ps at the top and 420 ps at the partition left the top 40 ps, less than a port buffer and its driving cell.
+     - moderate
+     - Partition lane group at 460 ps, leaving the top 80 ps.
+     - budget table from the flat timing run
+   * - R9
+     - Lane wires crossed the SRAM columns on M5 and M6, but M5 is vertical and M1 to M4 are blocked over the SRAMs, so only M6 could cross, and the east column needed about 480 of its 535 free M6 tracks.
+     - moderate
+     - Facing SRAM pairs flush with the north and south edges, with the flow running west to east between them, so no signal crosses a macro.
+     - partition placement and global route, congestion map and layout picture in `doc/pictures/`
+   * - R10
+     - The north output station clocked at the row-0 partition's latency was said to leave too little of the 470 ps output budget.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the registers, so insertion delay cancels and only the port registers' skew to the mean remains, held within 30 ps.
+     - `signoff` clocks (port skew) at the top, and the flat timing run
+   * - S1
+     - A core reset pulse of 5 ns during a waiting APB read cleared the access in the core domain, but the APB domain never sampled the reset state, and the core half ignored the still-high request. `apb_pready` stayed low until an APB reset.
+     - serious
+     - The core reset and its reported state are stretched to at least 64 core cycles (six APB periods) whatever the input pulse width.
+     - `+test=core_reset` (5 ns pulse during a waiting access)
+   * - S2
+     - With the first `frame_sync` 9 ms after a core reset, an aligned lane filled its buffer while reads waited, so reading began full, fill took 1.4 ms or more to fall to the target, and a fast lane overflowed and lost IQ blocks after traffic had started.
+     - serious
+     - A lane writes nothing until it runs (enabled, aligned, time base started), and it starts at a start block with an empty buffer. An overflow stops and flushes the lane in the same way.
+     - `+test=delay` on the case `delay_realign` (traffic before a late `frame_sync`)
+   * - S3
+     - Block lock had no wait for a slip to take effect. With a PHY that applies a slip 20 blocks after the request, about ten extra slips carried the lane past alignment and it practically never locked.
+     - moderate
+     - The front end tests no header and issues no slip for `slip_wait` blocks (default 32) after each request. The PHY's slip latency must not exceed `slip_wait`.
+     - `+test=lock` (PHY model with a slip latency of 20 blocks)

@@ -1,0 +1,368 @@
+kearsarge-ccb specification
+===========================
+
+kearsarge-ccb is the receive clock-compensation bridge of a fronthaul switch chip. It takes 32 CPRI option 10 lanes (24.33024 Gbit/s, 64b/66b) from adjacent PHYs, finds block lock and hyperframe alignment on each lane, re-times every lane onto the local block pace through an elastic buffer, and hands all lanes to the switch fabric on one pipelined bus. The process is ASAP7 and the core clock `core_clk` runs at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. Register access is over APB4 on `apb_clk` (100 MHz, asynchronous to the core).
+
+The ports and registers are specified in `interface.rst`. This document covers the function, the timing of every stage that the testbench observes, clocks, resets and test, and the physical plan.
+
+Structure
+---------
+
+The bridge is built as eight copies of one hardened partition around a spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - content
+   * - top
+     - `kearsarge_ccb`
+     - 1
+     - spine logic (flat) and eight partitions
+   * - partition
+     - `ccb_partition`
+     - 8
+     - `LANES` lanes (4), register slice, port registers
+
+The west column holds `u_partition_w0` to `u_partition_w3` (orientation R0, lanes 0 to 15) and the east column `u_partition_e0` to `u_partition_e3` (orientation MY, lanes 16 to 31). Row 0 is the north row. Partition `wN` carries lanes 4N to 4N+3 and `eN` lanes 16+4N to 19+4N. `LANES` is the default of the partition's parameter, taken from `ccb_pkg::LANES_PER_PARTITION`. The top never overrides it, and its lane count is eight times that value.
+
+Each lane (`ccb_lane`) holds five units in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - front end
+     - `ccb_block_lock`
+     - sync-header check, block lock, slip requests, descrambler
+   * - aligner
+     - `ccb_frame_align`
+     - hyperframe start search, frame counters, misalignment
+   * - elastic buffer
+     - `ccb_elastic_buffer`
+     - 128 x 64 payload SRAM, flag array, write and read pointers
+   * - compensator
+     - `ccb_rate_comp`
+     - read decision on each pace tick, filler insert and delete, fill steering
+   * - delay monitor
+     - `ccb_delay_monitor`
+     - entry and exit timestamps of hyperframe starts
+
+The spine holds `ccb_apb_slave` (on `apb_clk`), `ccb_reg_cdc` (request and acknowledge handshake into the core domain), `ccb_reg_bus` (pipelined register bus to the rows and the spine's own registers), `ccb_time_base` (time counter and pace tick), `ccb_fabric_bus` (row tap stations and the north output station), `ccb_phy_control` (PHY enable and ready registers) and `ccb_reset_control`. Kit cells and macros stand behind wrappers: `ccb_sram_128x64`, `ccb_clock_gate` and `ccb_sync`.
+
+Lane format
+-----------
+
+A lane delivers one 66-bit block per `lane_rx_valid` cycle. Bit 0 of the block is the first bit on the line. Bits [1:0] are the sync header and bits [65:2] the scrambled payload, payload bit i being block bit i+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block[1:0]
+     - line order
+     - meaning
+   * - 2'b10
+     - 0 then 1
+     - data block (IQ and control words of the basic frame)
+   * - 2'b01
+     - 1 then 0
+     - control block
+   * - 2'b00, 2'b11
+     -
+     - invalid header
+
+The payload is scrambled with the self-synchronizing scrambler x^58 + x^39 + 1 of IEEE 802.3 clause 49. With x(n) the scrambled payload bits in line order across consecutive valid blocks, the descrambled bit is y(n) = x(n) xor x(n-39) xor x(n-58). The descrambler state is the last 58 scrambled bits received, and it advances on every valid block, locked or not.
+
+After descrambling, payload bits [7:0] of a control block are its block type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - block
+   * - 8'h78
+     - start block, the first block of a hyperframe
+   * - 8'h1E
+     - filler block, carries no IQ data
+   * - any other
+     - other control block, passed through
+
+A hyperframe is 256 basic frames of 96 blocks, so a start block is followed by the next one exactly 24,576 blocks later. Every block counts in this structure, fillers included. A 10 ms radio frame holds 150 hyperframes, which is 3,686,400 blocks.
+
+The far end must send at least one filler block in every 4,096 blocks. That is 244 ppm of the stream, more than twice the worst rate offset of 100 ppm, so the compensator can always find a filler to delete in time. A lane that goes 4,096 aligned blocks without a filler is flagged (`filler_sparse`), and any overflow it then causes is counted.
+
+Valid blocks arrive at the far end's rate, within 100 ppm of 368.64 Mblock/s, which is 0.346955 blocks per core cycle. Two valid cycles never follow each other directly (the PHY's gearbox spaces blocks two or three cycles apart). The latency bound below holds only for such a pattern.
+
+Front end
+---------
+
+`ccb_block_lock` tests the sync header of every valid block and runs the lock state machine of IEEE 802.3 clause 49 (figure 49-14), with 64 headers per test window:
+
+- While unlocked, 64 valid headers in a row set `block_lock`. An invalid header requests a slip and restarts the count.
+- While locked, 16 invalid headers within a window of 64 clear `block_lock` and request a slip. A window that ends with fewer starts a new window.
+- A slip request is a one-cycle pulse on `lane_slip`. The PHY then moves its block boundary by one bit within `slip_wait` blocks. For `slip_wait` valid blocks after the request the front end tests no header and issues no further slip, so it never slips past the right position while an earlier slip is still pending. `slip_wait` is a lane register (default 32 blocks). It must be at least the PHY's slip latency in blocks.
+
+Every valid block is descrambled. While `block_lock` is set, the block goes to the aligner with its header and the descrambled payload.
+
+Aligner
+-------
+
+`ccb_frame_align` is in one of two states, hunt and aligned. It keeps three counters: block in basic frame (0 to 95), basic frame (0 to 255) and hyperframe (0 to 149).
+
+- In hunt, a start block aligns the lane. The counters are set to zero at that block, so the start block itself leaves the aligner as position 0 of hyperframe 0.
+- While aligned, the counters advance on every valid block. At each wrap to position 0 of a basic frame 0 the block must be a start block. If it is not, the lane returns to hunt and counts a misalignment. A start block anywhere else realigns the lane at once to that block, and counts a misalignment too.
+- Loss of block lock returns the lane to hunt without counting a misalignment.
+
+Only aligned blocks go on, each with three flags: control, start (a start block) and filler (a filler block).
+
+Elastic buffer and compensator
+------------------------------
+
+Each lane buffers up to 128 blocks, about 350 ns at line rate. The payload is held in one 128 x 64 SRAM with both ports on `core_clk`. The flags (control, start, filler) of each entry are held in a 128 x 3 flop array, so the compensator can see the head's flags without a read. Write and read pointers are 8 bits wide, with a wrap bit above the 7-bit address. The fill is f = write pointer - read pointer, 0 to 128.
+
+Run state
+~~~~~~~~~
+
+A lane runs only when all of these hold: its `enable` bit is set, it is aligned, and it has seen `time_tick` since the last core reset (the time base has started). A lane that does not run writes nothing, keeps its buffer empty (the read pointer follows the write pointer) and sends nothing. It starts running at the next start block for which all the conditions hold, and that start block is the first entry written. This keeps the buffer empty while the lane waits for the first `frame_sync`, so reading never begins with a full buffer. When a condition drops, the lane stops at once and flushes its buffer.
+
+A write that finds the buffer full (f = 128) is an overflow. The block is dropped, the overflow is counted, and the lane stops and flushes as above, so it restarts clean at the next start block.
+
+Read decision
+~~~~~~~~~~~~~
+
+All lanes read on the same pace tick. On every tick a running lane sends exactly one block to the fabric, chosen from its fill f and target T (the `fill_target` register, where 0 counts as 1) in this order:
+
+1. f = 0: insert a filler. No entry was written at least one cycle before, so nothing is read.
+2. The head entry is a filler, f >= 2 and f > T: delete the head and send the next entry. The read pointer advances by 2.
+3. f <= T - 2: insert a filler and leave the head in place.
+4. Otherwise send the head. The read pointer advances by 1.
+
+Only fillers that arrived on the lane are deleted, one per tick at most, so IQ data is never dropped. Inserts may fall anywhere in the stream, because they drop nothing. An inserted filler carries a control header and the payload 64'h1E (type 8'h1E and zeros), and like an incoming filler it is sent with `fabric_filler` set. The read pointer never passes the write pointer.
+
+Hysteresis
+~~~~~~~~~~
+
+The band T-1 to T takes no action. Its width of two entries is derived from two effects:
+
+- Between two incoming fillers (at most 4,096 blocks) a lane at 100 ppm slides by 4,096 x 2.88 x 1e-4 = 1.18 cycles, which is 0.41 of a block.
+- The fill seen at a tick moves by one entry with the phase of the writes against the ticks, because a write may or may not fall between two ticks.
+
+A fast lane therefore deletes at most one filler per filler that it receives and settles at T to T+1. A slow lane settles at T-1 to T, and at a target of 1 it runs empty now and then and inserts. We simulated this rule in the reference model (`model/`) at a target of 1 over 600,000 cycles: at -100, 0 and +100 ppm the fill seen at a tick never exceeded 2, and the worst latency was 12, 12 and 13 cycles.
+
+Fill loop
+~~~~~~~~~
+
+The decision closes in one cycle: the write pointer register, the fill subtraction, the comparisons with T and T-2, the choice of advance 0, 1 or 2, the read pointer update and the SRAM read address. The three candidate read addresses (head, head + 1) and the next read pointers are formed in parallel from the registered pointers, so the decision only selects among them. The loop's flops are placed against their SRAM's pins, and the SRAM's setup is derated by 10% because its timing view is typical only.
+
+Delay monitor
+-------------
+
+`ccb_delay_monitor` timestamps each start block against `time_count` as the lane sees it:
+
+- entry time: `time_count` in the cycle in which the start block's SRAM write is issued (the write happens at the end of that cycle);
+- exit time: `time_count` in the cycle in which the read decision sends that entry;
+- delay: exit time - entry time, in cycles;
+- fill at exit: f in that decision cycle.
+
+One hyperframe is far longer than the buffer, so only one start block is in the buffer at a time. The four readings change together, one cycle after the exit, and a 7-bit reading count advances with them. A reading is marked if `time_count` jumps (does not step by one) in any cycle after the entry cycle up to and including the exit cycle, which happens when the time base realigns to an off-boundary `frame_sync`. Readings whose entry was written before the lane last started are discarded with the flush.
+
+Time base and pace
+------------------
+
+`ccb_time_base` keeps `time_count` (32 bits), the frame position p, the local frame number and the pace accumulator. The block rate of 368.64 Mblock/s against 1062.5 MHz is exactly 18,432 blocks in 53,125 cycles, so the pace tick is made by an accumulator of modulus 53,125 that adds 18,432 per cycle. In the cycle at frame position p the time base sends `time_tick` = 1 when (p x 18,432) mod 53,125 < 18,432, and the previous cycle had no tick. The second condition matters only at a realignment. A frame of 10,625,000 cycles (the reset value of `frame_length`) then holds exactly 3,686,400 ticks, and consecutive ticks are two or three cycles apart.
+
+Start and alignment
+~~~~~~~~~~~~~~~~~~~
+
+After a core reset the time base holds `time_count` at 0 and sends no tick until it starts. It starts at the first `frame_sync`, or at once when the `free_run` control bit is set. Let s be the cycle in which `frame_sync` is 1 at the port. The port is registered, and the alignment sets `time_count` to 0, p to 0 and the accumulator to 0 in cycle s+2, with a tick in that cycle. The local frame number takes the value of `frame_number` sampled with `frame_sync`. From then on `time_count` counts every cycle and wraps at 2^32. p counts to `frame_length` - 1 and wraps to 0, where the local frame number advances (modulo 4,096) and the accumulator restarts at 0. The restart changes nothing when `frame_length` is a multiple of 53,125.
+
+A later `frame_sync` is on the boundary when it comes exactly a multiple of `frame_length` cycles after the one that last aligned the time base, so that p wraps to 0 in cycle s+2. It changes nothing. A `frame_sync` off the boundary is counted in `sync_errors`, sets the sticky `sync_error` bit, and realigns the time base exactly as the first one did, including the new frame number. The tick that the new grid would put in the cycle right after a tick is dropped, so two ticks are never adjacent and no lane reads twice in two cycles. Delay readings across the realignment are marked by the lanes.
+
+Distribution
+~~~~~~~~~~~~
+
+`time_count`, `time_tick`, the register bus and the core reset reach every partition through the same number of register stations: a south station at the time base and a row station for each row, then the partition's port register. Every lane therefore sees `time_count` = 0 in cycle s+5 after an alignment, and every partition sees the same time value in the same cycle.
+
+Latency
+-------
+
+Latency counts from a block's valid cycle at `lane_rx_*` to its cycle at `fabric_*`. A block sits in the buffer for R cycles, from its write edge to its read edge. At minimum fill (target 1) it is read on the first tick at least one cycle after its write, so R is 1, 2 or 3 by the phase of its write against the tick gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - cycles
+   * - input port register
+     - partition
+     - 1
+   * - block lock and descrambler
+     - partition
+     - 1
+   * - aligner
+     - partition
+     - 1
+   * - SRAM write
+     - partition
+     - 1
+   * - residence R (read edge included)
+     - partition
+     - 1 to 3
+   * - read data register, filler substituted ahead of it
+     - partition
+     - 1
+   * - partition output register
+     - partition
+     - 1
+   * - row tap station
+     - spine
+     - 1
+   * - north output station
+     - spine
+     - 1
+
+The fixed stages F add up to 8, so the latency at minimum fill is 9 to 11 cycles, well inside the bound of 15. A block valid at the port in cycle c is written at the end of cycle c+3. When the read decision that sends it falls in cycle t (at least c+4), it leaves the fabric port in cycle t+5.
+
+Every lane passes through the same stations whatever its row, so lanes driven in the same phase against the tick show the same latency. The figure `latency_cycles` is the worst latency of any block on any lane at nominal rate and target 1, with all lanes driven in the same phase, and `latency_spread_cycles` is the worst lane's worst latency minus the best lane's worst latency in that run. At +100 and -100 ppm the worst block of every lane must also stay within 15 cycles (13 in the model).
+
+Throughput
+----------
+
+A running lane sends one block on every tick, 18,432 blocks in every 53,125 cycles, which is 0.346955 blocks per cycle per lane and 778.6 Gbit/s over 32 lanes. The figure `lane_blocks_per_cycle` is the number of `fabric_valid` cycles of the slowest lane over a whole number of pace periods of 53,125 cycles, divided by their length.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func
+     - period in shift
+     - source
+   * - `core_clk`
+     - 941 ps
+     - 10 ns
+     - south edge, spine centre
+   * - `apb_clk`
+     - 10 ns
+     - 10 ns
+     - south edge
+
+The clocks are asynchronous in every mode. Uncertainty is 30 ps for setup and 8 ps for hold. Derates are 5% on cells and nets, and 10% on the SRAMs. Setup is closed at SS, 0.63 V, 100 C and hold at FF.
+
+Resets
+~~~~~~
+
+`core_rst_n` and `apb_rst_n` are asynchronous, active low, and must stay low for at least three cycles of their clock. Each goes through its own `ccb_sync`, and the logic behind it uses synchronous reset, because ASAP7 scan flops have no reset pin.
+
+- Core reset. `ccb_reset_control` stretches the synchronized core reset to at least 64 core cycles (60 ns, six APB periods) after `core_rst_n` rises, whatever the input pulse width, so the APB domain always sees it. The stretched reset reaches the spine's units and, as the synchronous `core_reset` port, every partition through equal stations. A core reset alone leaves the APB domain running. The core reset state is synchronized into `apb_clk`. While it is set, an APB access completes at once with `apb_pslverr` and zero read data and raises no request, and an access already waiting when it sets also completes with `apb_pslverr`. The core half of the handshake keeps its acknowledge and held read data through the reset (the held data has no reset), and after its reset it ignores the request until it has seen it low, so no stale request is executed. A write that ends with `apb_pslverr` this way is undone by the reset if it had landed.
+- APB reset. An APB reset alone leaves lane traffic running. The APB half drops its request, and the core half finishes any transaction in progress and then returns to idle when it sees the request low.
+- No port accepts a transfer while the logic behind it is in reset: lane blocks are dropped during a core reset, and `apb_pready` stays low while the APB domain is in reset.
+
+Crossings
+~~~~~~~~~
+
+The only crossings are the register handshake (request, acknowledge, and held address, write data and read data qualified by the synchronized request and acknowledge), the core reset state into `apb_clk`, and the two reset inputs. Each is bounded by `set_max_delay -ignore_clock_latency` of at most one core period and `set_false_path -hold`.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+In `shift` mode `scan_en` and `test_mode` are 1 by case analysis and both clocks run at 100 MHz. `test_mode` bypasses the reset synchronizers, so the internal resets follow the reset ports directly. Every flop is a scan flop. Clock gates are `ICGx*_ASAP7_75t_*` cells behind `ccb_clock_gate`, with their SE pin on `scan_en`, so they pass the clock in shift. Wide register groups that change only with a valid or a write enable are gated:
+
+- the lane's input, front-end and aligner data registers, enabled by the stage's valid;
+- the read data register and the partition output register, enabled by the tick decision;
+- the data of the row tap stations and the north station, enabled by the lane's valid;
+- the register slice's control fields and the delay monitor's readings, enabled by their write or update.
+
+Chains are per clock domain and never end on a synchronizer's first stage. The partition has 8 chains. The top has 17 chains on the south edge: chains 0 to 15 on `core_clk`, each threading spine flops and four partition chains with a lockup latch wherever it crosses a partition boundary, and chain 16 for the `apb_clk` flops. `core_clk`, `scan_en` and `test_mode` enter the partition without a port register, buffered straight to the clock tree and to the SE pins, so that shift starts and stops on the same edge in both levels and case analysis reaches the cells.
+
+Floorplan
+---------
+
+The die is a west column of four partitions, the spine, and the east column, which is the west column mirrored (MY) about the spine. The first estimate is:
+
+- partition about 97 x 97 um at 53% starting utilization (cells about 3,900 um2 and SRAMs 1,124 um2), on the placement and track grids so that the MY copy lands on track;
+- channels of 5 um between rows, for top routing and power only;
+- partitions 5 um inside the west and east die edges, leaving a strip for the top's lane port buffers;
+- spine about 120 um wide over the full height, set by the 2,208 fabric pins on its north edge (M3, M5 and M7, two tracks or more apart);
+- die about 324 x 413 um.
+
+Inside the partition (R0 view) the four SRAMs form two facing pairs, one flush with the north edge (lanes 0 and 1) and one flush with the south edge (lanes 2 and 3). In each pair the left SRAM is MY and the right one R0, so their pins, all on the left edge in M4, face each other across a gap of about 18 um. The fill loops, pointers, flag arrays and SRAM port registers of the pair's two lanes sit in that gap. Front ends and aligners lie west of the pairs near the lane pins, and read data registers, compensators, delay monitors and output registers lie east of them near the spine edge, with the band between the pairs carrying the flow from west to east. M1 to M4 are blocked over the SRAMs and M5 is vertical, so this arrangement lets no signal cross a macro.
+
+Lane ports are on the partition's outer (west) edge. Fabric data, the register bus, the time bus, clock, reset and scan are on its spine (east) edge, with the clock pin at mid-height. At the top the fabric bus leaves on the north edge, lanes 0 to 15 enter on the west edge and lanes 16 to 31 on the east edge, and APB, frame timing, clocks, resets and scan enter on the south edge. In the spine each row has a tap station against both partitions' spine edges, the north station and fabric pins occupy the north end, and the APB slave, time base and reset control sit at the south end.
+
+Layers and power
+----------------
+
+Partitions route on M1 to M6, with signal pins on M4. A third of the M6 tracks over each partition is kept free by routing blockages in horizontal bands, shown free in the abstract, and the top routes the `lane_phy_*` nets there between the spine and the PHYs. The top routes up to M7.
+
+Power uses M1 and M2 rails and M5 and M6 straps in partitions and spine, with the partition's supply pins on M6. M8 and M9 straps cover the die and join M6 by stacked vias at every crossing of straps of the same net, and M7 carries only via landings. Static IR drop is shared as 0.5% in the partition and 2.5% at the top, 3% in all per rail. The partition is fed over its whole M6 pins (about 0.2% expected), while the top carries the current from the bumps, each rail's bumps 50 um apart, given to the analysis as points along the M9 straps under each 16 um pad. The M9 pitch is tightened over the SRAM pairs. Each SRAM is assumed to draw 1.8 mW.
+
+Clock tree
+----------
+
+The top's tree is a trunk up the spine's centre with a branch at each row to the two partitions' clock pins and the tap station. A partition's clock pin is driven early by the partition's own insertion delay, so that partition and spine registers are balanced. SRAM clock pins are taken off the macro tree and hung on the register tree. Port budgets count from the mean clock arrival at each level's registers, so insertion delay cancels, and what remains is the skew of the port registers to that mean, which the clock plan keeps within 30 ps.
+
+Budgets
+-------
+
+The partition's initial port budgets (R0 view) are below. They are rebudgeted once, after the first flat timing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - budget
+   * - lane
+     - `lane_rx_block`, `lane_rx_valid` in, `lane_slip` out
+     - west
+     - 460 ps
+   * - fabric
+     - `fabric_block`, `fabric_valid`, `fabric_start`, `fabric_filler` out
+     - east
+     - 470 ps
+   * - register bus
+     - `reg_*`
+     - east
+     - 470 ps
+   * - time bus
+     - `time_count`, `time_tick` in
+     - east
+     - 470 ps
+   * - control
+     - `core_reset` in
+     - east
+     - 470 ps
+
+The lane group leaves the top 80 ps of the 380 ps budget's remainder for its port buffer, driver and wire, which covers a port buffer (26 to 29 ps) and its driving cell (about 25 ps). Every partition port except `core_clk`, `scan_en` and `test_mode` is registered next to its pin, so the partition keeps over 400 ps on each.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+   * - setup and hold, both modes, SS and FF, 5% OCV
+     - 0 or better at each level and flat
+   * - SLVT share
+     - at most 35% of cells
+   * - static IR drop
+     - 0.5% partition, 2.5% top
+   * - latency, lane input to fabric output at minimum fill
+     - at most 15 cycles, equal on all 32 lanes
+   * - fill-tracking decision
+     - one cycle
+   * - throughput
+     - 0.346955 blocks per cycle per lane
+   * - size
+     - partition about 24,500 cells and four SRAMs, spine about 16,000 cells
