@@ -331,10 +331,10 @@ Offsets from the lane's base.
      - lane enable, fill target T in entries (0 counts as 1), slip wait in blocks
    * - 16'h04
      - `LANE_STATUS`
-     - [0] `block_lock`, [1] `aligned`, [2] `running` (RO); [8] `lock_lost`, [9] `misaligned`, [10] `overflow`, [11] `filler_sparse` (W1C)
+     - [0] `block_lock`, [1] `aligned`, [2] `running` (RO); [8] `lock_lost`, [9] `misaligned`, [10] `overflow`, [11] `filler_sparse` (W1C); [31:24] `hyperframe` (RO)
      - mixed
      - 0
-     - live state and sticky events
+     - live state, sticky events, and the aligner's hyperframe counter (0 to 149)
    * - 16'h08
      - `SLIP_COUNT`
      - [15:0]

@@ -106,7 +106,7 @@ Front end
 - While locked, 16 invalid headers within a window of 64 clear `block_lock` and request a slip. A window that ends with fewer starts a new window.
 - A slip request is a one-cycle pulse on `lane_slip`. The PHY then moves its block boundary by one bit within `slip_wait` blocks. For `slip_wait` valid blocks after the request the front end tests no header and issues no further slip, so it never slips past the right position while an earlier slip is still pending. `slip_wait` is a lane register (default 32 blocks). It must be at least the PHY's slip latency in blocks.
 
-Every valid block is descrambled. While `block_lock` is set, the block goes to the aligner with its header and the descrambled payload.
+Every valid block is descrambled. A block goes to the aligner, with its header and the descrambled payload, when `block_lock` was set before its header was tested. So the block that completes the 64 valid headers is not passed, while the block whose header is the 16th invalid one in a window still is. A block with an invalid header that passes this way is treated as a data block.
 
 Aligner
 -------
@@ -127,7 +127,7 @@ Each lane buffers up to 128 blocks, about 350 ns at line rate. The payload is he
 Run state
 ~~~~~~~~~
 
-A lane runs only when all of these hold: its `enable` bit is set, it is aligned, and it has seen `time_tick` since the last core reset (the time base has started). A lane that does not run writes nothing, keeps its buffer empty (the read pointer follows the write pointer) and sends nothing. It starts running at the next start block for which all the conditions hold, and that start block is the first entry written. This keeps the buffer empty while the lane waits for the first `frame_sync`, so reading never begins with a full buffer. When a condition drops, the lane stops at once and flushes its buffer.
+A lane runs only when all of these hold: its `enable` bit is set, it is aligned, and it has seen `time_tick` in an earlier cycle since the last core reset (the time base has started). A lane that does not run writes nothing, keeps its buffer empty (the read pointer follows the write pointer) and sends nothing. It starts at the next start block for which all the conditions hold, and that start block is the first entry written. The lane runs from the cycle after that write is issued, so a tick in the cycle that issues it sends nothing. This keeps the buffer empty while the lane waits for the first `frame_sync`, so reading never begins with a full buffer. When a condition drops, the lane stops at once and flushes its buffer.
 
 A write that finds the buffer full (f = 128) is an overflow. The block is dropped, the overflow is counted, and the lane stops and flushes as above, so it restarts clean at the next start block.
 
@@ -151,7 +151,9 @@ The band T-1 to T takes no action. Its width of two entries is derived from two 
 - Between two incoming fillers (at most 4,096 blocks) a lane at 100 ppm slides by 4,096 x 2.88 x 1e-4 = 1.18 cycles, which is 0.41 of a block.
 - The fill seen at a tick moves by one entry with the phase of the writes against the ticks, because a write may or may not fall between two ticks.
 
-A fast lane therefore deletes at most one filler per filler that it receives and settles at T to T+1. A slow lane settles at T-1 to T, and at a target of 1 it runs empty now and then and inserts. We simulated this rule in the reference model (`model/`) at a target of 1 over 600,000 cycles: at -100, 0 and +100 ppm the fill seen at a tick never exceeded 2, and the worst latency was 12, 12 and 13 cycles.
+A fast lane therefore deletes at most one filler per filler that it receives and settles at T to T+1. A slow lane settles at T-1 to T, and at a target of 1 it runs empty now and then and inserts. The reference model (`model/fill_study.py`) runs this rule at a target of 1 over 600,000 cycles and eight phases of the valid pattern. At -100, 0 and +100 ppm the fill seen at a tick never exceeded 2, and the worst latency was 12, 12 and 13 cycles.
+
+At a target of 1 a tick can fall in the cycle that issues a write. It finds f = 0 and inserts, and the block written then is read one tick later than it would otherwise be. From then on the fill seen at a tick is 1 or 2, every block waits one tick longer, and this lasts until the next incoming filler reaches the head and is deleted. Whether and how often this happens depends on the phase of the valid pattern against the ticks, so at nominal rate a lane may insert and delete about once per incoming filler. Nothing is lost, but the filler counters are not a clean measure of the rate offset at target 1.
 
 Fill loop
 ~~~~~~~~~
@@ -173,7 +175,7 @@ One hyperframe is far longer than the buffer, so only one start block is in the 
 Time base and pace
 ------------------
 
-`ccb_time_base` keeps `time_count` (32 bits), the frame position p, the local frame number and the pace accumulator. The block rate of 368.64 Mblock/s against 1062.5 MHz is exactly 18,432 blocks in 53,125 cycles, so the pace tick is made by an accumulator of modulus 53,125 that adds 18,432 per cycle. In the cycle at frame position p the time base sends `time_tick` = 1 when (p x 18,432) mod 53,125 < 18,432, and the previous cycle had no tick. The second condition matters only at a realignment. A frame of 10,625,000 cycles (the reset value of `frame_length`) then holds exactly 3,686,400 ticks, and consecutive ticks are two or three cycles apart.
+`ccb_time_base` keeps `time_count` (32 bits), the frame position p, the local frame number and the pace accumulator. The block rate of 368.64 Mblock/s against 1062.5 MHz is exactly 18,432 blocks in 53,125 cycles, so the pace tick is made by an accumulator of modulus 53,125 that adds 18,432 per cycle. In the cycle at frame position p the time base sends `time_tick` = 1 when (p x 18,432) mod 53,125 < 18,432, and the previous cycle had no tick. The second condition matters only at a realignment, or at the frame wrap when `frame_length` is not a multiple of 53,125. A frame of 10,625,000 cycles (the reset value of `frame_length`) then holds exactly 3,686,400 ticks, and consecutive ticks are two or three cycles apart.
 
 Start and alignment
 ~~~~~~~~~~~~~~~~~~~
@@ -190,7 +192,7 @@ Distribution
 Latency
 -------
 
-Latency counts from a block's valid cycle at `lane_rx_*` to its cycle at `fabric_*`. A block sits in the buffer for R cycles, from its write edge to its read edge. At minimum fill (target 1) it is read on the first tick at least one cycle after its write, so R is 1, 2 or 3 by the phase of its write against the tick gaps.
+Latency counts from a block's valid cycle at `lane_rx_*` to its cycle at `fabric_*`. A block sits in the buffer for R cycles, from its write edge to its read edge. At minimum fill (target 1) with no other entry ahead, it is read on the first tick at least one cycle after its write, so R is 1, 2 or 3 by the phase of its write against the tick gaps. After an insert at a tick that met a write (see Hysteresis) one entry more lies ahead until the next incoming filler is deleted, and R grows by one tick gap.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +228,9 @@ Latency counts from a block's valid cycle at `lane_rx_*` to its cycle at `fabric
      - spine
      - 1
 
-The fixed stages F add up to 8, so the latency at minimum fill is 9 to 11 cycles, well inside the bound of 15. A block valid at the port in cycle c is written at the end of cycle c+3. When the read decision that sends it falls in cycle t (at least c+4), it leaves the fabric port in cycle t+5.
+The fixed stages F add up to 8, so the latency at minimum fill is 9 to 11 cycles with an empty buffer, and up to 12 at nominal rate and 13 at +100 ppm with the extra entry. That is inside the bound of 15 with two cycles to spare. A block valid at the port in cycle c is written at the end of cycle c+3. When the read decision that sends it falls in cycle t (at least c+4), it leaves the fabric port in cycle t+5.
 
-Every lane passes through the same stations whatever its row, so lanes driven in the same phase against the tick show the same latency. The figure `latency_cycles` is the worst latency of any block on any lane at nominal rate and target 1, with all lanes driven in the same phase, and `latency_spread_cycles` is the worst lane's worst latency minus the best lane's worst latency in that run. At +100 and -100 ppm the worst block of every lane must also stay within 15 cycles (13 in the model).
+Every lane passes through the same stations whatever its row, so lanes driven in the same phase against the tick show the same latency. The figure `latency_cycles` is the worst latency of any block on any lane at nominal rate and target 1, with all lanes driven in the same phase, and `latency_spread_cycles` is the worst lane's worst latency minus the best lane's worst latency in that run. At +100 and -100 ppm the worst block of every lane must also stay within 15 cycles (13 and 12 in the model).
 
 Throughput
 ----------
