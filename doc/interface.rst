@@ -385,7 +385,7 @@ Where requests meet
 
 - APB during a core reset: the access ends with `apb_pslverr` and zero data at once, and no request reaches the core domain. An access already waiting ends with `apb_pslverr` when the reset is seen. A write that had landed before the reset is undone by the reset.
 - An access in the first cycle after `core_rst_n` rises: the stretched reset and its synchronization into `apb_clk` last about 64 core cycles and three APB cycles more, so an access whose access phase starts before the APB domain sees the reset state clear ends with `apb_pslverr`, and the first one after that completes normally.
-- An access in the first cycle after an APB reset ends: it completes normally. If the core half was still finishing the request of an access cut by the APB reset, the new request waits until that handshake is closed.
+- An access in the first cycle after `apb_rst_n` rises: the reset synchronizer holds the APB domain in reset for two or three more APB cycles, during which `apb_pready` stays 0. The slave then takes the transfer in its access phase and completes it normally. If the core half was still finishing the request of an access cut by the APB reset, the new request waits until that handshake is closed.
 - Partial strobes: bytes whose strobe is clear keep their value, in every RW register.
 - Sticky bit set by hardware in the cycle in which a W1C write clears it: the bit stays set.
 - Writes of `fill_target` or `enable` while the lane runs: the new value applies from the cycle after the write. A lower target is reached by deleting incoming fillers, a higher one by inserting.

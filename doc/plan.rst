@@ -180,9 +180,9 @@ Time base and pace
 Start and alignment
 ~~~~~~~~~~~~~~~~~~~
 
-After a core reset the time base holds `time_count` at 0 and sends no tick until it starts. It starts at the first `frame_sync`, or at once when the `free_run` control bit is set. Let s be the cycle in which `frame_sync` is 1 at the port. The port is registered, and the alignment sets `time_count` to 0, p to 0 and the accumulator to 0 in cycle s+2, with a tick in that cycle. The local frame number takes the value of `frame_number` sampled with `frame_sync`. From then on `time_count` counts every cycle and wraps at 2^32. p counts to `frame_length` - 1 and wraps to 0, where the local frame number advances (modulo 4,096) and the accumulator restarts at 0. The restart changes nothing when `frame_length` is a multiple of 53,125.
+After a core reset the time base holds `time_count` at 0 and sends no tick until it starts. It starts at the first `frame_sync`, or, when the `free_run` control bit is set, in the cycle after the write that sets it lands, with `time_count` 0 and a tick. Let s be the cycle in which `frame_sync` is 1 at the port. The port is registered, and the alignment sets `time_count` to 0, p to 0 and the accumulator to 0 in cycle s+2, with a tick in that cycle. The local frame number takes the value of `frame_number` sampled with `frame_sync`. From then on `time_count` counts every cycle and wraps at 2^32. p counts to `frame_length` - 1 and wraps to 0, where the local frame number advances (modulo 4,096) and the accumulator restarts at 0. The restart changes nothing when `frame_length` is a multiple of 53,125.
 
-A later `frame_sync` is on the boundary when it comes exactly a multiple of `frame_length` cycles after the one that last aligned the time base, so that p wraps to 0 in cycle s+2. It changes nothing. A `frame_sync` off the boundary is counted in `sync_errors`, sets the sticky `sync_error` bit, and realigns the time base exactly as the first one did, including the new frame number. The tick that the new grid would put in the cycle right after a tick is dropped, so two ticks are never adjacent and no lane reads twice in two cycles. Delay readings across the realignment are marked by the lanes.
+A later `frame_sync` is on the boundary when p wraps to 0 in cycle s+2, which is exactly a multiple of `frame_length` cycles after the `frame_sync` that last aligned the time base. It changes nothing. After a `free_run` start, the same rule applies to the grid that the start set up. When `frame_length` is written below the current position, p wraps to 0 in the next cycle. A `frame_sync` off the boundary is counted in `sync_errors`, sets the sticky `sync_error` bit, and realigns the time base exactly as the first one did, including the new frame number. The tick that the new grid would put in the cycle right after a tick is dropped, so two ticks are never adjacent and no lane reads twice in two cycles. Delay readings across the realignment are marked by the lanes.
 
 Distribution
 ~~~~~~~~~~~~

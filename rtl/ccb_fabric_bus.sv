@@ -12,11 +12,11 @@ module ccb_fabric_bus
   input  logic [PARTITIONS-1:0][LANES_PER_PARTITION-1:0]         partition_start,
   input  logic [PARTITIONS-1:0][LANES_PER_PARTITION-1:0]         partition_filler,
 
-  // FABRIC PORTS
-  output logic [LANE_COUNT*BLOCK_BITS-1:0]                       fabric_block,
-  output logic [LANE_COUNT-1:0]                                  fabric_valid,
-  output logic [LANE_COUNT-1:0]                                  fabric_start,
-  output logic [LANE_COUNT-1:0]                                  fabric_filler
+  // NORTH STATION TO THE FABRIC PORTS
+  output logic [LANE_COUNT*BLOCK_BITS-1:0]                       north_block,
+  output logic [LANE_COUNT-1:0]                                  north_valid,
+  output logic [LANE_COUNT-1:0]                                  north_start,
+  output logic [LANE_COUNT-1:0]                                  north_filler
 );
 
   localparam int LANES = LANES_PER_PARTITION;
@@ -73,17 +73,19 @@ module ccb_fabric_bus
   // NORTH OUTPUT STATION
   // The hop from a row's tap station to here is up to about 420 um in one cycle, so
   // nothing but wire and repeaters may stand between the two stations. The station
-  // takes its reset from row 0, the nearest row.
-  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_north
+  // takes its reset from row 0, the nearest row. The block name sorts after g_row, so
+  // that a flattened netlist names the tap valid registers, which also feed the gates
+  // here, after the tap station.
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_station_north
     localparam int PARTITION = lane / LANES;
     localparam int ROW = PARTITION % 4;
     localparam int SLOT = PARTITION < 4 ? lane % LANES : LANES + lane % LANES;
 
     logic north_clk;
-    logic [BLOCK_BITS-1:0] north_block;
-    logic north_valid;
-    logic north_start;
-    logic north_filler;
+    logic [BLOCK_BITS-1:0] station_block;
+    logic station_valid;
+    logic station_start;
+    logic station_filler;
 
     ccb_clock_gate u_north_gate (
       .clk       (core_clk),
@@ -93,25 +95,25 @@ module ccb_fabric_bus
     );
 
     always_ff @(posedge north_clk) begin
-      north_block <= row_block[ROW][SLOT];
+      station_block <= row_block[ROW][SLOT];
     end
 
     always_ff @(posedge core_clk) begin
       if (row_reset[0]) begin
-        north_valid <= 1'b0;
-        north_start <= 1'b0;
-        north_filler <= 1'b0;
+        station_valid <= 1'b0;
+        station_start <= 1'b0;
+        station_filler <= 1'b0;
       end else begin
-        north_valid <= row_valid[ROW][SLOT];
-        north_start <= row_start[ROW][SLOT];
-        north_filler <= row_filler[ROW][SLOT];
+        station_valid <= row_valid[ROW][SLOT];
+        station_start <= row_start[ROW][SLOT];
+        station_filler <= row_filler[ROW][SLOT];
       end
     end
 
-    assign fabric_block[BLOCK_BITS*lane +: BLOCK_BITS] = north_block;
-    assign fabric_valid[lane] = north_valid;
-    assign fabric_start[lane] = north_start;
-    assign fabric_filler[lane] = north_filler;
+    assign north_block[BLOCK_BITS*lane +: BLOCK_BITS] = station_block;
+    assign north_valid[lane] = station_valid;
+    assign north_start[lane] = station_start;
+    assign north_filler[lane] = station_filler;
   end
 
 endmodule

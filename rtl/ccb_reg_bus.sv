@@ -95,6 +95,9 @@ module ccb_reg_bus
     logic [31:0] rdata;
 
     // Outward
+    // The four rows hold identical copies, which synthesis would merge into one
+    // register far from three of the rows. The keep attribute holds one copy per row.
+    (* keep *)
     always_ff @(posedge core_clk) begin
       if (south_reset) begin
         west_select <= 1'b0;
@@ -107,6 +110,7 @@ module ccb_reg_bus
       end
     end
 
+    (* keep *)
     always_ff @(posedge core_clk) begin
       write <= south_write;
       addr <= south_word;

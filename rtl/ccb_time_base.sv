@@ -96,7 +96,9 @@ module ccb_time_base (
   logic restart;
   logic wrap;
 
-  assign at_last = position == frame_last;
+  // Greater or equal, so that a frame length written below the current position
+  // wraps at once instead of running on to 2^24.
+  assign at_last = position >= frame_last;
   // A frame_sync that falls where the position wraps anyway changes nothing.
   assign align = sync_in && !(started && at_last);
   assign restart = align || (free_run && !started);

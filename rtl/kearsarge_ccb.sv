@@ -426,10 +426,10 @@ module kearsarge_ccb
     .partition_valid  (partition_valid),
     .partition_start  (partition_start),
     .partition_filler (partition_filler),
-    .fabric_block     (fabric_block),
-    .fabric_valid     (fabric_valid),
-    .fabric_start     (fabric_start),
-    .fabric_filler    (fabric_filler)
+    .north_block      (fabric_block),
+    .north_valid      (fabric_valid),
+    .north_start      (fabric_start),
+    .north_filler     (fabric_filler)
   );
 
   // SCAN
