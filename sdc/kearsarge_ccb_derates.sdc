@@ -1,0 +1,8 @@
+# CELLS AND NETS
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# REGISTER FILES
+# The register file has a typical view only, so its delays carry twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
