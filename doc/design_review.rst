@@ -77,3 +77,13 @@ The plan was reviewed before design work by reading only, against the requiremen
      - moderate
      - The front end tests no header and issues no slip for `slip_wait` blocks (default 32) after each request. The PHY's slip latency must not exceed `slip_wait`.
      - `+test=lock` (PHY model with a slip latency of 20 blocks)
+   * - R11
+     - Found while building the top grid. The plan joined the top's M8 straps to the partitions' M6 supply pins by a via stack at every crossing of straps of one net, but in ASAP7 M6 and M8 both run horizontally and never cross.
+     - moderate
+     - The stacks come down from the vertical M9 straps through M8 and M7 at every crossing of an M9 strap with a partition M6 strap of the same net. M8 straps carry current sideways between M9 straps, and M7 holds only via landings.
+     - top grid (`check_power_grid`), `signoff` ir at the top
+   * - R12
+     - Found while setting the partition outline. No mirror axis puts both vertical track grids of a mirrored (MY) partition on track, because M1 and M3 (36 nm pitch) and M5 (48 nm pitch) have different offsets.
+     - minor
+     - Every partition pin (M4) and supply pin (M6) lies on a horizontal layer, so the MY copy has its pins on track when its y origin is a multiple of 8.64 um. The top's floorplan places the rows on that grid.
+     - top floorplan, `signoff` routing and drc at the top

@@ -238,7 +238,7 @@ Byte addresses. Bit 15 of the address selects the partitions.
    * - 16'h8000 + p x 16'h400
      - partition p, where p = 0 to 3 are `u_partition_w0` to `w3` and p = 4 to 7 are `u_partition_e0` to `e3`
    * - partition base + l x 16'h80
-     - lane l of the partition (l below `LANES`), global lane 4p + l for p < 4 and 16 + 4(p - 4) + l for p >= 4
+     - lane l of the partition (l below `LANES`), global lane p x `LANES` + l
 
 Within a lane only the offsets listed below are mapped. Partition words above the last lane's block are unmapped.
 
