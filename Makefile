@@ -8,7 +8,7 @@ PYTHON ?= python3
 
 export ROOT BUILD PLATFORM THREADS
 
-.PHONY: all help cases cases-check function-top function-partition ci
+.PHONY: all help cases cases-check function-top function-partition ci top-early-synth signoff signoff-partition signoff-top slvt-share-partition slvt-share-top
 
 all: help
 
@@ -39,12 +39,36 @@ function-partition:
 	signoff run signoff/ccb_partition.toml --only lock,design,bench
 
 # CI
-CI_STEPS := cases-check xcheck function-top function-partition partition-ci partition-early top-early floorplan-check
-export CI_STEPS
+# The top is not placed in CI, so its early check reads the synthesized netlist.
+top-early-synth:
+	$(MAKE) top-early TOP_EARLY_INPUT=$(BUILD)/kearsarge_ccb/1_synth.v
+
+CI_STEPS := cases-check xcheck function-top function-partition partition-ci top-early-synth
 
 ci:
-	bash scripts/ci.sh
+	bash scripts/run_steps.sh ci $(CI_STEPS)
+
+# FULL SIGN-OFF
+# Every level to GDS, the sign-off command at each level, then the project's own checks.
+SIGNOFF_STEPS := partition top signoff-partition signoff-top scan-shift-partition scan-shift-top flat-timing budget-table xcheck slvt-share-partition slvt-share-top
+
+signoff-partition:
+	signoff run signoff/ccb_partition.toml
+
+signoff-top:
+	signoff run signoff/kearsarge_ccb.toml
+
+slvt-share-partition:
+	$(MAKE) slvt-share ODB=$(BUILD)/ccb_partition/6_final.odb
+
+slvt-share-top:
+	$(MAKE) slvt-share ODB=$(BUILD)/kearsarge_ccb/6_final.odb
+
+signoff:
+	bash scripts/run_steps.sh signoff $(SIGNOFF_STEPS)
 
 -include flow/partition.mk
 -include flow/top.mk
 -include tests/checks.mk
+-include tests/scan.mk
+-include tests/flat.mk
