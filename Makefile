@@ -5,6 +5,7 @@ BUILD := build
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 PYTHON ?= python3
+SIGNOFF_CORES ?= 12
 
 export ROOT BUILD PLATFORM THREADS
 
@@ -33,10 +34,10 @@ cases-check:
 
 # FUNCTION
 function-top:
-	signoff run signoff/kearsarge_ccb.toml --only lock,design,bench,mutants
+	signoff run signoff/kearsarge_ccb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 function-partition:
-	signoff run signoff/ccb_partition.toml --only lock,design,bench
+	signoff run signoff/ccb_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES)
 
 # CI
 # The top is not placed in CI, so its early check reads the synthesized netlist.

@@ -344,7 +344,7 @@ The partition's initial port budgets (R0 view) are below. They are rebudgeted on
      - east
      - 470 ps
 
-The lane group leaves the top 80 ps of the 380 ps budget's remainder for its port buffer, driver and wire, which covers a port buffer (26 to 29 ps) and its driving cell (about 25 ps). Every partition port except `core_clk`, `scan_en` and `test_mode` is registered next to its pin, so the partition keeps over 400 ps on each.
+The lane group leaves the top 80 ps of the 380 ps budget's remainder for its port buffer, driver and wire, which covers a port buffer (26 to 29 ps) and its driving cell (about 25 ps). Every partition port except `core_clk`, `scan_en` and `test_mode` is registered next to its pin, so the partition keeps over 400 ps on each. `core_reset` also clears the input valids (`lane_rx_valid`, `reg_select`, `time_tick`) on their way into their port registers, so that nothing is taken while the reset is high and a request in the first cycle after it is kept.
 
 Targets
 -------

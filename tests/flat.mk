@@ -1,0 +1,141 @@
+# FLAT TIMING AND PORT BUDGETS
+FLAT_DIR := $(BUILD)/flat
+FLAT_THREADS ?= 4
+FLAT_INPUTS ?= final
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_SCRIPTS := scripts/flat_timing/flat_timing.tcl flow/common/settings.tcl
+
+FLAT_PARTITION_NETLIST ?= $(BUILD)/ccb_partition/views/ccb_partition.v
+FLAT_PARTITION_SPEF_slow ?= $(BUILD)/ccb_partition/views/ccb_partition_slow.spef
+FLAT_PARTITION_SPEF_fast ?= $(BUILD)/ccb_partition/views/ccb_partition_fast.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/kearsarge_ccb/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD)/kearsarge_ccb/6_final.spef
+
+# The latest checkpoint of each level that exists.
+FLAT_PARTITION_STAGES := 5_place 5_2_cts 5_3_global_route 5_4_route
+FLAT_TOP_STAGES := 3_place 4_2_cts 5_1_global_route 5_2_route
+FLAT_PARTITION_CHECKPOINT ?= $(or $(lastword $(wildcard $(FLAT_PARTITION_STAGES:%=$(BUILD)/ccb_partition/%.odb))),$(BUILD)/ccb_partition/5_place.odb)
+FLAT_TOP_CHECKPOINT ?= $(or $(lastword $(wildcard $(FLAT_TOP_STAGES:%=$(BUILD)/kearsarge_ccb/%.odb))),$(BUILD)/kearsarge_ccb/3_place.odb)
+
+# Until both levels are routed, FLAT_INPUTS=top-checkpoint takes the top from its latest checkpoint and
+# FLAT_INPUTS=checkpoint takes both levels from theirs. A checkpoint's netlist and parasitics are written
+# here, and every report names what it was run on.
+ifeq ($(FLAT_INPUTS),final)
+FLAT_PARTITION_FROM := final
+FLAT_TOP_FROM := final
+else ifeq ($(FLAT_INPUTS),top-checkpoint)
+FLAT_PARTITION_FROM := final
+FLAT_TOP_FROM := $(basename $(notdir $(FLAT_TOP_CHECKPOINT)))
+else ifeq ($(FLAT_INPUTS),checkpoint)
+FLAT_PARTITION_FROM := $(basename $(notdir $(FLAT_PARTITION_CHECKPOINT)))
+FLAT_TOP_FROM := $(basename $(notdir $(FLAT_TOP_CHECKPOINT)))
+else
+$(error FLAT_INPUTS is final, top-checkpoint or checkpoint, not $(FLAT_INPUTS))
+endif
+
+FLAT_SOURCES :=
+FLAT_VIEWS :=
+ifeq ($(FLAT_PARTITION_FROM),final)
+FLAT_SOURCES += $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF_slow) $(FLAT_PARTITION_SPEF_fast)
+else
+FLAT_SOURCES += $(FLAT_PARTITION_CHECKPOINT)
+FLAT_PARTITION_NETLIST := $(FLAT_DIR)/checkpoint/ccb_partition.v
+FLAT_PARTITION_SPEF_slow := $(FLAT_DIR)/checkpoint/ccb_partition.spef
+FLAT_PARTITION_SPEF_fast := $(FLAT_DIR)/checkpoint/ccb_partition.spef
+FLAT_VIEWS += $(FLAT_DIR)/checkpoint/ccb_partition.stamp
+endif
+ifeq ($(FLAT_TOP_FROM),final)
+FLAT_SOURCES += $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+else
+FLAT_SOURCES += $(FLAT_TOP_CHECKPOINT)
+FLAT_TOP_NETLIST := $(FLAT_DIR)/checkpoint/kearsarge_ccb.v
+FLAT_TOP_SPEF := $(FLAT_DIR)/checkpoint/kearsarge_ccb.spef
+FLAT_VIEWS += $(FLAT_DIR)/checkpoint/kearsarge_ccb.stamp
+endif
+
+.PHONY: flat-timing budget-table flat-reject flat-force
+flat-force:
+
+# INPUTS
+# The other levels' files are never prerequisites here, so this never starts their flows. A stamp with their
+# hashes is rewritten only when one changes.
+$(FLAT_DIR)/inputs.stamp: flat-force
+	@mkdir -p $(@D)
+	@missing=0; for file in $(FLAT_SOURCES); do \
+	  [ -f $$file ] || { echo "flat timing: $$file is missing"; missing=1; }; \
+	done; exit $$missing
+	@{ echo "partition $(FLAT_PARTITION_FROM), top $(FLAT_TOP_FROM)"; sha256sum $(FLAT_SOURCES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flat timing: inputs changed"; fi
+
+# CHECKPOINT VIEWS
+$(FLAT_DIR)/checkpoint/ccb_partition.stamp: $(FLAT_DIR)/inputs.stamp scripts/flat_timing/checkpoint_views.tcl
+	mkdir -p $(@D)
+	env ROOT=$(ROOT) PLATFORM=$(PLATFORM) THREADS=$(FLAT_THREADS) CHECKPOINT=$(FLAT_PARTITION_CHECKPOINT) \
+	  NETLIST=$(FLAT_PARTITION_NETLIST) SPEF=$(FLAT_PARTITION_SPEF_slow) \
+	  openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/checkpoint_views.tcl > $(@D)/ccb_partition.log 2>&1
+	grep "^checkpoint views" $(@D)/ccb_partition.log
+	touch $@
+
+$(FLAT_DIR)/checkpoint/kearsarge_ccb.stamp: $(FLAT_DIR)/inputs.stamp scripts/flat_timing/checkpoint_views.tcl
+	mkdir -p $(@D)
+	env ROOT=$(ROOT) PLATFORM=$(PLATFORM) THREADS=$(FLAT_THREADS) CHECKPOINT=$(FLAT_TOP_CHECKPOINT) \
+	  NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_TOP_SPEF) \
+	  openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing/checkpoint_views.tcl > $(@D)/kearsarge_ccb.log 2>&1
+	grep "^checkpoint views" $(@D)/kearsarge_ccb.log
+	touch $@
+
+# SESSIONS
+# A session fails only when it can't run. Slack is judged by flat-timing, so that the table is written either way.
+$(FLAT_DIR)/%/summary.txt: $(FLAT_DIR)/inputs.stamp $(FLAT_VIEWS) $(FLAT_SCRIPTS) $(wildcard sdc/kearsarge_ccb_*.sdc)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	env ROOT=$(ROOT) PLATFORM=$(PLATFORM) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_PARTITION_FROM=$(FLAT_PARTITION_FROM) FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_OUT=$(@D) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(word 2,$(subst _, ,$*))) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(@D)/session.log 2>&1 \
+	  || { grep -E "^Error" $(@D)/session.log | tail -5; echo "flat timing: session $* did not finish"; exit 1; }
+	test -s $@
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -E "^(partition|top|clocks|setup|hold|unconstrained|unannotated|boundary)" $(FLAT_DIR)/$$session/summary.txt \
+	    | sed "s/^/$$session: /"; \
+	  if awk '/^(setup|hold) WNS/ && $$3 < 0 { found = 1 } END { exit !found }' $(FLAT_DIR)/$$session/summary.txt; then \
+	    echo "flat timing: $$session misses"; status=1; \
+	  fi; \
+	done; \
+	if [ "$(FLAT_INPUTS)" != final ]; then echo "flat timing: not run on the final views of both levels"; fi; \
+	exit $$status
+
+# BUDGET TABLE
+budget-table: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+	$(PYTHON) scripts/flat_timing/budget_table.py --budgets signoff/ccb_partition.budgets.toml \
+	  --sdc sdc/ccb_partition_func.sdc --slow $(FLAT_DIR)/func_slow --fast $(FLAT_DIR)/func_fast \
+	  --sessions $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)) --output doc/budgets.rst
+
+# REJECTS
+# Each check must fail on a bad input: the lane budget cut to 100 ps in the budget file and the SDC, a summary
+# with a line it can't read, and a session without its top parasitics.
+flat-reject: $(FLAT_DIR)/func_slow/summary.txt $(FLAT_DIR)/func_fast/summary.txt
+	rm -rf $(FLAT_DIR)/reject
+	mkdir -p $(FLAT_DIR)/reject/func_slow
+	sed 's/0\.460/0.100/' signoff/ccb_partition.budgets.toml > $(FLAT_DIR)/reject/budgets.toml
+	sed 's/-max 460 /-max 100 /' sdc/ccb_partition_func.sdc > $(FLAT_DIR)/reject/ccb_partition_func.sdc
+	! $(PYTHON) scripts/flat_timing/budget_table.py --budgets $(FLAT_DIR)/reject/budgets.toml \
+	  --sdc $(FLAT_DIR)/reject/ccb_partition_func.sdc --slow $(FLAT_DIR)/func_slow --fast $(FLAT_DIR)/func_fast \
+	  --sessions $(FLAT_DIR)/func_slow --output $(FLAT_DIR)/reject/budgets.rst 2> $(FLAT_DIR)/reject/budget.txt
+	grep "against 100 ps" $(FLAT_DIR)/reject/budget.txt
+	cp $(FLAT_DIR)/func_slow/ports.txt $(FLAT_DIR)/reject/func_slow/
+	{ cat $(FLAT_DIR)/func_slow/summary.txt; echo "setup WNS pending"; } > $(FLAT_DIR)/reject/func_slow/summary.txt
+	! $(PYTHON) scripts/flat_timing/budget_table.py --budgets signoff/ccb_partition.budgets.toml \
+	  --sdc sdc/ccb_partition_func.sdc --slow $(FLAT_DIR)/reject/func_slow --fast $(FLAT_DIR)/func_fast \
+	  --sessions $(FLAT_DIR)/func_slow --output $(FLAT_DIR)/reject/budgets.rst 2> $(FLAT_DIR)/reject/summary.txt
+	grep "line not understood" $(FLAT_DIR)/reject/summary.txt
+	! env ROOT=$(ROOT) PLATFORM=$(PLATFORM) FLAT_MODE=func FLAT_CORNER=slow FLAT_PARTITION_FROM=$(FLAT_PARTITION_FROM) \
+	  FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_OUT=$(FLAT_DIR)/reject/session PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  PARTITION_SPEF=$(FLAT_PARTITION_SPEF_slow) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_DIR)/reject/none.spef \
+	  sta -no_init -no_splash -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/reject/session.txt 2>&1
+	grep "none.spef is missing" $(FLAT_DIR)/reject/session.txt
+	@echo "flat reject: all three bad inputs failed"
