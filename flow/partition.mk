@@ -1,4 +1,4 @@
-# Lane partition: synthesis, floorplan, power grid and placement.
+# Lane partition: synthesis to GDS, and its hand-off views.
 PART := ccb_partition
 PART_BUILD := $(BUILD)/$(PART)
 PART_LOGS := $(PART_BUILD)/logs
@@ -8,9 +8,14 @@ PART_SDC := sdc/ccb_partition_func.sdc sdc/ccb_partition_shift.sdc
 PART_EARLY_DB ?= $(PART_BUILD)/4_global_place.odb
 OPENROAD_RUN := openroad -no_init -exit
 PART_ENV := ROOT=$(ROOT) PLATFORM=$(PLATFORM) THREADS=$(THREADS) BUILD_DIR=$(PART_BUILD)
+PART_LATE := $(PART_COMMON) flow/partition/corners.tcl flow/partition/reports.tcl
+PART_VIEWS := $(PART_BUILD)/views
+SRAM_MASTER := fakeregfile_128x64
+PART_GDS_LIBS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # A stage runs again only when the content of its inputs has changed. Its output keeps a hash of those inputs
-# beside it (.inputs), and a stage whose log names an SDC object that was not found fails.
+# beside it (.inputs), and a stage whose log names an SDC object that was not found fails. Arcs that the fast
+# Liberty has and the slow one lacks are also reported as not found, and are no constraint's fault.
 define part_stage
 	@mkdir -p $(PART_LOGS)
 	@hash=$$(cat $(2) | sha256sum | cut -c1-64); \
@@ -20,7 +25,7 @@ define part_stage
 	  rm -f $@ $@.inputs; \
 	  echo "$(1): $@"; \
 	  set -o pipefail; $(3) 2>&1 | tee $(PART_LOGS)/$(1).log || exit 1; \
-	  if grep -E '\[WARNING STA-[0-9]+\].*not found' $(PART_LOGS)/$(1).log; then \
+	  if grep -E '\[WARNING STA-[0-9]+\].*not found' $(PART_LOGS)/$(1).log | grep -v 'timing group'; then \
 	    echo "$(1): the constraints name objects that do not exist"; rm -f $@; exit 1; \
 	  fi; \
 	  test -f $@ || { echo "$(1): $@ was not written"; exit 1; }; \
@@ -30,7 +35,7 @@ endef
 
 .PHONY: partition-synth partition-outline partition-floorplan partition-pdn partition-global-place \
   partition-place partition-pictures partition-early partition-check partition-check-rejects \
-  partition-ci part-force
+  partition-ci part-force partition-scan partition-cts partition-route partition-final partition-views partition partition-check-scan
 
 part-force:
 
@@ -59,11 +64,56 @@ $(PART_BUILD)/pictures/ccb_partition_congestion.png: $(PART_BUILD)/5_place.odb p
 	$(call part_stage,pictures,$< flow/partition/pictures.tcl $(PART_COMMON),\
 	  $(PART_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/partition/pictures.tcl)
 
+$(PART_BUILD)/5_1_scan.odb: $(PART_BUILD)/5_place.odb part-force
+	$(call part_stage,scan,$< flow/partition/scan.tcl flow/common/scan_stitch.tcl $(PART_SDC) $(PART_LATE),\
+	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/scan.tcl)
+
+$(PART_BUILD)/5_2_cts.odb: $(PART_BUILD)/5_1_scan.odb part-force
+	$(call part_stage,cts,$< flow/partition/cts.tcl $(PART_SDC) $(PART_LATE),\
+	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/cts.tcl)
+
+$(PART_BUILD)/5_3_global_route.odb: $(PART_BUILD)/5_2_cts.odb part-force
+	$(call part_stage,global_route,$< flow/partition/global_route.tcl $(PART_SDC) $(PART_LATE),\
+	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/global_route.tcl)
+
+$(PART_BUILD)/5_4_route.odb: $(PART_BUILD)/5_3_global_route.odb part-force
+	$(call part_stage,route,$< flow/partition/route.tcl $(PART_SDC) $(PART_LATE),\
+	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/route.tcl)
+
+$(PART_BUILD)/5_4_route.spef: $(PART_BUILD)/5_4_route.odb part-force
+	$(call part_stage,extract,$< flow/partition/extract.tcl $(PART_COMMON),\
+	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/extract.tcl)
+
+$(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_4_route.spef part-force
+	$(call part_stage,final,$< $(PART_BUILD)/5_4_route.odb flow/partition/final.tcl flow/common/scan_stitch.tcl $(PART_SDC) $(PART_LATE),\
+	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/final.tcl)
+
+# The SRAM has no layout, so its cell stays empty in the stream. Cells are kept as instances.
+$(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb part-force
+	$(call part_stage,stream,$< $(PART_GDS_LIBS),\
+	  GDS_ALLOW_EMPTY='$(SRAM_MASTER)' klayout -zz -rd design_name=$(PART) -rd in_def=$(PART_BUILD)/6_final.def \
+	  -rd in_files='$(PART_GDS_LIBS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(PART_BUILD)/6_final.lyt -r $(FLOW_HOME)/util/def2stream.py)
+
+# Each timing view is written in a session with one corner loaded, so that no view takes another corner's delays.
+$(PART_VIEWS)/ccb_partition.lef: $(PART_BUILD)/6_final.gds part-force
+	$(call part_stage,views,$(PART_BUILD)/6_final.odb $< flow/partition/views.tcl $(PART_SDC) $(PART_COMMON),\
+	  ( for corner in slow typical fast; do \
+	    $(PART_ENV) VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/partition/views.tcl || exit 1; \
+	  done; cp $(PART_VIEWS)/ccb_partition.lef $(PART_VIEWS)/ccb_partition_slow.lib \
+	  $(PART_VIEWS)/ccb_partition_typical.lib $(PART_VIEWS)/ccb_partition_fast.lib $(PART_BUILD)/ ))
+
 partition-synth: $(PART_BUILD)/1_synth.v
 partition-floorplan: $(PART_BUILD)/2_floorplan.odb
 partition-pdn: $(PART_BUILD)/3_pdn.odb
 partition-global-place: $(PART_BUILD)/4_global_place.odb
 partition-place: $(PART_BUILD)/5_place.odb
+partition-scan: $(PART_BUILD)/5_1_scan.odb
+partition-cts: $(PART_BUILD)/5_2_cts.odb
+partition-route: $(PART_BUILD)/5_4_route.odb
+partition-final: $(PART_BUILD)/6_final.gds
+partition-views: $(PART_VIEWS)/ccb_partition.lef
+partition: partition-views
 
 # The outline is fixed at RTL freeze, so it is written only on request, from the synthesized area.
 partition-outline: $(PART_BUILD)/1_synth.v
@@ -81,6 +131,10 @@ partition-check: $(PART_EARLY_DB)
 	$(PART_ENV) FLOORPLAN_DB=$(PART_EARLY_DB) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 partition-ci: partition-global-place partition-check partition-early
+
+# The same check on the stitched database also traces the eight scan chains.
+partition-check-scan: $(PART_BUILD)/5_1_scan.odb
+	$(PART_ENV) FLOORPLAN_DB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 # The floorplan check must reject a placed partition whose lane 1 SRAM is turned the wrong way.
 partition-check-rejects: $(PART_EARLY_DB)

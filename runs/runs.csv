@@ -3,3 +3,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 02,ccb_partition,7c3b767,placement,86.4,0.0,-8.5,0,,4193,"18,617 cells, ideal clocks, SLVT 0%, outline 87.264 x 86.400 um"
 03,kearsarge_ccb,0b2e289,synthesis,,,,,,2087,"spine 14,108 cells (2,422 pass-through buffers), partitions as black boxes"
 04,kearsarge_ccb,0b2e289,placement,40.7,0.0,,,,,"provisional partition abstract, ideal clocks; row 3 tap-to-north hop +411 ps"
+05,ccb_partition,7c3b767,clock tree,4.9,0.0,7.7,,,4769,"24,547 cells after 4,070 hold buffers; placement parasitics, SS and FF loaded; 8 chains stitched"
+06,ccb_partition,7c3b767,global route,-27.6,-57.8,1.7,0,,4798,"24,940 cells; -85.3 ps before repair; worst paths end on clock gate enables"
+07,ccb_partition,7c3b767,detailed route,-15.0,-19.6,-4.4,0,0,4798,"extracted; 0 router violations after 20 passes; Vt swap on the routed wires crashed (segmentation fault), so not applied"

@@ -162,21 +162,65 @@ result route_layers [expr {$min_route_layer eq "M2" && $max_route_layer eq "M6" 
   "signal layers $min_route_layer to $max_route_layer, $high_shapes supply shapes above $max_route_layer"
 
 # SCAN
+# Scan enable reaches the SE pins through the port buffer and its repair tree, so each SE net is followed back
+# through buffers to the port.
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set plain 0
 set scan 0
 set free_enable 0
-set enable_net [[$block findBTerm scan_en] getNet]
+set enable_nets {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match DFF* $name]} { incr plain }
   if {[string match SDF* $name]} {
     incr scan
-    if {[[$inst findITerm SE] getNet] ne $enable_net} { incr free_enable }
+    set net [[$inst findITerm SE] getNet]
+    if {![dict exists $enable_nets $net]} { dict set enable_nets $net [from_port $net scan_en] }
+    if {![dict get $enable_nets $net]} { incr free_enable }
   }
 }
 result scan_flops [expr {$plain == 0 && $scan > 0 && $free_enable == 0}] \
   "$scan scan flops, $plain plain flops, $free_enable scan enables off scan_en"
-puts "SKIP  scan_chains      the chains are stitched after placement, so the eight chains are not checked here"
+
+# The chains are stitched after placement, so an earlier database has none to check.
+set first_input [[$block findBTerm "scan_in\[0\]"] getNet]
+if {$first_input eq "NULL" || [llength [$first_input getITerms]] == 0} {
+  puts "SKIP  scan_chains      the chains are stitched after placement, so the eight chains are not checked here"
+} else {
+  source $::env(ROOT)/flow/common/scan_stitch.tcl
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_inputs "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
+  }
+  set chain_file [file join [file dirname $::env(FLOORPLAN_DB)] check_scan_chains.txt]
+  if {[catch {report_scan_chains $scan_inputs $scan_outputs $chain_file} traced]} {
+    result scan_chains 0 $traced
+  } else {
+    set lengths {}
+    set handle [open $chain_file]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^(\d+)\s+\d+\s} $line -> chain]} { dict incr lengths $chain }
+    }
+    close $handle
+    set sizes [lsort -integer [dict values $lengths]]
+    set balanced [expr {[llength $sizes] == 8 && [lindex $sizes end] - [lindex $sizes 0] <= 1}]
+    result scan_chains [expr {$balanced && $traced == $scan}] \
+      "[dict size $lengths] chains of [lindex $sizes 0] to [lindex $sizes end] flops, $traced of $scan scan flops on them"
+  }
+}
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"

@@ -26,6 +26,16 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]

@@ -1,0 +1,123 @@
+source $::env(ROOT)/flow/common/settings.tcl
+source $::env(ROOT)/flow/common/checks.tcl
+source $::env(ROOT)/flow/partition/corners.tcl
+source $::env(ROOT)/flow/partition/reports.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+read_corner_libraries
+read_db $build_dir/5_1_scan.odb
+read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
+free_test_controls
+source $platform_dir/setRC.tcl
+apply_dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M6, which is nearer M5's 19.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS OFF
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops around them.
+# Their clock pins are taken off here and hung on the register tree once it is built.
+set clock_net [[$block findBTerm core_clk] getNet]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $clock_net} {
+      error "[$inst getName]/$pin is not on core_clk"
+    }
+    $iterm disconnect
+    lappend sram_clocks $iterm
+  }
+}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets
+
+# SRAM CLOCK PINS ON
+# Each pin goes on the leaf net of the nearest flop whose clock passes no clock gate.
+proc ungated {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc leaf_nets {} {
+  set leaves {}
+  set checked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $checked $net]} {
+      dict set checked $net [ungated $net]
+    }
+    if {[dict get $checked $net]} {
+      lappend leaves [list $inst $net]
+    }
+  }
+  return $leaves
+}
+set leaves [leaf_nets]
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf flop net
+    set box [$flop getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set best_net $net
+    }
+  }
+  $iterm connect $best_net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best_net getName], [format %.1f [expr {double($best) / $dbu}]] um from its flop"
+}
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean clock arrival, which is known only now.
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
+free_test_controls
+estimate_parasitics -placement
+write_stage_summary 5_2_cts_built $report_dir
+
+# LEGALIZATION OF THE TREE
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Hold is repaired to 10 ps, because flat timing at the top reads hold inside the partition 4 to 6 ps worse.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_connect
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_pins
+estimate_parasitics -placement
+
+# REPORTS
+write_stage_summary 5_2_cts $report_dir
+
+write_db $build_dir/5_2_cts.odb

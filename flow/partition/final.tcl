@@ -1,0 +1,66 @@
+source $::env(ROOT)/flow/common/settings.tcl
+source $::env(ROOT)/flow/common/checks.tcl
+source $::env(ROOT)/flow/common/scan_stitch.tcl
+source $::env(ROOT)/flow/partition/corners.tcl
+source $::env(ROOT)/flow/partition/reports.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+read_corner_libraries
+read_db $build_dir/5_4_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
+source $platform_dir/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_4_route.spef
+}
+write_stage_summary 5_4_route $report_dir
+
+# FILL
+# Plain fillers only: decaps carry M1 shapes that can come too close to routed wires. The placer matches
+# each gap's Vt implant, so every flavour is offered.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_macros
+check_supply_pins
+check_grid
+
+# SCAN CHAIN ORDER
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+report_scan_chains $scan_inputs $scan_outputs $report_dir/scan_chains.txt
+
+# DATABASE, DEF AND NETLIST
+# Both are written before extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# STREAM TECHNOLOGY
+# The platform's KLayout technology with its layer map, reading the LEFs where they lie.
+set handle [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $handle]
+close $handle
+set lef_entries ""
+foreach lef [concat [list $tech_lef] $cell_lefs [list $sram_lef]] {
+  append lef_entries "<lef-files>$lef</lef-files>"
+}
+regsub {<lef-files>[^<]*</lef-files>} $technology $lef_entries technology
+set handle [open $build_dir/6_final.lyt w]
+puts -nonewline $handle $technology
+close $handle
+
+# EXTRACTED TIMING
+# The wires are those of the route stage, so its parasitics still hold.
+write_stage_summary 6_final $report_dir

@@ -1,0 +1,69 @@
+source $::env(ROOT)/flow/common/settings.tcl
+source $::env(ROOT)/flow/partition/corners.tcl
+set build_dir $::env(BUILD_DIR)
+set view_dir $build_dir/views
+file mkdir $view_dir
+set_thread_count $::env(THREADS)
+
+set corner $::env(VIEW_CORNER)
+read_timing_libraries [dict get {slow SS typical TT fast FF} $corner]
+read_db $build_dir/6_final.odb
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/ccb_partition_$corner.spef
+read_spef $view_dir/ccb_partition_$corner.spef
+
+# TIMING MODEL
+# The model keeps the scan arcs, because the top times shift through it as well.
+set ::clock_tree_built 1
+set ::timing_view 1
+read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
+free_test_controls
+write_timing_model -library_name ccb_partition_$corner -cell_name ccb_partition $view_dir/ccb_partition_$corner.lib
+
+# The netlist, constraints and abstract do not depend on the corner, so the slow session writes them.
+if {$corner eq "slow"} {
+  # NETLIST AND CONSTRAINTS
+  write_verilog $view_dir/ccb_partition.v
+  foreach mode {func shift} {
+    file copy -force $::env(ROOT)/sdc/ccb_partition_$mode.sdc $view_dir/ccb_partition_$mode.sdc
+  }
+
+  # ABSTRACT
+  # The reserved M6 bands are routing blockages of the partition's own routing. They are taken out of this session
+  # before the abstract is written, so that the top sees them free.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend bands [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_abstract_lef $view_dir/ccb_partition.lef
+
+  # Every M6 obstruction of the abstract must lie outside the bands.
+  set handle [open $view_dir/ccb_partition.lef]
+  set layer ""
+  set inside 0
+  set obstruction_section 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*OBS} $line]} { set obstruction_section 1 }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+    if {!$obstruction_section || $layer ne "M6"} continue
+    if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+      foreach band $bands {
+        lassign $band bottom top
+        if {round($y0 * $dbu) < $top && $bottom < round($y1 * $dbu)} { incr inside }
+      }
+    }
+  }
+  close $handle
+  if {$inside > 0} {
+    error "the abstract has $inside M6 obstructions inside the reserved bands"
+  }
+  puts "abstract: [llength $bands] reserved M6 bands, no obstruction inside them"
+}
