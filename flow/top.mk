@@ -8,18 +8,27 @@ PARTITION_VIEWS ?= $(BUILD)/ccb_partition
 PARTITION_LEF ?= $(PARTITION_VIEWS)/ccb_partition.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/ccb_partition_slow.lib
 PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/ccb_partition_fast.lib
+PARTITION_GDS ?= $(PARTITION_VIEWS)/6_final.gds
+PARTITION_SCAN_REPORT ?= $(BUILD)/ccb_partition/reports/scan_chains.txt
 PARTITION_OUTLINE ?= flow/common/partition_outline.tcl
 TOP_EARLY_INPUT ?= $(TOP_DIR)/3_place.odb
+TOP_GDS_LIBS := $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
 
 TOP_RTL := rtl/ccb_pkg.sv $(filter-out rtl/ccb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_COMMON := flow/common/settings.tcl flow/top/views.tcl
+TOP_LATE := $(TOP_COMMON) $(TOP_SDC) flow/top/corners.tcl flow/top/reports.tcl
 TOP_VIEWS := $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST)
 TOP_SDC := $(wildcard sdc/kearsarge_ccb_*.sdc)
 
 TOP_OPENROAD := env ROOT=$(ROOT) PLATFORM=$(PLATFORM) OUT_DIR=$(TOP_DIR) \
   PARTITION_OUTLINE=$(PARTITION_OUTLINE) PARTITION_LEF=$(PARTITION_LEF) \
   PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) \
-  openroad -no_init -exit -threads $(TOP_THREADS)
+  PARTITION_SCAN_REPORT=$(PARTITION_SCAN_REPORT) openroad -no_init -exit -threads $(TOP_THREADS)
+
+# Runs an OpenROAD stage into its log, and shows the log's errors when it fails.
+define top_run
+	$(TOP_OPENROAD) $(2) > $(TOP_DIR)/$(1).log 2>&1 || { grep -E "^Error|ERROR" $(TOP_DIR)/$(1).log | tail -5; exit 1; }
+endef
 
 # Rewrites $@ from the hashes of $^ only when they differ from the stamp's.
 define top_stamp
@@ -28,11 +37,19 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-bumps top-place top-early FORCE
+.PHONY: top-synth top-floorplan top-pdn top-bumps top-place top-scan top-cts top-global-route top-route \
+  top-final top-gds top top-pictures top-early FORCE
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
+top-scan: $(TOP_DIR)/4_1_scan.odb
+top-cts: $(TOP_DIR)/4_2_cts.odb
+top-global-route: $(TOP_DIR)/5_1_global_route.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+top: top-gds
 
 # SYNTHESIS
 # The partition is a black box here, and its views stand in for it from the floorplan on.
@@ -50,14 +67,14 @@ $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v $(PARTITION_OUTLINE) $(TOP_VIEW
 	$(top_stamp)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	$(TOP_OPENROAD) -log $(TOP_DIR)/2_floorplan.log flow/top/floorplan.tcl > /dev/null
+	$(call top_run,2_floorplan,flow/top/floorplan.tcl)
 
 # POWER GRID
 $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top/pdn.tcl FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/pdn.stamp
-	$(TOP_OPENROAD) -log $(TOP_DIR)/2_pdn.log flow/top/pdn.tcl > /dev/null
+	$(call top_run,2_pdn,flow/top/pdn.tcl)
 
 # The sign-off feed points follow the M9 straps, and are committed with the configuration.
 top-bumps: $(TOP_DIR)/2_pdn.odb
@@ -68,10 +85,66 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_COMMON) flow/commo
 	$(top_stamp)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
-	env START_DB=$(TOP_DIR)/2_pdn.odb $(TOP_OPENROAD) -log $(TOP_DIR)/3_place.log flow/top/place.tcl > /dev/null
+	$(call top_run,3_place,flow/top/place.tcl)
 	cat $(TOP_DIR)/3_place_hop_rows.rpt
-	env PLATFORM=$(PLATFORM) $(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/3_place.def $(PARTITION_LEF) $(TOP_DIR)/3_place.png 2400
-	env PLATFORM=$(PLATFORM) $(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/3_place.def $(PARTITION_LEF) doc/pictures/kearsarge_ccb_placed.png 600
+
+# SCAN CHAINS
+# The partition chains' lengths and polarity come from the partition's own chain report.
+$(TOP_DIR)/scan.stamp: $(TOP_DIR)/3_place.odb $(PARTITION_SCAN_REPORT) $(TOP_LATE) flow/common/scan_stitch.tcl \
+  flow/top/scan_chains.tcl flow/top/scan.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/4_1_scan.odb: $(TOP_DIR)/scan.stamp
+	$(call top_run,4_1_scan,flow/top/scan.tcl)
+	grep "^scan: 17 chains" $(TOP_DIR)/4_1_scan.log
+
+# CLOCK TREE
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/4_1_scan.odb $(TOP_LATE) flow/top/cts.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/4_2_cts.odb: $(TOP_DIR)/cts.stamp
+	$(call top_run,4_2_cts,flow/top/cts.tcl)
+	cat $(TOP_DIR)/reports/4_2_cts_summary.rpt
+
+# GLOBAL ROUTE
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_2_cts.odb $(TOP_LATE) flow/top/global_route.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/global_route.stamp
+	$(call top_run,5_1_global_route,flow/top/global_route.tcl)
+	cat $(TOP_DIR)/reports/5_1_global_route_summary.rpt
+
+# DETAILED ROUTE
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/5_1_global_route.odb $(TOP_COMMON) flow/top/route.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.stamp
+	$(call top_run,5_2_route,flow/top/route.tcl)
+	grep "router violations" $(TOP_DIR)/5_2_route.log
+
+# FILL, CHECKS AND EXTRACTED TIMING
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_2_route.odb $(PARTITION_SCAN_REPORT) $(TOP_LATE) flow/common/checks.tcl \
+  flow/top/scan_chains.tcl flow/top/final.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp
+	$(call top_run,6_final,flow/top/final.tcl)
+	cat $(TOP_DIR)/reports/6_final_summary.rpt
+
+# GDS
+# The partition's own GDS stands in for its abstract. Cells are kept as instances.
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(PARTITION_GDS) FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=kearsarge_ccb -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files='$(TOP_GDS_LIBS) $(PARTITION_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/6_final.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/6_final_gds.log 2>&1
+
+# PICTURES
+top-pictures: $(TOP_DIR)/6_final.odb
+	env PLATFORM=$(PLATFORM) $(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/3_place.def $(PARTITION_LEF) doc/pictures/kearsarge_ccb_placed.png 900
+	env PLATFORM=$(PLATFORM) $(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/6_final.def $(PARTITION_LEF) doc/pictures/kearsarge_ccb_routed.png 900
 
 # EARLY SIGN-OFF
 top-early: $(TOP_EARLY_INPUT)

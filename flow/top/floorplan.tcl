@@ -35,7 +35,7 @@ set row_pitch [expr {[snap_up $partition_height $grid_y] + $channel}]
 
 set die_width [expr {2 * ($edge_strip + $column_width) + $spine_width}]
 set die_height [expr {4 * $row_pitch + $channel}]
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $site_name
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $core_margin $die_width [expr {$die_height - $core_margin}]" -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
 # PARTITIONS

@@ -5,7 +5,13 @@ set out_dir $::env(OUT_DIR)
 read_views slow
 read_db $out_dir/2_floorplan.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -13,16 +19,54 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# SPINE AND EDGE STRIPS
-# Rails on M1 and M2, M5 and M6 straps as in the partition. M5 and M6 stop at the
-# partitions, whose abstract blocks both layers.
-define_pdn_grid -name top -voltage_domains CORE
-add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# PARTITION M6 PINS
+# The partition's supply pins are pairs of M6 straps across its whole width. Their pitch
+# and the place of the first pair are read from the abstract.
+set m6 [$tech findLayer M6]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+  }
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set pin_spans {}
+foreach net {VDD VSS} {
+  foreach mpin [[$partition_master findMTerm $net] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] ne $m6 || [$shape getDX] < [$partition_master getWidth]} continue
+      lappend pin_spans [list [$shape yMin] [$shape yMax] $net]
+    }
+  }
+}
+set pin_spans [lsort -integer -index 0 -unique $pin_spans]
+if {[llength $pin_spans] < 4} {
+  error "the partition abstract has [llength $pin_spans] full-width M6 supply pins"
+}
 
-# WHOLE DIE
+set pair_bottom [lindex $pin_spans 0 0]
+set pair_top [lindex $pin_spans 1 1]
+set first_net [lindex $pin_spans 0 2]
+set strap_pitch [expr {[lindex $pin_spans 2 0] - $pair_bottom}]
+set pair_height [expr {$pair_top - $pair_bottom}]
+foreach {lower upper} $pin_spans {
+  if {([lindex $lower 0] - $pair_bottom) % $strap_pitch != 0 || [lindex $lower 2] ne $first_net} {
+    error "partition M6 supply pins are not pairs at one pitch"
+  }
+}
+puts "partition M6 pins: [microns $pair_height] um pairs every [microns $strap_pitch] um, $first_net below"
+
+# SPINE AND EDGE STRIPS
+# Rails on M1 and M2, M5 and M6 straps as in the partition.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+  -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
+add_pdn_stripe -grid top -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
+  -pitch [dict get $m6_strap pitch] -offset [dict get $m6_strap offset]
+
+# M9
 # M9 carries the current from the bumps. Each net has a 1.6 um strap every 10 um, so
 # every 16 um bump pad covers at least one strap of its own net.
 set m9_pitch 10.0
@@ -33,40 +77,65 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 
 # Over each SRAM pair a strap of the other net is added a quarter pitch after each base
 # strap, which halves the M9 pitch there. The pairs draw about twice the partition's mean
 # current density. Both pairs of a partition stand at its mid-width, two 8.36 um macros
-# with an 18 um gap between them, so the columns lie alike in both orientations.
+# with an 18 um gap between them, so the columns lie alike in both orientations. The
+# added straps are 1.2 um wide, which keeps the 1.0 um spacing that M9 needs beside a
+# strap over 1 um wide.
 set pair_half_width [expr {8.36 + 18.0 / 2}]
-set sram_columns {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match *0 [$inst getName]]} continue
+set sram_strap_width 1.2
+foreach inst $partitions {
+  if {![string match *0 [$inst getName]]} continue
   set box [$inst getBBox]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  lappend sram_columns [list [expr {$middle - $pair_half_width}] [expr {$middle + $pair_half_width}]]
-}
-foreach column $sram_columns {
-  lassign $column left right
+  set middle [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set left [expr {$middle - $pair_half_width}]
+  set right [expr {$middle + $pair_half_width}]
   foreach net {VSS VDD} shift [list [expr {$m9_pitch / 4}] [expr {3 * $m9_pitch / 4}]] {
     set first [expr {ceil(($left - $m9_offset - $shift) / $m9_pitch) * $m9_pitch + $m9_offset + $shift}]
     set count [expr {int(floor(($right - $first) / $m9_pitch)) + 1}]
-    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $m9_pitch -offset $first -number_of_straps $count
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $sram_strap_width -pitch $m9_pitch \
+      -offset [expr {$first + ($m9_width - $sram_strap_width) / 2}] -number_of_straps $count
   }
 }
 
 # CONNECTIONS
-# The M9 straps reach the M6 straps by stacks that land on M7 and M8 at each crossing.
-# V6 arrays need a wider cut pitch than pdngen's default to meet the via spacing rule.
-# M8 carries no straps yet. An M8 strap over an M6 strap or pin of the other net takes the
-# landing of every stack beneath it, and pdngen then leaves those M6 pieces unconnected.
+# The M9 straps reach M6 by stacks through M7 and M8 at each crossing of one net. The
+# via arrays above M6 need wider cut pitches than pdngen's default to meet the V6 and V8
+# spacing rules, so the stack takes the wider V8 pitch at every level.
+set stack_cut_pitch {0.114 0.114}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $stack_cut_pitch
 
 # PARTITIONS
 # Every crossing of a top M9 strap with a partition M6 supply pin of the same net gets a
-# via stack, landing on M7 and M8 on the way.
-define_pdn_grid -name partition -macro -cells ccb_partition -halo {0 0 0 0} -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.078 0.078}
+# stack, landing on M7 and M8 on the way.
+define_pdn_grid -name partition -macro -cells [$partition_master getName] -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch $stack_cut_pitch
+
+# ASAP7's M6 and M8 both run horizontally, so an M8 strap would sit right over the M6
+# pins below it and take the landing of every M9-to-M6 stack there. Over each partition
+# the M8 straps lie in the gaps between its M6 pairs, one net to a gap in turn, where
+# they carry current between the M9 straps and cover no stack. They belong to the
+# partition's grid, which places them by the copy's own origin in every row.
+set m8_width 1.6
+set gap_bottom [microns $pair_top]
+set gap_top [microns [expr {$pair_bottom + $strap_pitch}]]
+set m8_margin [expr {($gap_top - $gap_bottom - $m8_width) / 2}]
+if {$m8_margin < 0.5} {
+  error "the gap between M6 pairs leaves [format %.3f $m8_margin] um beside an M8 strap"
+}
+set m8_pitch [expr {2 * [microns $strap_pitch]}]
+set m8_offset [expr {($gap_bottom + $gap_top) / 2}]
+foreach net {VDD VSS} shift [list 0 [microns $strap_pitch]] {
+  add_pdn_stripe -grid partition -layer M8 -nets $net -width $m8_width -pitch $m8_pitch -offset [expr {$m8_offset + $shift}]
+}
+add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen
+
+# CHECKS
+source $::env(ROOT)/flow/common/checks.tcl
+check_supply_pins
+check_grid
 
 write_db $out_dir/2_pdn.odb

@@ -4,7 +4,7 @@ source $::env(ROOT)/flow/top/views.tcl
 set out_dir $::env(OUT_DIR)
 
 read_views slow
-read_db $::env(START_DB)
+read_db $out_dir/2_pdn.odb
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,9 +63,27 @@ for {set row 0} {$row < 4} {incr row} {
     [list "u_fabric_bus.g_row??$row??.*"]
 }
 
-set north_height [expr {round(14.0 * $dbu)}]
+# The north station's group also takes the buffers and inverters between its flops and
+# the fabric output ports. Left free, the placer put them south of the station, so every
+# bit climbed past the station twice and the spine's vertical tracks overflowed there.
+set north_height [expr {round(28.0 * $dbu)}]
 fence north_station [list $spine_left [expr {[$die yMax] - $north_height}] $spine_right [$die yMax]] \
-  [list u_fabric_bus.g_north* u_fabric_bus.fabric_*]
+  [list u_fabric_bus.g_station_north*]
+set north_group [$block findGroup north_station]
+set port_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match fabric_* [$bterm getName]]} continue
+  set driver [[$bterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    set inst [$driver getInst]
+    if {[$inst getGroup] eq "NULL"} {
+      $north_group addInst $inst
+      incr port_cells
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+}
+puts "fence north_station: $port_cells buffers and inverters of the fabric outputs"
 
 set south_height [expr {round(10.0 * $dbu)}]
 fence south_control [list $spine_left [$die yMin] $spine_right [expr {[$die yMin] + $south_height}]] \
@@ -97,7 +115,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >>
 
 # TAP-TO-NORTH HOP
 # Row 3 has the longest hop to the north output station.
-set north_inputs [get_pins u_fabric_bus.fabric_*/D]
+set north_inputs [get_pins u_fabric_bus.g_station_north*/D]
 report_checks -path_delay max -from [get_cells u_fabric_bus.g_row?3?.*] -to $north_inputs > $out_dir/3_place_hop.rpt
 set handle [open $out_dir/3_place_hop_rows.rpt w]
 for {set row 0} {$row < 4} {incr row} {

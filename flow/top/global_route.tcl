@@ -1,0 +1,98 @@
+source $::env(ROOT)/flow/common/settings.tcl
+source $::env(ROOT)/flow/top/views.tcl
+source $::env(ROOT)/flow/top/corners.tcl
+source $::env(ROOT)/flow/top/reports.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+read_corner_views
+read_db $out_dir/4_2_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/sdc/kearsarge_ccb_func.sdc
+free_test_controls
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+
+# PARTITION BLOCKAGES
+# The abstract shows the partition's own wires exactly, with gaps between them. The top
+# keeps out of the partition on M2 to M5, leaving 0.5 um at its edges for pin access, and
+# on M6 outside the bands where the abstract has no shape across the whole width. Those
+# bands are the ones the partition reserves, and the lane_phy nets take them between the
+# spine and the die edge. M7 over the partitions is free.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set edge [expr {round(0.5 * $dbu)}]
+set m6 [$tech findLayer M6]
+set blockages 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  foreach layer {M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] \
+      [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]
+    incr blockages
+  }
+  set spans {}
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] eq $m6} {
+      lappend spans [list [$obstruction yMin] [$obstruction yMax]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq $m6} {
+          lappend spans [list [$shape yMin] [$shape yMax]]
+        }
+      }
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max($high, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  foreach span $merged {
+    lassign $span low high
+    odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] + $low}] [$box xMax] [expr {[$box yMin] + $high}]
+    incr blockages
+  }
+}
+puts "global route: $blockages blockages over the partitions"
+
+# GLOBAL ROUTE
+# Signals and clocks route on M2 to M7. The fabric bus takes most of the spine's vertical
+# tracks below the north station, so M3 to M7 are derated by 10% only.
+set_routing_layers -signal $min_route_layer-M7 -clock $min_clock_layer-M7
+set_global_routing_layer_adjustment $min_route_layer 0.25
+set_global_routing_layer_adjustment M3-M7 0.10
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_stage_summary 5_1_global_route_first $report_dir
+
+# REPAIR ON ROUTED PARASITICS
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+check_placement
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this is expected to find nothing.
+repair_antennas
+check_antennas
+
+write_stage_summary 5_1_global_route $report_dir
+write_db $out_dir/5_1_global_route.odb
