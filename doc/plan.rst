@@ -93,7 +93,7 @@ After descrambling, payload bits [7:0] of a control block are its block type:
 
 A hyperframe is 256 basic frames of 96 blocks, so a start block is followed by the next one exactly 24,576 blocks later. Every block counts in this structure, fillers included. A 10 ms radio frame holds 150 hyperframes, which is 3,686,400 blocks.
 
-The far end must send at least one filler block in every 4,096 blocks. That is 244 ppm of the stream, more than twice the worst rate offset of 100 ppm, so the compensator can always find a filler to delete in time. A lane that goes 4,096 aligned blocks without a filler is flagged (`filler_sparse`), and any overflow it then causes is counted.
+The far end must send at least one filler block in every 4,096 blocks. That is 244 ppm of the stream, more than twice the worst rate offset of 100 ppm, so the compensator can always find a filler to delete in time. A lane that goes 4,096 consecutive aligned blocks without a filler is flagged (`filler_sparse`), and any overflow it then causes is counted. The count starts again when the lane aligns.
 
 Valid blocks arrive at the far end's rate, within 100 ppm of 368.64 Mblock/s, which is 0.346955 blocks per core cycle. Two valid cycles never follow each other directly (the PHY's gearbox spaces blocks two or three cycles apart). The latency bound below holds only for such a pattern.
 
@@ -103,7 +103,7 @@ Front end
 `ccb_block_lock` tests the sync header of every valid block and runs the lock state machine of IEEE 802.3 clause 49 (figure 49-14), with 64 headers per test window:
 
 - While unlocked, 64 valid headers in a row set `block_lock`. An invalid header requests a slip and restarts the count.
-- While locked, 16 invalid headers within a window of 64 clear `block_lock` and request a slip. A window that ends with fewer starts a new window.
+- While locked, 16 invalid headers within a window of 64 clear `block_lock` and request a slip. A window that ends with fewer starts a new window. The first window starts with the header after the block that completed the lock.
 - A slip request is a one-cycle pulse on `lane_slip`. The PHY then moves its block boundary by one bit within `slip_wait` blocks. For `slip_wait` valid blocks after the request the front end tests no header and issues no further slip, so it never slips past the right position while an earlier slip is still pending. `slip_wait` is a lane register (default 32 blocks). It must be at least the PHY's slip latency in blocks.
 
 Every valid block is descrambled. A block goes to the aligner, with its header and the descrambled payload, when `block_lock` was set before its header was tested. So the block that completes the 64 valid headers is not passed, while the block whose header is the 16th invalid one in a window still is. A block with an invalid header that passes this way is treated as a data block.
@@ -129,7 +129,7 @@ Run state
 
 A lane runs only when all of these hold: its `enable` bit is set, it is aligned, and it has seen `time_tick` in an earlier cycle since the last core reset (the time base has started). A lane that does not run writes nothing, keeps its buffer empty (the read pointer follows the write pointer) and sends nothing. It starts at the next start block for which all the conditions hold, and that start block is the first entry written. The lane runs from the cycle after that write is issued, so a tick in the cycle that issues it sends nothing. This keeps the buffer empty while the lane waits for the first `frame_sync`, so reading never begins with a full buffer. When a condition drops, the lane stops at once and flushes its buffer.
 
-A write that finds the buffer full (f = 128) is an overflow. The block is dropped, the overflow is counted, and the lane stops and flushes as above, so it restarts clean at the next start block.
+A write that finds the buffer full (f = 128) is an overflow. The block is dropped, the overflow is counted, and the lane stops and flushes as above, so it restarts clean at the next start block, like a lane after any other stop.
 
 Read decision
 ~~~~~~~~~~~~~
@@ -266,6 +266,7 @@ Resets
 - Core reset. `ccb_reset_control` stretches the synchronized core reset to at least 64 core cycles (60 ns, six APB periods) after `core_rst_n` rises, whatever the input pulse width, so the APB domain always sees it. The stretched reset reaches the spine's units and, as the synchronous `core_reset` port, every partition through equal stations. A core reset alone leaves the APB domain running. The core reset state is synchronized into `apb_clk`. While it is set, an APB access completes at once with `apb_pslverr` and zero read data and raises no request, and an access already waiting when it sets also completes with `apb_pslverr`. The core half of the handshake keeps its acknowledge and held read data through the reset (the held data has no reset), and after its reset it ignores the request until it has seen it low, so no stale request is executed. A write that ends with `apb_pslverr` this way is undone by the reset if it had landed.
 - APB reset. An APB reset alone leaves lane traffic running. The APB half drops its request, and the core half finishes any transaction in progress and then returns to idle when it sees the request low.
 - No port accepts a transfer while the logic behind it is in reset: lane blocks are dropped during a core reset, and `apb_pready` stays low while the APB domain is in reset.
+- In test mode the resets follow their ports directly and the core reset is not stretched. This serves scan and its capture cycles. The APB rules above for a core reset hold with `test_mode` low, and register access in test mode is not supported.
 
 Crossings
 ~~~~~~~~~

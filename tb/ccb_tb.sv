@@ -158,11 +158,13 @@ module ccb_tb;
   int              slip_countdown    [LANES];
   int              slips_requested   [LANES];
   logic            slip_previous     [LANES];
-  int unsigned     error_from        [LANES][2];
-  int unsigned     error_to          [LANES][2];
-  bit              override_set      [LANES];
-  int unsigned     override_index    [LANES];
-  block_kind_t     override_kind     [LANES];
+  int unsigned     error_from        [LANES][4];
+  int unsigned     error_to          [LANES][4];
+  bit              override_set      [LANES][3];
+  int unsigned     override_index    [LANES][3];
+  block_kind_t     override_kind     [LANES][3];
+  int unsigned     quiet_from        [LANES];   // fillers sent as data blocks from here
+  int unsigned     quiet_to          [LANES];
   bit              disturb_set       [LANES][2];
   int unsigned     disturb_index     [LANES][2];
   logic [LANES*66-1:0] block_vector = '0;
@@ -197,6 +199,8 @@ module ccb_tb;
   longint          throughput_from = 0;
   longint          throughput_to = 0;
   bit              lockstep_check = 0;
+  int unsigned     first_start_out   [LANES];   // start block that began the lane's output
+  int unsigned     last_start_out    [LANES];
 
   // FRAME SYNC SCHEDULE
   longint          sync_cycle        [MAX_SYNCS];
@@ -233,12 +237,18 @@ module ccb_tb;
       slip_countdown[k] = -1;
       slips_requested[k] = 0;
       slip_previous[k] = 0;
-      override_set[k] = 0;
-      override_index[k] = 0;
-      override_kind[k] = KIND_DATA;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 3; i++) begin
+        override_set[k][i] = 0;
+        override_index[k][i] = 0;
+        override_kind[k][i] = KIND_DATA;
+      end
+      quiet_from[k] = 0;
+      quiet_to[k] = 0;
+      for (int i = 0; i < 4; i++) begin
         error_from[k][i] = 32'hFFFF_FFFF;
         error_to[k][i] = 0;
+      end
+      for (int i = 0; i < 2; i++) begin
         disturb_set[k][i] = 0;
         disturb_index[k][i] = 0;
       end
@@ -267,6 +277,10 @@ module ccb_tb;
       stats_to[k] = 0;
       counts_to[k] = 0;
       lane_case[k] = 0;
+      model_valid[k] = 0;
+      model_slip_wait[k] = 32;
+      first_start_out[k] = 0;
+      last_start_out[k] = 0;
     end
     for (int i = 0; i < MAX_SYNCS; i++) begin
       sync_cycle[i] = -1;
@@ -280,8 +294,13 @@ module ccb_tb;
     logic [57:0] state;
     index = next_index[k];
     kind = block_kind(index, preamble[k], filler_gap[k]);
-    if (override_set[k] && override_index[k] == index) begin
-      kind = override_kind[k];
+    if (kind == KIND_FILLER && index >= quiet_from[k] && index < quiet_to[k]) begin
+      kind = KIND_DATA;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (override_set[k][i] && override_index[k][i] == index) begin
+        kind = override_kind[k][i];
+      end
     end
     state = scrambler[k];
     line = {scramble(block_payload(kind, k, index), state), block_header(kind)};
@@ -310,7 +329,7 @@ module ccb_tb;
   endfunction
 
   function automatic bit header_error(int k, int unsigned index);
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 4; i++) begin
       if (index >= error_from[k][i] && index <= error_to[k][i]) begin
         return 1;
       end
@@ -349,6 +368,7 @@ module ccb_tb;
         disturbed[k] = 1;
       end
     end
+    model_block(k, line, bit_offset[k] == 0);
     slot = int'(current_index[k] % HISTORY);
     sent_cycle[k][slot] = next_cycle;
     sent_index[k][slot] = current_index[k];
@@ -359,6 +379,129 @@ module ccb_tb;
       slip_countdown[k] = slip_countdown[k] - 1;
     end
     block_vector[k*66 +: 66] = line;
+  endfunction
+
+  // FRONT END AND ALIGNER MODEL
+  // Runs the lock and alignment rules on every block as driven, so that slip counts, the block
+  // that completes lock and the hyperframe counter are known exactly.
+  bit          model_valid       [LANES];
+  bit          model_lock        [LANES];
+  int          model_good        [LANES];   // headers tested in the current run or window
+  int          model_invalid     [LANES];   // invalid headers in the current window
+  int          model_hold        [LANES];   // blocks left untested after a slip
+  int          model_slip_wait   [LANES];
+  int          model_slips       [LANES];
+  bit          model_lost        [LANES];
+  int unsigned model_lock_index  [LANES];   // block that completed the last lock
+  bit          model_aligned     [LANES];
+  int unsigned model_position    [LANES];   // block in hyperframe
+  int          model_hyperframe  [LANES];
+  int          model_misaligned  [LANES];
+  bit          start_at_lock     [LANES];   // put a start block right after the next lock
+  bit          relock_start      [LANES];   // and again after each loss of lock
+  int unsigned planned_start     [LANES];
+
+  function automatic void model_reset(int k);
+    model_valid[k] = 1;
+    model_lock[k] = 0;
+    model_good[k] = 0;
+    model_invalid[k] = 0;
+    model_hold[k] = 0;
+    model_slips[k] = 0;
+    model_lost[k] = 0;
+    model_lock_index[k] = 0;
+    model_aligned[k] = 0;
+    model_position[k] = 0;
+    model_hyperframe[k] = 0;
+    model_misaligned[k] = 0;
+    start_at_lock[k] = 0;
+    relock_start[k] = 0;
+    planned_start[k] = 0;
+  endfunction
+
+  // The block that completes lock is a start block too, which the aligner must never see.
+  function automatic void place_start(int k, int unsigned lock_block);
+    override_set[k][1] = 1;
+    override_index[k][1] = lock_block;
+    override_kind[k][1] = KIND_START;
+    preamble[k] = lock_block + 1;
+    planned_start[k] = lock_block + 1;
+    start_at_lock[k] = 0;
+  endfunction
+
+  function automatic void model_block(int k, logic [65:0] line, bit in_place);
+    bit header_ok;
+    bit passed;
+    bit start;
+    if (!model_valid[k]) return;
+    header_ok = line[1] ^ line[0];
+    passed = model_lock[k];
+
+    // FRONT END
+    if (model_hold[k] > 0) begin
+      model_hold[k]--;
+    end else if (!model_lock[k]) begin
+      if (!header_ok) begin
+        model_slips[k]++;
+        model_good[k] = 0;
+        model_hold[k] = model_slip_wait[k];
+      end else if (model_good[k] == 63) begin
+        model_lock[k] = 1;
+        model_good[k] = 0;
+        model_invalid[k] = 0;
+        model_lock_index[k] = current_index[k];
+      end else begin
+        if (model_good[k] == 0 && in_place && start_at_lock[k]) begin
+          place_start(k, current_index[k] + 63);
+        end
+        model_good[k]++;
+      end
+    end else if (!header_ok && model_invalid[k] == 15) begin
+      model_lock[k] = 0;
+      model_lost[k] = 1;
+      model_slips[k]++;
+      model_good[k] = 0;
+      model_invalid[k] = 0;
+      model_hold[k] = model_slip_wait[k];
+      start_at_lock[k] = relock_start[k];
+    end else if (model_good[k] == 63) begin
+      model_good[k] = 0;
+      model_invalid[k] = 0;
+    end else begin
+      model_good[k]++;
+      if (!header_ok) model_invalid[k]++;
+    end
+
+    // ALIGNER
+    if (passed) begin
+      if (!in_place) begin
+        model_valid[k] = 0;
+        return;
+      end
+      start = header_ok && kind_current[k] == KIND_START;
+      if (!model_aligned[k]) begin
+        if (start) begin
+          model_aligned[k] = 1;
+          model_position[k] = 0;
+          model_hyperframe[k] = 0;
+        end
+      end else if (model_position[k] == HYPERFRAME_BLOCKS - 1) begin
+        if (start) begin
+          model_position[k] = 0;
+          model_hyperframe[k] = (model_hyperframe[k] == 149) ? 0 : model_hyperframe[k] + 1;
+        end else begin
+          model_aligned[k] = 0;
+          model_misaligned[k]++;
+        end
+      end else if (start) begin
+        model_position[k] = 0;
+        model_hyperframe[k] = 0;
+        model_misaligned[k]++;
+      end else begin
+        model_position[k]++;
+      end
+    end
+    if (!model_lock[k]) model_aligned[k] = 0;
   endfunction
 
   // LANE SET-UP
@@ -385,6 +528,7 @@ module ccb_tb;
     bit_offset[k] = (66 - slips) % 66;
     slip_latency[k] = latency;
     slip_countdown[k] = -1;
+    model_reset(k);
     lane_active[k] = 1;
   endtask
 
@@ -508,6 +652,10 @@ module ccb_tb;
         fail($sformatf("lane %0d: stale or duplicated block %0d at cycle %0d (last %0d)", k, index, c, highest_index[k]));
         return;
       end
+      if (kind == KIND_START) begin
+        if (!synced[k]) first_start_out[k] = index;
+        last_start_out[k] = index;
+      end
       if (!synced[k]) begin
         if (kind != KIND_START) begin
           fail($sformatf("lane %0d: began with block %0d (%s), not a start block, at cycle %0d", k, index, kind.name(), c));
@@ -597,6 +745,8 @@ module ccb_tb;
       for (int k = 0; k < LANES; k++) begin
         disturbed[k] = 1;
         last_output[k] = -1;
+        model_valid[k] = 0;
+        model_slip_wait[k] = 32;
       end
     end
     if (c == reset_fall + 16) begin
@@ -666,6 +816,23 @@ module ccb_tb;
                              logic [31:0] mask = 32'hFFFF_FFFF);
     u_apb.expect_read(lane_address(k, offset), expected, $sformatf("lane %0d %s", k, what), mask);
   endtask
+
+  function automatic apb_transfer_t transfer(bit write, logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    apb_transfer_t t;
+    t.write = write;
+    t.address = address;
+    t.data = data;
+    t.strobe = strobe;
+    return t;
+  endfunction
+
+  function automatic logic [31:0] merge_bytes(logic [31:0] old_value, logic [31:0] value, logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = strobe[b] ? value[8*b +: 8] : old_value[8*b +: 8];
+    end
+    return merged;
+  endfunction
 
   task automatic set_target(int k, int target);
     write_register(lane_address(k, LANE_CONTROL), 32'(target) << 8, 4'b0010);
@@ -890,7 +1057,7 @@ module ccb_tb;
     longint run_end;
     late_start = 1000;
     window = 64 * 6;
-    watchdog_ns = 90000.0;
+    watchdog_ns = 200000.0;
     base = cycle + 10;
     for (int k = 0; k < LANES; k++) begin
       case (lock_case(k))
@@ -921,9 +1088,9 @@ module ccb_tb;
         end
         LOCK_DISPLACED: begin
           start_lane(k, NOMINAL_NUM, NOMINAL_DEN, 0, base, 100, 4096);
-          override_set[k] = 1;
-          override_index[k] = 100 + 1000;
-          override_kind[k] = KIND_START;
+          override_set[k][0] = 1;
+          override_index[k][0] = 100 + 1000;
+          override_kind[k][0] = KIND_START;
           disturb_set[k][0] = 1;
           disturb_index[k][0] = 100 + 1000;
           disturb_set[k][1] = 1;
@@ -931,9 +1098,9 @@ module ccb_tb;
         end
         LOCK_MISSING: begin
           start_lane(k, NOMINAL_NUM, NOMINAL_DEN, 0, base, 100, 4096);
-          override_set[k] = 1;
-          override_index[k] = 100 + HYPERFRAME_BLOCKS;
-          override_kind[k] = KIND_DATA;
+          override_set[k][0] = 1;
+          override_index[k][0] = 100 + HYPERFRAME_BLOCKS;
+          override_kind[k][0] = KIND_DATA;
           disturb_set[k][0] = 1;
           disturb_index[k][0] = 100 + HYPERFRAME_BLOCKS;
         end
@@ -1042,6 +1209,191 @@ module ccb_tb;
         fail($sformatf("lane %0d (%s) not running in order at the end", k, lock_case(k).name()));
       end
     end
+
+    // HYPERFRAME COUNTER
+    hyperframe_lanes = 0;
+    for (int k = 0; k < LANES; k++) begin
+      check_hyperframe(k, "after one hyperframe");
+    end
+    if (hyperframe_lanes < 24) begin
+      fail($sformatf("only %0d lanes past a hyperframe boundary in place", hyperframe_lanes));
+    end
+    note($sformatf("%0d lanes past a hyperframe boundary in place", hyperframe_lanes));
+
+    reset_between_cases();
+    run_lane_errors();
+  endtask
+
+  // The counter is checked against the model before and after the read, so a start block that
+  // arrives during the read is not a failure.
+  int hyperframe_lanes = 0;
+
+  task automatic check_hyperframe(int k, string what);
+    int earlier;
+    bit known;
+    logic [31:0] data;
+    earlier = model_hyperframe[k];
+    known = model_valid[k] && model_aligned[k];
+    read_register(lane_address(k, LANE_STATUS), data);
+    if (!known || !model_valid[k] || !model_aligned[k]) return;
+    if (int'(data[31:24]) != earlier && int'(data[31:24]) != model_hyperframe[k]) begin
+      fail($sformatf("lane %0d: LANE_STATUS hyperframe %0d %s, expected %0d", k, data[31:24], what, model_hyperframe[k]));
+    end
+    if (data[1] !== 1'b1) begin
+      fail($sformatf("lane %0d: not aligned %s", k, what));
+    end
+    if (model_hyperframe[k] > 0) hyperframe_lanes++;
+  endtask
+
+  function automatic void clear_stimulus(int k);
+    for (int i = 0; i < 3; i++) override_set[k][i] = 0;
+    for (int i = 0; i < 4; i++) begin
+      error_from[k][i] = 32'hFFFF_FFFF;
+      error_to[k][i] = 0;
+    end
+    for (int i = 0; i < 2; i++) disturb_set[k][i] = 0;
+    quiet_from[k] = 0;
+    quiet_to[k] = 0;
+  endfunction
+
+  // LANE ERRORS
+  // Every lane runs the same sequence at one block every other cycle, faster than the pace, so that
+  // error counters and sticky bits are checked on all lanes at once. Block numbers count from each
+  // lane's first block, which all lanes send in the same cycle.
+  localparam int unsigned DENSE_END    = 8000;    // a filler in every other block before this one
+  localparam int unsigned WINDOWS_FROM = 8700;    // header errors that keep lock
+  localparam int unsigned LOSS_BEFORE  = 11800;   // header errors that drop it
+  localparam int unsigned DISPLACED_AT = 17800;   // start block off the hyperframe grid
+  localparam int unsigned QUIET_END    = 18500;   // fillers again from here
+
+  function automatic longint block_cycle(int unsigned index);
+    return base + 1 + 2 * longint'(index);
+  endfunction
+
+  task automatic run_lane_errors();
+    logic [31:0] data;
+    int unsigned lock_block;
+    int unsigned first_window;
+    int unsigned loss_end;
+    int unsigned realigned_latest;
+    longint outputs_before [LANES];
+    base = cycle + 10;
+    for (int k = 0; k < LANES; k++) begin
+      clear_stimulus(k);
+      start_lane(k, 1, 2, 0, base, 32'h7FFF_FFFF, 2, 1 + (k * 7) % 13, 4);
+      start_at_lock[k] = 1;
+      relock_start[k] = 1;
+      quiet_from[k] = DENSE_END;
+      quiet_to[k] = QUIET_END;
+      override_set[k][2] = 1;
+      override_index[k][2] = DISPLACED_AT;
+      override_kind[k][2] = KIND_START;
+    end
+    schedule_sync(base + 2, 12'd0);
+
+    // LOCK
+    // The first start block follows the block that completes lock, so a lock even one header early
+    // aligns the lane on the start block placed in that block, and counts a misalignment.
+    wait_until(block_cycle(900));
+    for (int k = 0; k < LANES; k++) begin
+      if (!model_valid[k] || !model_lock[k] || planned_start[k] == 0) begin
+        fail($sformatf("lane %0d: no lock in the model by block 900", k));
+        return;
+      end
+      lock_block = model_lock_index[k];
+      first_window = lock_block + 1 + 64 * ((WINDOWS_FROM - lock_block - 1 + 63) / 64);
+      error_from[k][0] = first_window + 20;
+      error_to[k][0] = first_window + 34;
+      error_from[k][1] = first_window + 64 + 56;
+      error_to[k][1] = first_window + 64 + 71;
+      error_from[k][2] = first_window + 192 + 49;
+      error_to[k][2] = first_window + 192 + 63;
+      loss_end = lock_block + 64 * ((LOSS_BEFORE - lock_block) / 64);
+      error_from[k][3] = loss_end - 15;
+      error_to[k][3] = loss_end;
+      if (!synced[k] || first_start_out[k] != planned_start[k]) begin
+        fail($sformatf("lane %0d: output began at start block %0d, expected %0d right after lock", k,
+                       first_start_out[k], planned_start[k]));
+      end
+    end
+
+    // DELETES
+    // Half of the blocks are fillers, so every block beyond the pace deletes one.
+    wait_until(block_cycle(DENSE_END));
+    for (int k = 0; k < LANES; k++) begin
+      if (!synced[k] || disturbed[k]) fail($sformatf("lane %0d not running in order with dense fillers", k));
+      tolerant[k] = 1;
+      disturbed[k] = 1;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      write_register(lane_address(k, LANE_CONTROL), 32'h000C_0101);
+      model_slip_wait[k] = 12;
+    end
+
+    // RELOCK
+    wait_until(block_cycle(LOSS_BEFORE + 1300));
+    realigned_latest = 0;
+    for (int k = 0; k < LANES; k++) begin
+      if (!model_valid[k] || !model_lost[k] || !model_lock[k] || planned_start[k] <= LOSS_BEFORE) begin
+        fail($sformatf("lane %0d: no loss and relock in the model", k));
+        return;
+      end
+      if (planned_start[k] > realigned_latest) realigned_latest = planned_start[k];
+    end
+    if (realigned_latest + 4096 + 200 > DISPLACED_AT) begin
+      fail($sformatf("relock at block %0d leaves no room for the filler spacing check", realigned_latest));
+    end
+
+    // OVERFLOW AFTER RESTART
+    // The restarted lane overflows again at once. Fewer than 4096 aligned blocks have passed since it
+    // realigned, although the filler gap began well before lock was lost.
+    wait_until(block_cycle(realigned_latest + 700));
+    for (int k = 0; k < LANES; k++) begin
+      outputs_before[k] = outputs_total[k];
+    end
+    for (int k = 0; k < LANES; k++) begin
+      expect_status(k, 32'h0000_0503 | (32'(model_hyperframe[k]) << 24), 32'hFF00_0F07,
+                    "after relock and a second overflow");
+      if (last_start_out[k] != planned_start[k]) begin
+        fail($sformatf("lane %0d: restarted at start block %0d, expected %0d", k, last_start_out[k], planned_start[k]));
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (outputs_total[k] != outputs_before[k]) begin
+        fail($sformatf("lane %0d: %0d blocks sent after an overflow", k, outputs_total[k] - outputs_before[k]));
+      end
+    end
+
+    // COUNTERS
+    wait_until(block_cycle(QUIET_END + 100));
+    for (int k = 0; k < LANES; k++) begin
+      if (model_misaligned[k] != 1 || !model_aligned[k]) begin
+        fail($sformatf("lane %0d: the model shows %0d misalignments", k, model_misaligned[k]));
+      end
+      if (deletes_total[k] < 2048) begin
+        fail($sformatf("lane %0d: only %0d deletes with dense fillers", k, deletes_total[k]));
+      end
+      if (last_start_out[k] != DISPLACED_AT) begin
+        fail($sformatf("lane %0d: last restart at start block %0d, expected %0d", k, last_start_out[k], DISPLACED_AT));
+      end
+      expect_status(k, 32'h0000_0F03 | (32'(model_hyperframe[k]) << 24), 32'hFF00_0F07, "with every sticky bit set");
+      expect_lane(k, ERROR_COUNT, {16'(model_misaligned[k]), 16'd3}, "ERROR_COUNT after three overflows");
+      expect_lane(k, SLIP_COUNT, 32'(model_slips[k]), "SLIP_COUNT after lock, loss and relock");
+      if (slips_requested[k] != model_slips[k]) begin
+        fail($sformatf("lane %0d: %0d slip pulses, the model requests %0d", k, slips_requested[k], model_slips[k]));
+      end
+      expect_lane(k, FILLER_COUNT, {16'(deletes_total[k]), 16'(inserts_total[k])}, "FILLER_COUNT of a stopped lane");
+      expect_lane(k, FILL, 0, "FILL of a stopped lane");
+
+      // STICKY BITS
+      write_register(lane_address(k, LANE_STATUS), 32'h0000_0F00, 4'b1101);
+      write_register(lane_address(k, LANE_STATUS), 32'h0000_0500, 4'b0010);
+      expect_status(k, 32'h0000_0A03, 32'h0000_0F07, "after clearing lock_lost and overflow");
+      write_register(lane_address(k, LANE_STATUS), 32'h0000_0A00, 4'b0010);
+      expect_status(k, 32'h0000_0003, 32'h0000_0F07, "after clearing misaligned and filler_sparse");
+    end
+    note($sformatf("lane 0: start at block %0d after lock, %0d slips, %0d deletes, %0d inserts", first_start_out[0],
+                   model_slips[0], deletes_total[0], inserts_total[0]));
   endtask
 
   // CORE RESET
@@ -1204,6 +1556,110 @@ module ccb_tb;
     restart_traffic("after the stepped core resets");
     check_running_lanes("after the stepped core resets");
     note($sformatf("first transfer without error started at most %0.1f ns after core reset release", longest_recovery));
+
+    // RESET BEHIND A BACK-TO-BACK TRANSFER
+    // The pulse is timed from the first transfer's PREADY, so that the reset state reaches the APB
+    // domain while the second transfer waits for the first handshake to close.
+    errors_seen = 0;
+    for (int offset = 0; offset <= 39; offset += 3) begin
+      back_to_back_reset_trial(offset, errors_seen);
+    end
+    note($sformatf("%0d second transfers of a pair ended with PSLVERR", errors_seen));
+
+    // TEST MODE
+    // The internal resets follow the reset ports, so a pulse of a few cycles resets the core at once.
+    test_mode = 1;
+    write_register(PHY_ENABLE_ADDRESS, 32'hFFFF_FFFF);
+    write_register(lane_address(15, LANE_CONTROL), 32'h0027_0101);
+    write_register(lane_address(16, LANE_CONTROL), 32'h0026_0301);
+    wait_cycles(5);
+    if (lane_phy_enable !== '1) begin
+      fail($sformatf("lane_phy_enable %08h before the test mode reset", lane_phy_enable));
+    end
+    pulse_core_reset(5.0 * core_period);
+    wait_cycles(12);
+    if (lane_phy_enable !== '0 || fabric_valid !== '0) begin
+      fail($sformatf("lane_phy_enable %08h, fabric_valid %08h after a test mode core reset", lane_phy_enable, fabric_valid));
+    end
+    await_any_completion("a test mode core reset");
+    expect_register(PHY_ENABLE_ADDRESS, 0, "PHY_ENABLE after a test mode core reset");
+    expect_register(TIME_STATUS_ADDRESS, 0, "TIME_STATUS after a test mode core reset");
+    expect_lane(15, LANE_CONTROL, LANE_CONTROL_RESET, "LANE_CONTROL after a test mode core reset");
+    expect_lane(16, LANE_CONTROL, LANE_CONTROL_RESET, "LANE_CONTROL after a test mode core reset");
+
+    // A write still requested when the short reset ends must not be executed after it.
+    for (int offset = 16; offset <= 30; offset += 2) begin
+      test_mode_reset_trial(offset);
+    end
+    restart_traffic("after the test mode core resets");
+    check_running_lanes("after the test mode core resets");
+    test_mode = 0;
+    wait_cycles(200);
+    expect_all_synced("after leaving test mode");
+  endtask
+
+  task automatic back_to_back_reset_trial(int offset, inout int errors_seen);
+    apb_transfer_t transfers [$];
+    logic [31:0] results [$];
+    bit errors [$];
+    logic [15:0] address;
+    address = lane_address(15, LANE_CONTROL);
+    transfers.push_back(transfer(1, address, 32'h002A_0101, 4'hF));
+    transfers.push_back(transfer(0, address, 0, 0));
+    fork
+      u_apb.chain(transfers, results, errors);
+      begin
+        @(posedge apb_pready);
+        #(real'(offset) * core_period + 0.23);
+        pulse_core_reset(5.0);
+      end
+    join
+    if (results.size() != 2) begin
+      fail($sformatf("back-to-back pair with a core reset %0d cycles after PREADY ended early", offset));
+    end else begin
+      if (errors[0]) begin
+        fail($sformatf("first transfer of a pair ended with PSLVERR before the core reset (offset %0d)", offset));
+      end
+      if (!errors[1] && results[1] != 32'h002A_0101) begin
+        fail($sformatf("read after a write, core reset %0d cycles after its PREADY, returned %08h with OKAY", offset, results[1]));
+      end
+      if (errors[1]) errors_seen++;
+    end
+    wait (core_rst_n === 1'b1);
+    await_core_domain(core_rise_time, $sformatf("a core reset %0d cycles after a back-to-back write", offset));
+    expect_register(address, LANE_CONTROL_RESET, $sformatf("LANE_CONTROL after a core reset %0d cycles after a write", offset));
+  endtask
+
+  // The core reset state still reaches the APB domain in test mode, and no time is stated for it.
+  task automatic await_any_completion(string what);
+    logic [31:0] data;
+    bit error;
+    for (int attempt = 0; attempt <= 40; attempt++) begin
+      u_apb.access(0, BRIDGE_ID_ADDRESS, '0, 4'h0, data, error);
+      if (!error) begin
+        if (data != BRIDGE_ID_VALUE) fail($sformatf("BRIDGE_ID read %08h after %s", data, what));
+        return;
+      end
+    end
+    fail($sformatf("core domain still in reset after %s", what));
+  endtask
+
+  task automatic test_mode_reset_trial(int offset);
+    logic [31:0] data;
+    bit error;
+    logic [15:0] address;
+    address = lane_address(15, LANE_CONTROL);
+    fork
+      u_apb.access(1, address, 32'h0031_0101, 4'hF, data, error);
+      begin
+        @(posedge apb_clk);
+        #(real'(offset) * core_period + 0.23);
+        pulse_core_reset(5.0 * core_period);
+      end
+    join
+    wait (core_rst_n === 1'b1);
+    await_any_completion($sformatf("a test mode core reset %0d cycles into a write", offset));
+    expect_register(address, LANE_CONTROL_RESET, $sformatf("LANE_CONTROL after a test mode core reset %0d cycles into a write (error %0d)", offset, error));
   endtask
 
   // APB RESET
@@ -1255,6 +1711,37 @@ module ccb_tb;
     expect_all_synced("after the APB resets");
     check_running_lanes("after the APB resets");
     expect_register(TIME_CONTROL_ADDRESS, 32'h1, "TIME_CONTROL after APB resets");
+
+    // TEST MODE
+    // The APB reset follows its port, so the slave is idle from the first reset edge and takes a
+    // transfer in the first cycle after the port rises.
+    test_mode = 1;
+    u_apb.direct_reset = 1;
+    for (int offset = -2; offset <= 40; offset += 6) begin
+      fork
+        u_apb.access(1, lane_address(15, LANE_CONTROL), 32'h0033_0101, 4'hF, data, error);
+        begin
+          @(posedge apb_clk);
+          #(APB_PERIOD + real'(offset) * core_period + 0.31);
+          apb_rst_n = 0;
+          #(((offset % 4 == 0) ? 3.0 : 6.0) * APB_PERIOD + 2.2);
+          apb_rst_n = 1;
+        end
+      join
+      u_apb.access(0, lane_address(31, LANE_CONTROL), '0, 4'h0, data, error);
+      if (error || data != 32'h0024_0101) begin
+        fail($sformatf("read in the first cycle after a test mode APB reset %0d cycles into a write: %08h, error %0d", offset, data, error));
+      end
+      read_register(lane_address(15, LANE_CONTROL), data);
+      if (data != old_value && data != 32'h0033_0101) begin
+        fail($sformatf("LANE_CONTROL %08h after a write cut by a test mode APB reset", data));
+      end
+      write_register(lane_address(15, LANE_CONTROL), old_value);
+    end
+    test_mode = 0;
+    u_apb.direct_reset = 0;
+    expect_all_synced("after the test mode APB resets");
+    check_running_lanes("after the test mode APB resets");
   endtask
 
   // REGISTERS
@@ -1383,6 +1870,61 @@ module ccb_tb;
     end
     expect_register(16'h0003, BRIDGE_ID_VALUE, "BRIDGE_ID at byte address 3");
     expect_register(FRAME_LENGTH_ADDRESS + 16'h2, 32'h0012_0000, "FRAME_LENGTH at byte offset 2");
+
+    // BACK-TO-BACK TRANSFERS
+    // Each transfer starts while the previous handshake is still closing, so it must wait for it.
+    begin
+      apb_transfer_t transfers [$];
+      logic [31:0] expected [$];
+      bit expect_error [$];
+      logic [31:0] control [LANES];
+      logic [31:0] results [$];
+      bit errors [$];
+      logic [31:0] value;
+      logic [3:0] strobe;
+      int other;
+      for (int k = 0; k < LANES; k++) begin
+        control[k] = unique_control(k) & LANE_CONTROL_MASK;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        value = {8'h00, 8'(k * 5 + 3), 1'b0, 7'(k + 2), 7'h00, 1'(k % 2 == 0)};
+        strobe = (k % 3 == 0) ? 4'b0010 : 4'b1111;
+        transfers.push_back(transfer(1, lane_address(k, LANE_CONTROL), value, strobe));
+        expected.push_back(0);
+        expect_error.push_back(0);
+        control[k] = merge_bytes(control[k], value, strobe) & LANE_CONTROL_MASK;
+        transfers.push_back(transfer(0, lane_address(k, LANE_CONTROL), 0, 0));
+        expected.push_back(control[k]);
+        expect_error.push_back(0);
+        other = (k + 13) % LANES;
+        transfers.push_back(transfer(0, lane_address(other, LANE_CONTROL), 0, 0));
+        expected.push_back(control[other]);
+        expect_error.push_back(0);
+        if (k % 4 == 3) begin
+          transfers.push_back(transfer(1, 16'h0118, 32'hFFFF_FFFF, 4'hF));
+          expected.push_back(0);
+          expect_error.push_back(1);
+        end else begin
+          transfers.push_back(transfer(0, BRIDGE_ID_ADDRESS, 0, 0));
+          expected.push_back(BRIDGE_ID_VALUE);
+          expect_error.push_back(0);
+        end
+      end
+      u_apb.chain(transfers, results, errors);
+      if (results.size() != transfers.size()) begin
+        fail($sformatf("%0d of %0d back-to-back transfers completed", results.size(), transfers.size()));
+      end else begin
+        foreach (transfers[i]) begin
+          if (results[i] != expected[i] || errors[i] != expect_error[i]) begin
+            fail($sformatf("back-to-back transfer %0d to 16'h%04h: read %08h error %0d, expected %08h error %0d", i,
+                           transfers[i].address, results[i], errors[i], expected[i], expect_error[i]));
+          end
+        end
+      end
+      for (int k = 0; k < LANES; k++) begin
+        expect_lane(k, LANE_CONTROL, control[k], "LANE_CONTROL after back-to-back transfers");
+      end
+    end
 
     // TIME BASE
     write_register(FRAME_LENGTH_ADDRESS, 32'd1000);
@@ -1699,6 +2241,7 @@ module ccb_tb;
                        window_deletes[k], case_name[lane_case[k]], case_word(k, 53), case_word(k, 54)));
       end
       check_filler_count(k);
+      check_hyperframe(k, $sformatf("after case %s", case_name[lane_case[k]]));
     end
 
     // TIME BASE

@@ -83,6 +83,54 @@ module ccb_tb_apb
     apb_penable <= 0;
   endtask
 
+  // BACK-TO-BACK TRANSFERS
+  // Each setup phase follows the previous transfer's completing edge with no idle cycle.
+  task automatic chain(input apb_transfer_t transfers [$], output logic [31:0] read_data [$], output bit errors [$]);
+    read_data = {};
+    errors = {};
+    aborted = 0;
+    @(posedge apb_clk);
+    foreach (transfers[i]) begin
+      setup_time = $realtime;
+      access_cycles = 0;
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= transfers[i].write;
+      apb_paddr <= transfers[i].address;
+      apb_pwdata <= transfers[i].data;
+      apb_pstrb <= transfers[i].write ? transfers[i].strobe : 4'b0000;
+      apb_pprot <= 3'b010;
+      @(posedge apb_clk);
+      apb_penable <= 1;
+      forever begin
+        @(posedge apb_clk);
+        if (!apb_rst_n) begin
+          aborted = 1;
+          break;
+        end
+        access_cycles++;
+        if (apb_pready) begin
+          break;
+        end
+        if (access_cycles >= HANG_CYCLES) begin
+          fail($sformatf("APB transfer %0d of a chain to 16'h%04h hung", i, transfers[i].address));
+          break;
+        end
+      end
+      if (aborted || !apb_pready) begin
+        break;
+      end
+      read_data.push_back(apb_prdata);
+      errors.push_back(apb_pslverr);
+      if ((apb_pslverr || transfers[i].write) && apb_prdata != 0) begin
+        fail($sformatf("APB transfer %0d of a chain to 16'h%04h completed with read data %08h", i,
+                       transfers[i].address, apb_prdata));
+      end
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+  endtask
+
   task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     logic [31:0] ignored;
     bit error;
@@ -111,13 +159,15 @@ module ccb_tb_apb
 
   // RESET BEHAVIOUR
   // No transfer is accepted while the APB domain is in reset, so PREADY must stay low from the
-  // third edge of an APB reset (the synchronizer's delay) until the reset input rises.
+  // fourth edge of an APB reset (the synchronizer's delay) until the reset input rises.
+  // With test_mode set the reset bypasses its synchronizer, so PREADY is low from the second edge.
   int reset_edges = 0;
+  bit direct_reset = 0;
 
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       reset_edges++;
-      if (reset_edges > 3 && apb_pready !== 1'b0) begin
+      if (reset_edges > (direct_reset ? 1 : 3) && apb_pready !== 1'b0) begin
         fail("apb_pready not low during APB reset");
       end
     end else begin

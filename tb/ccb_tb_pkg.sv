@@ -45,6 +45,13 @@ package ccb_tb_pkg;
   localparam longint unsigned OFFSET_DEN    = 531250000;
   localparam int DECISION_TO_FABRIC         = 5;
 
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } apb_transfer_t;
+
   typedef enum logic [1:0] {
     KIND_DATA,
     KIND_START,
