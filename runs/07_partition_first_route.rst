@@ -1,7 +1,7 @@
 First route of the partition
 ============================
 
-We took the placed partition (commit 7c3b767 with the new stage scripts, not yet committed) through scan stitching, the clock tree, global and detailed routing, fill and streaming with `make partition-views`, eight threads, both corners loaded from the clock tree on.
+We took the placed partition (the flow of commit ba8f35a) through scan stitching, the clock tree, global and detailed routing, fill and streaming with `make partition-views`, eight threads, both corners loaded from the clock tree on.
 
 Scan and clock tree
 -------------------

@@ -3,10 +3,10 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 02,ccb_partition,7c3b767,placement,86.4,0.0,-8.5,0,,4193,"18,617 cells, ideal clocks, SLVT 0%, outline 87.264 x 86.400 um"
 03,kearsarge_ccb,0b2e289,synthesis,,,,,,2087,"spine 14,108 cells (2,422 pass-through buffers), partitions as black boxes"
 04,kearsarge_ccb,0b2e289,placement,40.7,0.0,,,,,"provisional partition abstract, ideal clocks; row 3 tap-to-north hop +411 ps"
-05,ccb_partition,7c3b767,clock tree,4.9,0.0,7.7,,,4769,"24,547 cells after 4,070 hold buffers; placement parasitics, SS and FF loaded; 8 chains stitched"
-06,ccb_partition,7c3b767,global route,-27.6,-57.8,1.7,0,,4798,"24,940 cells; -85.3 ps before repair; worst paths end on clock gate enables"
-07,ccb_partition,7c3b767,detailed route,-15.0,-19.6,-4.4,0,0,4798,"extracted; 0 router violations after 20 passes; Vt swap on the routed wires crashed (segmentation fault), so not applied"
-08,kearsarge_ccb,7c3b767,power grid,,,,,,,"M8 in the partitions' macro grid between their M6 pairs; pdngen and check_power_grid clean on VDD and VSS; provisional abstract of the 87.264 x 86.400 um outline"
-09,kearsarge_ccb,7c3b767,scan,,,,,,,"17 chains: 5,481 spine flops, 64 partition chains of 36,496 flops, 128 lockup latches"
-10,kearsarge_ccb,7c3b767,clock tree,34.4,0.0,5.0,,,3756,"real partition views; own partition trunk, pins within 2.0 ps; spine mean arrival 509.0 ps at SS; placement parasitics"
-11,kearsarge_ccb,7c3b767,global route,9.8,0.0,5.0,0,,3765,"real partition views; M3 to M7 derated 10%; 801,612 um of wire; estimate from global-route parasitics"
+05,ccb_partition,ba8f35a,clock tree,4.9,0.0,7.7,,,4769,"24,547 cells after 4,070 hold buffers; placement parasitics, SS and FF loaded; 8 chains stitched"
+06,ccb_partition,ba8f35a,global route,-27.6,-57.8,1.7,0,,4798,"24,940 cells; -85.3 ps before repair; worst paths end on clock gate enables"
+07,ccb_partition,ba8f35a,detailed route,-15.0,-19.6,-4.4,0,0,4798,"extracted; 0 router violations after 20 passes; Vt swap on the routed wires crashed (segmentation fault), so not applied"
+08,kearsarge_ccb,45aaa9b,power grid,,,,,,,M8 in the partitions' macro grid between their M6 pairs; pdngen and check_power_grid clean on VDD and VSS; provisional abstract of the 87.264 x 86.400 um outline
+09,kearsarge_ccb,45aaa9b,scan,,,,,,,"17 chains: 5,481 spine flops, 64 partition chains of 36,496 flops, 128 lockup latches"
+10,kearsarge_ccb,45aaa9b,clock tree,34.4,0.0,5.0,,,3756,"real partition views; own partition trunk, pins within 2.0 ps; spine mean arrival 509.0 ps at SS; placement parasitics"
+11,kearsarge_ccb,45aaa9b,global route,9.8,0.0,5.0,0,,3765,"real partition views; M3 to M7 derated 10%; 801,612 um of wire; estimate from global-route parasitics"
