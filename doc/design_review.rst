@@ -56,7 +56,7 @@ The plan was reviewed before design work by reading only, against the requiremen
      - Lane wires crossed the SRAM columns on M5 and M6, but M5 is vertical and M1 to M4 are blocked over the SRAMs, so only M6 could cross, and the east column needed about 480 of its 535 free M6 tracks.
      - moderate
      - Facing SRAM pairs flush with the north and south edges, with the flow running west to east between them, so no signal crosses a macro.
-     - partition placement and global route, congestion map and layout picture in `doc/pictures/`
+     - partition placement and global route (no overflow), congestion map and layout picture in `doc/pictures/`, and `scripts/sram_crossings.py` on the routed partition (run 07: the router still takes 504 nets over the SRAMs on M6 and 52 on M5, by choice, not for want of tracks)
    * - R10
      - The north output station clocked at the row-0 partition's latency was said to leave too little of the 470 ps output budget.
      - none

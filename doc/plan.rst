@@ -296,7 +296,7 @@ The die is a west column of four partitions, the spine, and the east column, whi
 - spine about 120 um wide over the full height, set by the 2,208 fabric pins on its north edge (M3, M5 and M7, two tracks or more apart);
 - die about 324 x 413 um.
 
-Inside the partition (R0 view) the four SRAMs form two facing pairs, one flush with the north edge (lanes 0 and 1) and one flush with the south edge (lanes 2 and 3). In each pair the left SRAM is MY and the right one R0, so their pins, all on the left edge in M4, face each other across a gap of about 18 um. The fill loops, pointers, flag arrays and SRAM port registers of the pair's two lanes sit in that gap. Front ends and aligners lie west of the pairs near the lane pins, and read data registers, compensators, delay monitors and output registers lie east of them near the spine edge, with the band between the pairs carrying the flow from west to east. M1 to M4 are blocked over the SRAMs and M5 is vertical, so this arrangement lets no signal cross a macro.
+Inside the partition (R0 view) the four SRAMs form two facing pairs, one flush with the north edge (lanes 0 and 1) and one flush with the south edge (lanes 2 and 3). In each pair the left SRAM is MY and the right one R0, so their pins, all on the left edge in M4, face each other across a gap of about 18 um. The fill loops, pointers, flag arrays and SRAM port registers of the pair's two lanes sit in that gap. Front ends and aligners lie west of the pairs near the lane pins, and read data registers, compensators, delay monitors and output registers lie east of them near the spine edge, with the band between the pairs carrying the flow from west to east. M1 to M4 are blocked over the SRAMs and M5 is vertical, so this arrangement needs no signal to cross a macro. The router may still pass over an SRAM on M5 and M6 where those layers are free: in the first routed partition (run 07) 504 nets cross the SRAMs on M6 and 52 on M5 (`scripts/sram_crossings.py`), with M6 at 34% use and no overflow.
 
 Lane ports are on the partition's outer (west) edge. Fabric data, the register bus, the time bus, clock, reset and scan are on its spine (east) edge, with the clock pin at mid-height. At the top the fabric bus leaves on the north edge, lanes 0 to 15 enter on the west edge and lanes 16 to 31 on the east edge, and APB, frame timing, clocks, resets and scan enter on the south edge. In the spine each row has a tap station against both partitions' spine edges, the north station and fabric pins occupy the north end, and the APB slave, time base and reset control sit at the south end.
 
