@@ -1643,3 +1643,16 @@ sources.VSS = [
   ["M9", 272.500, 365.760],
   ["M9", 272.500, 367.760],
 ]
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+name = "xcheck_lost_reset"
+patch = "tests/faults/xcheck_lost_reset.patch"
+command = "make xcheck"
+says = "unknown control output"
+
+[[fault]]
+name = "slvt_share_over"
+patch = "tests/faults/slvt_share_over.patch"
+command = "make slvt-share NETLIST=tests/cases/slvt_share_cells.v NETLIST_TOP=slvt_share_cells"
+says = "is over the limit"
