@@ -10,3 +10,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,kearsarge_ccb,45aaa9b,scan,,,,,,,"17 chains: 5,481 spine flops, 64 partition chains of 36,496 flops, 128 lockup latches"
 10,kearsarge_ccb,45aaa9b,clock tree,34.4,0.0,5.0,,,3756,"real partition views; own partition trunk, pins within 2.0 ps; spine mean arrival 509.0 ps at SS; placement parasitics"
 11,kearsarge_ccb,45aaa9b,global route,9.8,0.0,5.0,0,,3765,"real partition views; M3 to M7 derated 10%; 801,612 um of wire; estimate from global-route parasitics"
+20,kearsarge_ccb,45aaa9b,detailed route,,,,,,,"stopped at 30% of the first iteration after about 55 minutes (2,026 markers so far) to free the cores; no result"
