@@ -34,7 +34,7 @@ define part_stage
 endef
 
 .PHONY: partition-synth partition-outline partition-floorplan partition-pdn partition-global-place \
-  partition-place partition-pictures partition-early partition-check partition-check-rejects \
+  partition-place partition-pictures partition-early partition-eco partition-check partition-check-rejects \
   partition-ci part-force partition-scan partition-cts partition-route partition-final partition-views partition partition-check-scan
 
 part-force:
@@ -82,10 +82,19 @@ $(PART_BUILD)/5_4_route.odb: $(PART_BUILD)/5_3_global_route.odb part-force
 
 $(PART_BUILD)/5_4_route.spef: $(PART_BUILD)/5_4_route.odb part-force
 	$(call part_stage,extract,$< flow/partition/extract.tcl $(PART_COMMON),\
-	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/extract.tcl)
+	  $(PART_ENV) EXTRACT_STAGE=5_4_route $(OPENROAD_RUN) flow/partition/extract.tcl)
 
-$(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_4_route.spef part-force
-	$(call part_stage,final,$< $(PART_BUILD)/5_4_route.odb flow/partition/final.tcl flow/common/scan_stitch.tcl $(PART_SDC) $(PART_LATE),\
+# The ECO stage repairs what the extracted wires still miss, and reroutes only the nets that it touched.
+$(PART_BUILD)/5_5_eco.odb: $(PART_BUILD)/5_4_route.spef part-force
+	$(call part_stage,eco,$< $(PART_BUILD)/5_4_route.odb flow/partition/eco.tcl $(PART_SDC) $(PART_LATE),\
+	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/eco.tcl)
+
+$(PART_BUILD)/5_5_eco.spef: $(PART_BUILD)/5_5_eco.odb part-force
+	$(call part_stage,extract_eco,$< flow/partition/extract.tcl $(PART_COMMON),\
+	  $(PART_ENV) EXTRACT_STAGE=5_5_eco $(OPENROAD_RUN) flow/partition/extract.tcl)
+
+$(PART_BUILD)/6_final.odb: $(PART_BUILD)/5_5_eco.spef part-force
+	$(call part_stage,final,$< $(PART_BUILD)/5_5_eco.odb flow/partition/final.tcl flow/common/scan_stitch.tcl $(PART_SDC) $(PART_LATE),\
 	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/final.tcl)
 
 # The SRAM has no layout, so its cell stays empty in the stream. Cells are kept as instances.
@@ -111,6 +120,7 @@ partition-place: $(PART_BUILD)/5_place.odb
 partition-scan: $(PART_BUILD)/5_1_scan.odb
 partition-cts: $(PART_BUILD)/5_2_cts.odb
 partition-route: $(PART_BUILD)/5_4_route.odb
+partition-eco: $(PART_BUILD)/5_5_eco.odb
 partition-final: $(PART_BUILD)/6_final.gds
 partition-views: $(PART_VIEWS)/ccb_partition.lef
 partition: partition-views

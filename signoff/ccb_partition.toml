@@ -13,10 +13,13 @@ sdc = ["sdc/ccb_partition_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+[vars]
+build = "build/ccb_partition"
+
 [files]
-synth = "build/ccb_partition/1_synth.v"
-odb = "build/ccb_partition/6_final.odb"
-gds = "build/ccb_partition/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

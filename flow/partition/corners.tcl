@@ -18,3 +18,16 @@ proc read_corner_libraries {} {
 proc free_test_controls {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
+
+# Setup is repaired in LVT and RVT first. SLVT is released only where that falls short of the margin, and is barred
+# again afterwards, so that hold and electrical repair never insert it.
+proc repair_setup {margin} {
+  global dont_use_cells
+  repair_timing -setup -setup_margin $margin -repair_tns 100
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use [get_lib_cells $dont_use_cells]
+    repair_timing -setup -setup_margin $margin -repair_tns 100
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}

@@ -45,7 +45,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink
   -repair_clock_nets
 
 # SRAM CLOCK PINS ON
-# Each pin goes on the leaf net of the nearest flop whose clock passes no clock gate.
+# Each SRAM gets a leaf buffer of its own, driven from the net above the leaf of its nearest ungated flop, so that it is
+# clocked with the flops. Its two clock pins (50 fF) hung straight on a leaf net took that leaf's sinks to 91 ps of slew.
 proc ungated {net} {
   while 1 {
     set driver [$net getFirstOutput]
@@ -76,8 +77,14 @@ proc leaf_nets {} {
   return $leaves
 }
 set leaves [leaf_nets]
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_pins {}
 foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
+  dict lappend sram_pins [$iterm getInst] $iterm
+}
+set index 0
+dict for {sram iterms} $sram_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
     lassign $leaf flop net
@@ -88,9 +95,25 @@ foreach iterm $sram_clocks {
       set best_net $net
     }
   }
-  $iterm connect $best_net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best_net getName], [format %.1f [expr {double($best) / $dbu}]] um from its flop"
+  set leaf_buffer [[$best_net getFirstOutput] getInst]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+
+  # The buffer goes 1.5 um into the gap beside the pin column, and legalization follows.
+  set toward_gap [expr {2 * $x < [[$block getDieArea] xMax] ? 1 : -1}]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$index]
+  set sram_net [odb::dbNet_create $block clknet_sram_$index]
+  $sram_net setSigType CLOCK
+  $buffer setLocation [expr {$x + $toward_gap * round(1.5 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $sram_net
+  foreach iterm $iterms {
+    $iterm connect $sram_net
+  }
+  puts "[$sram getName] clocked by [$buffer getName] from [$parent_net getName], beside the leaf [$best_net getName]"
+  incr index
 }
+global_connect
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which is known only now.
@@ -106,7 +129,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Hold is repaired to 10 ps, because flat timing at the top reads hold inside the partition 4 to 6 ps worse.
-repair_timing -setup -repair_tns 100
+repair_setup 0
 repair_timing -hold -hold_margin 10
 global_connect
 

@@ -9,14 +9,14 @@ file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
 read_corner_libraries
-read_db $build_dir/5_4_route.odb
+read_db $build_dir/5_5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
 source $platform_dir/setRC.tcl
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_4_route.spef
+  read_spef -corner $corner $build_dir/5_5_eco.spef
 }
-write_stage_summary 5_4_route $report_dir
+write_stage_summary 5_5_eco_extracted $report_dir
 
 # FILL
 # Plain fillers only: decaps carry M1 shapes that can come too close to routed wires. The placer matches
@@ -62,5 +62,5 @@ puts -nonewline $handle $technology
 close $handle
 
 # EXTRACTED TIMING
-# The wires are those of the route stage, so its parasitics still hold.
+# The wires are those of the ECO stage, so its parasitics still hold.
 write_stage_summary 6_final $report_dir

@@ -64,10 +64,14 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.08 -halo_width_y 0.54
 
 # PINS
+# Pins are 0.192 um long. The first M5 strap pair stands at x = 0.300 um, and the M4 pads of its via stacks start
+# 0.248 um from the west edge, where a 0.240 um pin ended 8 nm short of them (M4.S.2 wants 40 nm).
+set pin_length 0.192
+
 proc place_column {ports edge bottom top} {
-  global partition_width
+  global partition_width pin_length
   set count [llength $ports]
-  set length 0.240
+  set length $pin_length
   set x [expr {$edge eq "west" ? $length / 2.0 : $partition_width - $length / 2.0}]
   set first_track [expr {int(ceil(($bottom - 0.012) / 0.048))}]
   set last_track [expr {int(floor(($top - 0.012) / 0.048))}]
@@ -115,8 +119,8 @@ set middle_bottom [expr {$clock_y - $middle_half}]
 set middle_top [expr {$clock_y + $middle_half}]
 place_column $upper_ports east [expr {$clock_y + 0.4}] $middle_top
 place_column $lower_ports east $middle_bottom [expr {$clock_y - 0.4}]
-place_pin -pin_name core_clk -layer M4 -location [list [expr {$partition_width - 0.120}] $clock_y] \
-  -pin_size {0.240 0.024} -placed_status
+place_pin -pin_name core_clk -layer M4 -location [list [expr {$partition_width - $pin_length / 2.0}] $clock_y] \
+  -pin_size [list $pin_length 0.024] -placed_status
 
 set fabric_share [expr {$middle_bottom / ($lanes / 2)}]
 for {set lane 0} {$lane < $lanes} {incr lane} {

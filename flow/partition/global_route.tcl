@@ -24,16 +24,21 @@ estimate_parasitics -global_routing
 write_stage_summary 5_3_global_route_first $report_dir
 
 # REPAIR ON ROUTED PARASITICS
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion_repaired.rpt
+# Two rounds, because legalization and rerouting after the first took 9 ps of hold, and the clock gate enables needed
+# a second setup pass. The slew margin keeps pins below the slow corner's 320 ps once the wires are extracted.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_setup 5
+  repair_timing -hold -hold_margin 14
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion_repaired_$round.rpt
+  estimate_parasitics -global_routing
+  write_stage_summary 5_3_global_route_round_$round $report_dir
+}
 check_placement -verbose
 check_supply_pins
-estimate_parasitics -global_routing
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this is expected to find nothing.

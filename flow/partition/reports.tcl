@@ -46,14 +46,17 @@ proc write_stage_summary {stage report_dir} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set slvt_cells 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   puts $handle "cells $cells, cell area [format %.0f $area] um2 (taps, fill and SRAMs left out)"
+  puts $handle "SLVT $slvt_cells cells, [format %.1f [expr {100.0 * $slvt_cells / $cells}]]% of cells"
 
   lassign [::clock_arrival::measure core_clk] name pins means
   if {[dict size $means]} {
