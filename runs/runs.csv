@@ -10,4 +10,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,kearsarge_ccb,45aaa9b,scan,,,,,,,"17 chains: 5,481 spine flops, 64 partition chains of 36,496 flops, 128 lockup latches"
 10,kearsarge_ccb,45aaa9b,clock tree,34.4,0.0,5.0,,,3756,"real partition views; own partition trunk, pins within 2.0 ps; spine mean arrival 509.0 ps at SS; placement parasitics"
 11,kearsarge_ccb,45aaa9b,global route,9.8,0.0,5.0,0,,3765,"real partition views; M3 to M7 derated 10%; 801,612 um of wire; estimate from global-route parasitics"
+12,ccb_partition,e38b23e,clock tree,4.9,0.0,7.7,,,3573,"second pass from the first pass's chains; SRAMs on their own leaf buffers; 3,864 hold buffers; 24,345 cells"
+13,ccb_partition,e38b23e,global route,6.3,0.0,12.4,0,,3667,"second pass; two repair rounds (-14.8 and -5.5 ps after the first); SLVT 0%; 25,632 cells; 179,732 um of wire"
+14,ccb_partition,e38b23e,detailed route,21.6,0.0,7.1,0,0,3667,second pass; extracted; 0 router violations after 16 passes (96 minutes); ECO stage found nothing to repair
 20,kearsarge_ccb,45aaa9b,detailed route,,,,,,,"stopped at 30% of the first iteration after about 55 minutes (2,026 markers so far) to free the cores; no result"
