@@ -6,14 +6,15 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 ## Status
 
-**Not signed off.** The RTL, testbench, reference model and constraints are complete, and the function checks pass at both levels. The partition has reached GDS with its hand-off views and one whole sign-off run, which left setup, hold, slew, clock slew and M4 pin spacing misses. The top has reached global route on the routed partition's views; its detailed routing, GDS and sign-off run are not done. RTL freeze has not been declared. Every open item stands in `signoff/pending` with its figure.
+**Not signed off.** The RTL, testbench, reference model and constraints are complete, and the function checks pass at both levels. The partition has reached GDS with its hand-off views and one whole sign-off run, which left setup, hold, slew, clock slew and M4 pin spacing misses (run 07). A second pass with the fixes (run 14, flow of commit e38b23e) is routed and extracted with setup, hold, slew and clock slew clean in a partial sign-off run, but its DRC was not finished and it is not yet the default build. The top has reached global route on the first pass's views; its detailed routing, GDS and sign-off run are not done (run 20). RTL freeze has not been declared. Every open item stands in `signoff/pending` with its figure.
 
-Figures come from commit `aec33b3` for function and from the runs named in the table for layout (see `runs/runs.csv`).
+Figures come from commit `aec33b3` for function (bench, mutants, coverage) and from the runs named in the table for layout (see `runs/runs.csv`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, partition | 0 or better | -15.0 ps after routing (two clock-gate enables) | run 07 |
-| hold at FF, partition | 0 or better | -4.4 ps after routing | run 07 |
+| setup at SS, partition | 0 or better | -15.0 ps after routing (run 07); +21.6 ps in the second pass (run 14) | runs 07, 14 |
+| hold at FF, partition | 0 or better | -4.4 ps after routing (run 07); +8.7 ps in the second pass (run 14) | runs 07, 14 |
+| slew and clock slew, partition | Liberty and SDC limits, 60 ps clock slew at TT | 9 and 24 pins over (run 07); clean in the second pass (run 14) | runs 07, 14 |
 | setup at SS, top | 0 or better | +9.8 ps at global route (estimated parasitics) | run 11 |
 | hold at FF, top | 0 or better | +5.0 ps at global route (estimated parasitics) | run 11 |
 | flat timing, both levels | 0 or better | not yet run on final views of both levels | `make flat-timing` |
@@ -23,7 +24,7 @@ Figures come from commit `aec33b3` for function and from the runs named in the t
 | latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm` |
 | throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload` |
 | fill-tracking decision | one cycle | one cycle by construction, not the worst path at placement | run 02 |
-| partition size | about 24,500 cells, four SRAMs | 24,940 cells routed (20,858 at synthesis) | runs 01, 07 |
+| partition size | about 24,500 cells, four SRAMs | 24,940 cells routed, 25,632 in the second pass (20,858 at synthesis) | runs 01, 07, 14 |
 | spine size | about 16,000 cells | 14,108 at synthesis, 24,147 at global route with port buffers, 128 lockup latches and repair | runs 03, 11 |
 | mutants | 85% of 30, 70% of 20 in control logic | 100% and 85% | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | `signoff --only coverage` |
