@@ -51,7 +51,7 @@ ci:
 
 # FULL SIGN-OFF
 # Every level to GDS, the sign-off command at each level, then the project's own checks.
-SIGNOFF_STEPS := partition top signoff-partition signoff-top scan-shift-partition scan-shift-top flat-timing budget-table xcheck slvt-share-partition slvt-share-top
+SIGNOFF_STEPS := partition top signoff-partition signoff-top m6-segments scan-shift-partition scan-shift-top flat-timing budget-table xcheck slvt-share-partition slvt-share-top
 
 signoff-partition:
 	signoff run signoff/ccb_partition.toml

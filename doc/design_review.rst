@@ -46,7 +46,7 @@ The plan was reviewed before design work by reading only, against the requiremen
      - An IR split of 1.0% in the partition and 2.0% at the top failed at the top, where bumps fed as points 50 um apart dropped 2.7% at 1.6 W/mm2, while the partition fed over its M6 pins drops about 0.2%.
      - serious
      - Split of 0.5% in the partition and 2.5% at the top. Bumps given as points along the M9 straps under each 16 um pad, a via stack at every crossing of straps of one net, and a tighter M9 pitch over the SRAM pairs.
-     - `signoff` ir at both levels with the bump sources, and a check of the worst M6 segment between stacks
+     - `signoff` ir at both levels with the bump sources, and `make m6-segments`, which adds the worst M6 drop between the top's stacks (0.602% on the routed partition's currents) to both levels' sign-off drops. The tighter M9 pitch over the SRAM pairs is not yet in the layout, because the grid script puts those straps at the die edges (run 21).
    * - R8
      - A lane budget of 380 ps at the top and 420 ps at the partition left the top 40 ps, less than a port buffer and its driving cell.
      - moderate
@@ -85,5 +85,5 @@ The plan was reviewed before design work by reading only, against the requiremen
    * - R12
      - Found while setting the partition outline. No mirror axis puts both vertical track grids of a mirrored (MY) partition on track, because M1 and M3 (36 nm pitch) and M5 (48 nm pitch) have different offsets.
      - minor
-     - Every partition pin (M4) and supply pin (M6) lies on a horizontal layer, so the MY copy has its pins on track when its y origin is a multiple of 8.64 um. The top's floorplan places the rows on that grid.
+     - Every partition pin (M4) and supply pin (M6) lies on a horizontal layer, so the MY copy has its pins on track when its y origin is a multiple of 0.192 um, the M4 and M6 pitch. The top's floorplan snaps every partition corner to 0.192 um in y and 0.432 um in x.
      - top floorplan, `signoff` routing and drc at the top

@@ -296,6 +296,29 @@ The die is a west column of four partitions, the spine, and the east column, whi
 - spine about 120 um wide over the full height, set by the 2,208 fabric pins on its north edge (M3, M5 and M7, two tracks or more apart);
 - die about 324 x 413 um.
 
+The partition came out smaller than that estimate at trial synthesis, so the outlines were set from the measured areas, and they are fixed at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+     - measured use
+   * - partition
+     - 87.264
+     - 86.400
+     - 7,539.6
+     - 52.8% at placement, 58.1% routed (cells and taps 3,725.5 um2 outside the SRAMs' 1,123.6 um2)
+   * - die (top)
+     - 304.992
+     - 371.520
+     - 113,310.6
+     - eight partitions and a spine 120.096 um wide holding 24,135 cells (3,769 um2)
+
+The partitions stand 5.184 um from the west, east and south die edges and from each other, and the spine runs from x = 92.448 to 212.544 um. The partition outline does not yet appear in the locked limits, which the specification's owners keep.
+
 Inside the partition (R0 view) the four SRAMs form two facing pairs, one flush with the north edge (lanes 0 and 1) and one flush with the south edge (lanes 2 and 3). In each pair the left SRAM is MY and the right one R0, so their pins, all on the left edge in M4, face each other across a gap of about 18 um. The fill loops, pointers, flag arrays and SRAM port registers of the pair's two lanes sit in that gap. Front ends and aligners lie west of the pairs near the lane pins, and read data registers, compensators, delay monitors and output registers lie east of them near the spine edge, with the band between the pairs carrying the flow from west to east. M1 to M4 are blocked over the SRAMs and M5 is vertical, so this arrangement needs no signal to cross a macro. The router may still pass over an SRAM on M5 and M6 where those layers are free: in the first routed partition (run 07) 504 nets cross the SRAMs on M6 and 52 on M5 (`scripts/sram_crossings.py`), with M6 at 34% use and no overflow.
 
 Lane ports are on the partition's outer (west) edge. Fabric data, the register bus, the time bus, clock, reset and scan are on its spine (east) edge, with the clock pin at mid-height. At the top the fabric bus leaves on the north edge, lanes 0 to 15 enter on the west edge and lanes 16 to 31 on the east edge, and APB, frame timing, clocks, resets and scan enter on the south edge. In the spine each row has a tap station against both partitions' spine edges, the north station and fabric pins occupy the north end, and the APB slave, time base and reset control sit at the south end.
@@ -315,7 +338,7 @@ The top's tree is a trunk up the spine's centre with a branch at each row to the
 Budgets
 -------
 
-The partition's initial port budgets (R0 view) are below. They are rebudgeted once, after the first flat timing run.
+The partition's port budgets (R0 view) are below. Each is an input or output delay that counts from the mean clock arrival at the partition's registers, with a late (max) and an early (min) figure. The first column is the initial budget and the second the single rebudget, taken from the flat timing run with the partition routed and extracted (run 23) and the top at global route with estimated parasitics (run 21), because the top's detailed route had not finished.
 
 .. list-table::
    :header-rows: 1
@@ -323,29 +346,61 @@ The partition's initial port budgets (R0 view) are below. They are rebudgeted on
    * - group
      - ports
      - edge
-     - budget
+     - initial (min, max)
+     - rebudget (min, max)
    * - lane
-     - `lane_rx_block`, `lane_rx_valid` in, `lane_slip` out
+     - `lane_rx_block`, `lane_rx_valid` in
      - west
-     - 460 ps
+     - 0, 460 ps
+     - -12, 480 ps
+   * - lane
+     - `lane_slip` out
+     - west
+     - 0, 460 ps
+     - 0, 460 ps
    * - fabric
      - `fabric_block`, `fabric_valid`, `fabric_start`, `fabric_filler` out
      - east
-     - 470 ps
+     - 0, 470 ps
+     - -40, 470 ps
    * - register bus
-     - `reg_*`
+     - `reg_*` in
      - east
-     - 470 ps
+     - 0, 470 ps
+     - 0, 470 ps
+   * - register bus
+     - `reg_rdata`, `reg_ready` out
+     - east
+     - 0, 470 ps
+     - -15, 470 ps
    * - time bus
      - `time_count`, `time_tick` in
      - east
-     - 470 ps
+     - 0, 470 ps
+     - 0, 470 ps
    * - control
      - `core_reset` in
      - east
-     - 470 ps
+     - 0, 470 ps
+     - 0, 470 ps
+   * - scan
+     - `scan_in` in
+     - east
+     - 0, 470 ps
+     - 0, 660 ps
+   * - scan
+     - `scan_out` out
+     - east
+     - 0, 470 ps
+     - -50, 530 ps
 
-The lane group leaves the top 80 ps of the 380 ps budget's remainder for its port buffer, driver and wire, which covers a port buffer (26 to 29 ps) and its driving cell (about 25 ps). Every partition port except `core_clk`, `scan_en` and `test_mode` is registered next to its pin, so the partition keeps over 400 ps on each. `core_reset` also clears the input valids (`lane_rx_valid`, `reg_select`, `time_tick`) on their way into their port registers, so that nothing is taken while the reset is high and a request in the first cycle after it is kept.
+The flat run found these groups outside the initial budgets, worst over the eight instances (`doc/budgets.rst` lists the latest run):
+
+- `scan_in` arrived at 634.6 ps and `scan_out` needed 477.1 ps. The top's lockup latches pass scan data on the falling edge, half a period after the mean arrival, so a scan port can never meet a budget made for a registered data port. The partition's own scan paths take under 250 ps, so the new late figures still leave it 32 ps at the input and 120 ps at the output.
+- The early figures of `fabric` (-31.3 ps), `scan_out` (-35.4 ps), the register bus outputs (-4.4 ps) and the lane inputs (-8.3 ps) fell below 0. The top's tap and station registers are clocked up to about 31 ps after the partitions' mean arrival, and a lane input reaches the west partitions' pins before their mean arrival. The partition meets hold on these ports with 51, 89, 46 and 14 ps to spare against 0, so each minimum moved to the measured figure less a margin that the partition still meets.
+- The lane inputs came within 4.3 ps of their 460 ps late budget at estimated parasitics, so that budget rose to 480 ps. The lane port registers sit at the pins and keep over 180 ps.
+
+The initial lane group left the top 80 ps of the 380 ps budget's remainder for its port buffer, driver and wire, which covers a port buffer (26 to 29 ps) and its driving cell (about 25 ps). Every partition port except `core_clk`, `scan_en` and `test_mode` is registered next to its pin, so the partition keeps over 400 ps on each. `core_reset` also clears the input valids (`lane_rx_valid`, `reg_select`, `time_tick`) on their way into their port registers, so that nothing is taken while the reset is high and a request in the first cycle after it is kept.
 
 Targets
 -------

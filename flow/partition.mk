@@ -34,7 +34,7 @@ define part_stage
 endef
 
 .PHONY: partition-synth partition-outline partition-floorplan partition-pdn partition-global-place \
-  partition-place partition-pictures partition-early partition-eco partition-check partition-check-rejects \
+  partition-place partition-pictures partition-routed-picture partition-early partition-eco partition-check partition-check-rejects \
   partition-ci part-force partition-scan partition-cts partition-route partition-final partition-views partition partition-check-scan
 
 part-force:
@@ -86,7 +86,7 @@ $(PART_BUILD)/5_4_route.spef: $(PART_BUILD)/5_4_route.odb part-force
 
 # The ECO stage repairs what the extracted wires still miss, and reroutes only the nets that it touched.
 $(PART_BUILD)/5_5_eco.odb: $(PART_BUILD)/5_4_route.spef part-force
-	$(call part_stage,eco,$< $(PART_BUILD)/5_4_route.odb flow/partition/eco.tcl $(PART_SDC) $(PART_LATE),\
+	$(call part_stage,eco,$< $(PART_BUILD)/5_4_route.odb flow/partition/eco.tcl flow/common/eco.tcl $(PART_SDC) $(PART_LATE),\
 	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/eco.tcl)
 
 $(PART_BUILD)/5_5_eco.spef: $(PART_BUILD)/5_5_eco.odb part-force
@@ -133,6 +133,11 @@ partition-pictures: $(PART_BUILD)/pictures/ccb_partition_congestion.png
 	mkdir -p doc/pictures
 	cp $(PART_BUILD)/pictures/ccb_partition_placed.png doc/pictures/ccb_partition_placed.png
 	cp $(PART_BUILD)/pictures/ccb_partition_congestion.png doc/pictures/ccb_partition_congestion.png
+
+# The routed picture reads the final database as it stands and starts no stage.
+partition-routed-picture:
+	$(PART_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/partition/picture_routed.tcl
+	cp $(PART_BUILD)/pictures/ccb_partition_routed.png doc/pictures/ccb_partition_routed.png
 
 partition-early: $(PART_EARLY_DB)
 	signoff run signoff/$(PART).toml --early $(PART_EARLY_DB)

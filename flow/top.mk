@@ -3,7 +3,8 @@
 # hash changes, so a stage is redone when the content of an input changes, not its date.
 
 TOP_DIR := $(BUILD)/kearsarge_ccb
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 10
 PARTITION_VIEWS ?= $(BUILD)/ccb_partition
 PARTITION_LEF ?= $(PARTITION_VIEWS)/ccb_partition.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/ccb_partition_slow.lib
@@ -23,11 +24,11 @@ TOP_SDC := $(wildcard sdc/kearsarge_ccb_*.sdc)
 TOP_OPENROAD := env ROOT=$(ROOT) PLATFORM=$(PLATFORM) OUT_DIR=$(TOP_DIR) \
   PARTITION_OUTLINE=$(PARTITION_OUTLINE) PARTITION_LEF=$(PARTITION_LEF) \
   PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) \
-  PARTITION_SCAN_REPORT=$(PARTITION_SCAN_REPORT) openroad -no_init -exit -threads $(TOP_THREADS)
+  PARTITION_SCAN_REPORT=$(PARTITION_SCAN_REPORT) openroad -no_init -exit
 
 # Runs an OpenROAD stage into its log, and shows the log's errors when it fails.
 define top_run
-	$(TOP_OPENROAD) $(2) > $(TOP_DIR)/$(1).log 2>&1 || { grep -E "^Error|ERROR" $(TOP_DIR)/$(1).log | tail -5; exit 1; }
+	$(TOP_OPENROAD) -threads $(or $(3),$(TOP_THREADS)) $(2) > $(TOP_DIR)/$(1).log 2>&1 || { grep -E "^Error|ERROR" $(TOP_DIR)/$(1).log | tail -5; exit 1; }
 endef
 
 # Rewrites $@ from the hashes of $^ only when they differ from the stamp's.
@@ -38,7 +39,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-place top-scan top-cts top-global-route top-route \
-  top-final top-gds top top-pictures top-early FORCE
+  top-eco top-final top-gds top top-pictures top-early FORCE
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -47,6 +48,7 @@ top-scan: $(TOP_DIR)/4_1_scan.odb
 top-cts: $(TOP_DIR)/4_2_cts.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 top: top-gds
@@ -119,11 +121,28 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/5_1_global_route.odb $(TOP_COMMON) flow/top/r
 	$(top_stamp)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.stamp
-	$(call top_run,5_2_route,flow/top/route.tcl)
+	$(call top_run,5_2_route,flow/top/route.tcl,$(TOP_ROUTE_THREADS))
 	grep "router violations" $(TOP_DIR)/5_2_route.log
 
+# EXTRACTION AND ECO
+# The ECO stage repairs what the extracted wires still miss, and reroutes only the nets that it touched.
+$(TOP_DIR)/extract.stamp: $(TOP_DIR)/5_2_route.odb $(TOP_COMMON) flow/top/extract.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/extract.stamp
+	$(call top_run,5_2_extract,flow/top/extract.tcl)
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.spef $(TOP_DIR)/5_2_route.odb $(TOP_LATE) flow/common/eco.tcl \
+  flow/common/checks.tcl flow/top/shift_hold.tcl flow/top/eco.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
+	$(call top_run,5_3_shift_hold,flow/top/shift_hold.tcl)
+	$(call top_run,5_3_eco,flow/top/eco.tcl,$(TOP_ROUTE_THREADS))
+	cat $(TOP_DIR)/reports/5_3_eco_summary.rpt
+
 # FILL, CHECKS AND EXTRACTED TIMING
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_2_route.odb $(PARTITION_SCAN_REPORT) $(TOP_LATE) flow/common/checks.tcl \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb $(PARTITION_SCAN_REPORT) $(TOP_LATE) flow/common/checks.tcl \
   flow/top/scan_chains.tcl flow/top/final.tcl FORCE
 	$(top_stamp)
 

@@ -37,15 +37,15 @@ set core_arrival [at_mean_arrival core_clk]
 # Lane group
 set lane_inputs [get_ports {lane_rx_block* lane_rx_valid*}]
 set lane_outputs [get_ports {lane_slip*}]
-set_input_delay {*}$core_arrival -max 460 $lane_inputs
-set_input_delay {*}$core_arrival -min 0 $lane_inputs
+set_input_delay {*}$core_arrival -max 480 $lane_inputs
+set_input_delay {*}$core_arrival -min -12 $lane_inputs
 set_output_delay {*}$core_arrival -max 460 $lane_outputs
 set_output_delay {*}$core_arrival -min 0 $lane_outputs
 
 # Fabric
 set fabric_outputs [get_ports {fabric_block* fabric_valid* fabric_start* fabric_filler*}]
 set_output_delay {*}$core_arrival -max 470 $fabric_outputs
-set_output_delay {*}$core_arrival -min 0 $fabric_outputs
+set_output_delay {*}$core_arrival -min -40 $fabric_outputs
 
 # Register bus
 set register_inputs [get_ports {reg_select reg_write reg_addr* reg_strobe* reg_wdata*}]
@@ -53,17 +53,23 @@ set register_outputs [get_ports {reg_rdata* reg_ready}]
 set_input_delay {*}$core_arrival -max 470 $register_inputs
 set_input_delay {*}$core_arrival -min 0 $register_inputs
 set_output_delay {*}$core_arrival -max 470 $register_outputs
-set_output_delay {*}$core_arrival -min 0 $register_outputs
+set_output_delay {*}$core_arrival -min -15 $register_outputs
 
 # Time bus
 set time_inputs [get_ports {time_count* time_tick}]
 set_input_delay {*}$core_arrival -max 470 $time_inputs
 set_input_delay {*}$core_arrival -min 0 $time_inputs
 
-# Reset and scan data
-set control_inputs [get_ports {core_reset scan_in*}]
-set control_outputs [get_ports {scan_out*}]
-set_input_delay {*}$core_arrival -max 470 $control_inputs
-set_input_delay {*}$core_arrival -min 0 $control_inputs
-set_output_delay {*}$core_arrival -max 470 $control_outputs
-set_output_delay {*}$core_arrival -min 0 $control_outputs
+# Reset
+set reset_inputs [get_ports {core_reset}]
+set_input_delay {*}$core_arrival -max 470 $reset_inputs
+set_input_delay {*}$core_arrival -min 0 $reset_inputs
+
+# Scan data
+# The chains cross the partition edge through the top's lockup latches, which pass data on the falling edge.
+set scan_inputs [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set_input_delay {*}$core_arrival -max 660 $scan_inputs
+set_input_delay {*}$core_arrival -min 0 $scan_inputs
+set_output_delay {*}$core_arrival -max 530 $scan_outputs
+set_output_delay {*}$core_arrival -min -50 $scan_outputs

@@ -1,19 +1,19 @@
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [-0.012, 0.480]
 output_ns = [0.0, 0.460]
 
 [[timing.port]]
 name = "fabric_*"
 modes = ["func"]
-output_ns = [0.0, 0.470]
+output_ns = [-0.040, 0.470]
 
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
 input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+output_ns = [-0.015, 0.470]
 
 [[timing.port]]
 name = "time_*"
@@ -28,12 +28,12 @@ input_ns = [0.0, 0.470]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.470]
+output_ns = [-0.050, 0.530]
 
 [[timing.port]]
 name = "*"

@@ -22,9 +22,9 @@ sdc = ["sdc/kearsarge_ccb_shift.sdc"]
 # MACROS
 [[macro]]
 name = "ccb_partition"
-lef = "$partition/ccb_partition.lef"
+lef = "$partition/views/ccb_partition.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/ccb_partition_slow.lib", typical = "$partition/ccb_partition_typical.lib", fast = "$partition/ccb_partition_fast.lib" }
+lib = { slow = "$partition/views/ccb_partition_slow.lib", typical = "$partition/views/ccb_partition_typical.lib", fast = "$partition/views/ccb_partition_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -88,6 +88,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain enters or leaves a partition, open while core_clk is low, so that the next stage captures a bit that stays put through its own clock's skew"
 
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+name = "xcheck_lost_reset"
+patch = "tests/faults/xcheck_lost_reset.patch"
+command = "make xcheck"
+says = "unknown control output"
+
+[[fault]]
+name = "slvt_share_over"
+patch = "tests/faults/slvt_share_over.patch"
+command = "make slvt-share NETLIST=tests/cases/slvt_share_cells.v NETLIST_TOP=slvt_share_cells"
+says = "is over the limit"
+
 # BUMP FEED POINTS
 # Written by flow/top/bump_sources.tcl from the power grid. Do not edit by hand.
 [power]
@@ -140,11 +153,8 @@ sources.VDD = [
   ["M9", 7.500, 138.760],
   ["M9", 7.500, 140.760],
   ["M9", 7.500, 142.760],
-  ["M9", 0.356, 184.760],
-  ["M9", 0.356, 186.760],
-  ["M9", 0.356, 188.760],
-  ["M9", 0.356, 190.760],
-  ["M9", 0.356, 192.760],
+  ["M9", 0.276, 190.760],
+  ["M9", 0.276, 192.760],
   ["M9", 0.276, 178.760],
   ["M9", 7.500, 178.760],
   ["M9", 7.500, 180.760],
@@ -154,14 +164,12 @@ sources.VDD = [
   ["M9", 7.500, 188.760],
   ["M9", 7.500, 190.760],
   ["M9", 7.500, 192.760],
-  ["M9", 0.356, 228.760],
-  ["M9", 0.356, 230.760],
-  ["M9", 0.356, 232.760],
-  ["M9", 0.356, 234.760],
-  ["M9", 0.356, 236.760],
-  ["M9", 0.356, 238.760],
-  ["M9", 0.356, 240.760],
-  ["M9", 0.356, 242.760],
+  ["M9", 0.436, 228.760],
+  ["M9", 0.436, 230.760],
+  ["M9", 0.436, 232.760],
+  ["M9", 0.436, 234.760],
+  ["M9", 0.436, 236.760],
+  ["M9", 0.436, 238.760],
   ["M9", 7.500, 228.760],
   ["M9", 7.500, 230.760],
   ["M9", 7.500, 232.760],
@@ -170,14 +178,10 @@ sources.VDD = [
   ["M9", 7.500, 238.760],
   ["M9", 7.500, 240.760],
   ["M9", 7.500, 242.760],
-  ["M9", 0.356, 278.760],
-  ["M9", 0.356, 280.760],
-  ["M9", 0.356, 282.760],
-  ["M9", 0.356, 284.760],
-  ["M9", 0.356, 286.760],
-  ["M9", 0.356, 288.760],
-  ["M9", 0.356, 290.760],
-  ["M9", 0.356, 292.760],
+  ["M9", 0.276, 282.760],
+  ["M9", 0.276, 284.760],
+  ["M9", 0.276, 286.760],
+  ["M9", 0.436, 292.760],
   ["M9", 7.500, 278.760],
   ["M9", 7.500, 280.760],
   ["M9", 7.500, 282.760],
@@ -186,14 +190,8 @@ sources.VDD = [
   ["M9", 7.500, 288.760],
   ["M9", 7.500, 290.760],
   ["M9", 7.500, 292.760],
-  ["M9", 0.356, 328.760],
-  ["M9", 0.356, 330.760],
-  ["M9", 0.356, 332.760],
-  ["M9", 0.356, 334.760],
-  ["M9", 0.356, 336.760],
-  ["M9", 0.356, 338.760],
-  ["M9", 0.356, 340.760],
   ["M9", 0.356, 342.760],
+  ["M9", 0.356, 328.760],
   ["M9", 7.500, 328.760],
   ["M9", 7.500, 330.760],
   ["M9", 7.500, 332.760],
@@ -811,9 +809,9 @@ sources.VDD = [
   ["M9", 297.500, 140.760],
   ["M9", 297.500, 142.760],
   ["M9", 300.276, 178.760],
-  ["M9", 300.196, 184.760],
-  ["M9", 300.196, 186.760],
-  ["M9", 300.196, 188.760],
+  ["M9", 300.276, 180.760],
+  ["M9", 300.276, 182.760],
+  ["M9", 300.276, 184.760],
   ["M9", 300.196, 190.760],
   ["M9", 300.196, 192.760],
   ["M9", 297.500, 178.760],
@@ -824,14 +822,12 @@ sources.VDD = [
   ["M9", 297.500, 188.760],
   ["M9", 297.500, 190.760],
   ["M9", 297.500, 192.760],
-  ["M9", 300.196, 228.760],
-  ["M9", 300.196, 230.760],
-  ["M9", 300.196, 232.760],
-  ["M9", 300.196, 234.760],
-  ["M9", 300.196, 236.760],
-  ["M9", 300.196, 238.760],
-  ["M9", 300.196, 240.760],
-  ["M9", 300.196, 242.760],
+  ["M9", 300.436, 228.760],
+  ["M9", 300.436, 230.760],
+  ["M9", 300.436, 232.760],
+  ["M9", 300.436, 234.760],
+  ["M9", 300.436, 236.760],
+  ["M9", 300.436, 238.760],
   ["M9", 297.500, 228.760],
   ["M9", 297.500, 230.760],
   ["M9", 297.500, 232.760],
@@ -840,13 +836,9 @@ sources.VDD = [
   ["M9", 297.500, 238.760],
   ["M9", 297.500, 240.760],
   ["M9", 297.500, 242.760],
-  ["M9", 300.196, 278.760],
-  ["M9", 300.196, 280.760],
   ["M9", 300.196, 282.760],
   ["M9", 300.196, 284.760],
   ["M9", 300.196, 286.760],
-  ["M9", 300.196, 288.760],
-  ["M9", 300.196, 290.760],
   ["M9", 300.196, 292.760],
   ["M9", 297.500, 278.760],
   ["M9", 297.500, 280.760],
@@ -856,14 +848,8 @@ sources.VDD = [
   ["M9", 297.500, 288.760],
   ["M9", 297.500, 290.760],
   ["M9", 297.500, 292.760],
-  ["M9", 300.196, 328.760],
-  ["M9", 300.196, 330.760],
-  ["M9", 300.196, 332.760],
-  ["M9", 300.196, 334.760],
-  ["M9", 300.196, 336.760],
-  ["M9", 300.196, 338.760],
-  ["M9", 300.196, 340.760],
-  ["M9", 300.196, 342.760],
+  ["M9", 300.276, 342.760],
+  ["M9", 300.276, 328.760],
   ["M9", 297.500, 328.760],
   ["M9", 297.500, 330.760],
   ["M9", 297.500, 332.760],
@@ -1643,16 +1629,3 @@ sources.VSS = [
   ["M9", 272.500, 365.760],
   ["M9", 272.500, 367.760],
 ]
-
-# OWN CHECKS SEEN TO FAIL
-[[fault]]
-name = "xcheck_lost_reset"
-patch = "tests/faults/xcheck_lost_reset.patch"
-command = "make xcheck"
-says = "unknown control output"
-
-[[fault]]
-name = "slvt_share_over"
-patch = "tests/faults/slvt_share_over.patch"
-command = "make slvt-share NETLIST=tests/cases/slvt_share_cells.v NETLIST_TOP=slvt_share_cells"
-says = "is over the limit"

@@ -10,14 +10,19 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 read_corner_views
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/sdc/kearsarge_ccb_func.sdc
 source $platform_dir/setRC.tcl
 
 # FILL
-# Plain fillers only: decaps carry M1 shapes that can come too close to routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only: decaps carry M1 shapes that can come too close to routed wires. The placer matches
+# each gap's Vt implant, so every flavour is offered.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement
 check_macros

@@ -30,7 +30,7 @@ def read_sdc(path):
         elif match := re.match(r"set (\w+) \[get_ports \{([^}]*)\}\]$", line):
             groups[match[1]] = match[2].split()
         elif re.match(r"set_(input|output)_delay", line):
-            match = re.match(r"set_(input|output)_delay \{\*\}\$core_arrival -(max|min) ([\d.]+) \$(\w+)$", line)
+            match = re.match(r"set_(input|output)_delay \{\*\}\$core_arrival -(max|min) (-?[\d.]+) \$(\w+)$", line)
             if not match:
                 raise TableError(f"{path}:{number}: port delay not understood: {line}")
             direction, side, value, name = match.groups()
