@@ -49,6 +49,5 @@ The moved branch buffers shifted some clock arrivals, and hold fell to +2.1 ps a
 
 Sign-off (run 25) then found VDD worse, 0.529% at `clkbuf_sram_2`, which the legalizer had left at x = 36.72 um,
 still 1.4 um inside the stretch, while other moved buffers added their current to the same strap. Moving buffers
-onto the strap only loads the stretch's one feed further. The section now searches the buffer's row, and the three
-rows on either side, for the nearest free sites from half a micron past the strap, where the rail is fed from two
-straps (run 26). That version is the one committed with this record.
+onto the strap only loads the stretch's one feed further. A second rule that moved them past the strap did not
+route (run 26), so the stage committed with this record is this first rule.

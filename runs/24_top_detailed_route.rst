@@ -25,7 +25,8 @@ the partition's row area, with the same M1 and M2 rails and V1 arrays in every r
 router's time follows that area more than the top's 24,135 cells, and the spine is only about 8% used, because its
 width is set by the 2,208 fabric pins on the north edge. The markers of the first iteration were not written, since
 the router writes its report only at its end. A separate run of the first iteration alone with `-droute_end_iter 1`
-was started to place them (run 27).
+was started to place them, and stopped after 64 minutes to give its cores to the partition's ECO, so where the
+markers lie is still unknown.
 
 The next pass should take the top's rows and rails out of the spine where no cell stands, and write the router's
 report after every iteration.

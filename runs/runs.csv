@@ -14,8 +14,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13,ccb_partition,e38b23e,global route,6.3,0.0,12.4,0,,3667,"second pass; two repair rounds (-14.8 and -5.5 ps after the first); SLVT 0%; 25,632 cells; 179,732 um of wire"
 14,ccb_partition,e38b23e,detailed route,21.6,0.0,7.1,0,0,3667,second pass; extracted; 0 router violations after 16 passes (96 minutes); ECO stage found nothing to repair
 20,kearsarge_ccb,45aaa9b,detailed route,,,,,,,"stopped at 30% of the first iteration after about 55 minutes (2,026 markers so far) to free the cores; no result"
-21,kearsarge_ccb,this commit,global route,9.0,0.0,5.0,0,,3769,"rebuilt from the floorplan on run 14's views; 797,780 um of wire; estimate from global-route parasitics"
+21,kearsarge_ccb,0f2bf36,global route,9.0,0.0,5.0,0,,3769,"rebuilt from the floorplan on run 14's views; 797,780 um of wire; estimate from global-route parasitics"
 22,ccb_partition,e38b23e,sign-off,21.6,0.0,8.7,0,0,3667,"whole signoff run on run 14: all checks pass but ir (VDD 0.508%, VSS 0.511% against 0.5%) and record (no row yet)"
-23,ccb_partition,this commit,ECO,24.7,0.0,2.1,0,0,3667,"first rail-end rule: 68 clock buffers moved onto their M5 strap, 91 nets rerouted in 52 minutes; flow figures, extracted"
-24,kearsarge_ccb,this commit,detailed route,,,,,,,"stopped in the second iteration: 8,116 violations after the first (107 minutes at 10 threads), second iteration at 10% after 19 minutes"
-25,ccb_partition,this commit,sign-off,23.2,0.0,2.1,0,0,3667,"whole signoff run on run 23 with the rebudgeted SDC: all pass but ir (VDD 0.529% at clkbuf_sram_2); record written"
+23,ccb_partition,0f2bf36,ECO,24.7,0.0,2.1,0,0,3667,"first rail-end rule: 68 clock buffers moved onto their M5 strap, 91 nets rerouted in 52 minutes; flow figures, extracted"
+24,kearsarge_ccb,0f2bf36,detailed route,,,,,,,"stopped in the second iteration: 8,116 violations after the first (107 minutes at 10 threads), second iteration at 10% after 19 minutes"
+25,ccb_partition,0f2bf36,sign-off,23.2,0.0,2.1,0,0,3667,"whole signoff run on run 23 with the rebudgeted SDC: all pass but ir (VDD 0.529% at clkbuf_sram_2); record written"
+26,ccb_partition,0f2bf36,ECO,,,,,,,"second rail-end rule (86 clock buffers moved past the strap): reroute stopped twice with DRT-1231 on a flop's scan input; no result, first rule kept"

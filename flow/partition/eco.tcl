@@ -28,9 +28,8 @@ eco_repair
 
 # RAIL ENDS
 # Beside an SRAM's halo the M1 and M2 rails end, and the stretch between the macro and the first M5 strap is fed
-# from that strap alone. Clock buffers there put the partition's static drop over its 0.5% share, and moving them
-# onto the strap only loaded the stretch's feed further. So every clock buffer in such a stretch is moved past the
-# strap, to the nearest free sites of its row, where the rail is fed from two straps.
+# from that strap alone. A clock buffer near such an end put the partition's static drop over its 0.5% share, so
+# each clock buffer in the far half of such a stretch is moved along its row to the strap.
 set dbu [$block getDbUnitsPerMicron]
 set strap_centers {}
 set m5_pitch [dict get $m5_strap pitch]
@@ -46,30 +45,6 @@ foreach inst [$block getInsts] {
   lappend macro_edges [list [expr {[$box xMin] - round(1.08 * $dbu)}] [expr {[$box xMax] + round(1.08 * $dbu)}] \
     [$box yMin] [$box yMax]]
 }
-
-# Occupied stretches of each row, by the row's lower edge.
-set occupied {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-proc free_at {intervals left right} {
-  foreach interval $intervals {
-    lassign $interval low high
-    if {$left < $high && $low < $right} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set step [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_orient {}
-foreach row [$block getRows] {
-  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
-}
 set moved {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -80,47 +55,22 @@ foreach inst [$block getInsts] {
     if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
     foreach side {left right} end [list $halo_left $halo_right] {
       set distance [expr {$side eq "left" ? $end - $center : $center - $end}]
-      if {$distance < 0 || $distance > round($m5_pitch * $dbu)} continue
+      if {$distance < 0 || $distance > round(5.4 * $dbu)} continue
       set strap ""
       foreach candidate $strap_centers {
         if {$side eq "left" && $candidate < $end && ($strap eq "" || $candidate > $strap)} { set strap $candidate }
         if {$side eq "right" && $candidate > $end && ($strap eq "" || $candidate < $strap)} { set strap $candidate }
       }
       if {$strap eq "" || ($side eq "left" ? $center < $strap : $center > $strap)} continue
-
-      # Search away from the macro, from half a micron past the strap up to the next strap but one, in the
-      # buffer's own row first and then in the rows nearest to it.
-      set direction [expr {$side eq "left" ? -1 : 1}]
-      set width [$box getDX]
-      set own_row [$box yMin]
-      set found ""
-      foreach shift {0 1 -1 2 -2 3 -3} {
-        set row [expr {$own_row + $shift * $row_height}]
-        if {![dict exists $row_orient $row]} continue
-        set intervals [lsearch -all -inline -not -exact [dict get $occupied $row] [list [$box xMin] [$box xMax]]]
-        set start [expr {$strap + $direction * round(0.5 * $dbu) - ($direction < 0 ? $width : 0)}]
-        set start [expr {(($start - [$core xMin]) / $step) * $step + [$core xMin]}]
-        for {set offset 0} {$offset < round(2 * $m5_pitch * $dbu) - round(1.0 * $dbu)} {incr offset $step} {
-          set left [expr {$start + $direction * $offset}]
-          if {[free_at $intervals $left [expr {$left + $width}]]} {
-            set found $left
-            break
-          }
-        }
-        if {$found ne ""} break
-      }
-      if {$found eq ""} {
-        puts "rail end: [$inst getName] has no free site past its strap"
-        continue
-      }
+      if {abs($center - $strap) < abs($end - $strap) / 2} continue
       set from [$box xMin]
-      dict set occupied $own_row [lsearch -all -inline -not -exact [dict get $occupied $own_row] [list [$box xMin] [$box xMax]]]
-      dict lappend occupied $row [list $found [expr {$found + $width}]]
-      $inst setLocation $found $row
-      $inst setOrient [dict get $row_orient $row]
+      set site [[lindex [$block getRows] 0] getSite]
+      set step [$site getWidth]
+      set x [expr {(($strap - [$box getDX] / 2 - [$core xMin]) / $step) * $step + [$core xMin]}]
+      $inst setLocation $x [$box yMin]
       dict set moved [$inst getName] $inst
       puts [format "rail end: %s moved from x %.3f to %.3f" [$inst getName] [expr {double($from) / $dbu}] \
-        [expr {double($found) / $dbu}]]
+        [expr {double($x) / $dbu}]]
     }
   }
 }

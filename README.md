@@ -8,9 +8,9 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 **Not signed off.** The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records. Later RTL changes need a reason from a report, a review or a failing test.
 
-The partition is routed to GDS with its views, and its whole sign-off run (run 25) passes every check but one: the static drop on VDD is 0.529% against the 0.5% share. The ECO stage that fixes it (run 26) was not finished when these figures were taken. The top is placed, scanned, clocked and globally routed on the partition's final abstract (run 21), but its detailed route was stopped after its first iteration left 8,116 violations in 107 minutes (run 24), so the top has no GDS and no sign-off run. The port budgets were rebudgeted once, from a flat timing run with the top at global route (`doc/plan.rst`, Budgets), and every group now lies within them. Every open item stands in `signoff/pending` with its figure.
+The partition is routed to GDS with its views, and its whole sign-off run (run 25) passes every check but one: the static drop on VDD is 0.529% against the 0.5% share. An ECO rule that moved clock buffers onto the M5 strap beside the SRAMs (run 23) left it there, and a second rule that moved them past the strap did not route (run 26). The top is placed, scanned, clocked and globally routed on the partition's final abstract (run 21), but its detailed route was stopped after its first iteration left 8,116 violations in 107 minutes (run 24), so the top has no GDS and no sign-off run. The port budgets were rebudgeted once, from a flat timing run with the top at global route (`doc/plan.rst`, Budgets), and every group now lies within them. Every open item stands in `signoff/pending` with its figure.
 
-Figures come from commit `aec33b3` for function (bench, mutants, coverage) and from the runs named in the table for layout (`runs/runs.csv`). Runs 21 to 25 used the flow of the commit that records them.
+Figures come from commit `aec33b3` for function (bench, mutants, coverage) and from the runs named in the table for layout (`runs/runs.csv`). Runs 21 to 26 used the flow of commit `0f2bf36`.
 
 | target | specification | measured | source |
 |---|---|---|---|
