@@ -109,10 +109,13 @@ $(TOP_DIR)/4_2_cts.odb: $(TOP_DIR)/cts.stamp
 	cat $(TOP_DIR)/reports/4_2_cts_summary.rpt
 
 # GLOBAL ROUTE
-$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_2_cts.odb $(TOP_LATE) flow/top/global_route.tcl FORCE
+# The shift session lists the endpoints that shift leaves short of hold, and the stage buffers them first.
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_2_cts.odb $(TOP_LATE) flow/common/eco.tcl flow/top/shift_hold.tcl \
+  flow/top/global_route.tcl FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/global_route.stamp
+	SHIFT_HOLD_STAGE=4_2_cts SHIFT_HOLD_OUT=5_1_shift_hold SHIFT_HOLD_MARGIN=15 $(call top_run,5_1_shift_hold,flow/top/shift_hold.tcl)
 	$(call top_run,5_1_global_route,flow/top/global_route.tcl)
 	cat $(TOP_DIR)/reports/5_1_global_route_summary.rpt
 

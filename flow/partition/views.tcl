@@ -23,6 +23,61 @@ read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
 free_test_controls
 write_timing_model -library_name ccb_partition_$corner -cell_name ccb_partition $view_dir/ccb_partition_$corner.lib
 
+# COVERED ABSTRACT
+# Below M6 the abstract would list every wire of the partition, and the top's router would check its own routes
+# against all of them in each of the eight copies, though the top never routes there. Each layer from M1 to M5 is
+# therefore one cover, 0.5 um in from the outline, where the top also blocks its own routing; only the shapes in
+# that edge ring, where the top reaches the pins, are kept as they are. M6, where the top routes in the reserved
+# bands, keeps every shape.
+proc cover_abstract {lef width height} {
+  set margin 0.5
+  set covered {M1 M2 M3 M4 M5}
+  set inner [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set out {}
+  set section ""
+  set layer ""
+  set dropped 0
+  set seen {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} { set section pin }
+    if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      lappend out $line
+      if {$section eq "obs" && $layer in $covered} {
+        lappend out "     RECT  [join $inner { }] ;"
+        lappend seen $layer
+      }
+      continue
+    }
+    if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1] && $layer in $covered} {
+      set inside [expr {$x0 >= $margin && $y0 >= $margin && $x1 <= $width - $margin && $y1 <= $height - $margin}]
+      if {$section eq "pin" && $x1 > $margin && $x0 < $width - $margin && $y1 > $margin && $y0 < $height - $margin} {
+        error "a $layer pin shape ($x0 $y0 $x1 $y1) lies under the abstract's cover"
+      }
+      if {$section eq "obs" && $inside} {
+        incr dropped
+        continue
+      }
+    }
+    if {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
+      foreach missing $covered {
+        if {$missing ni $seen} {
+          lappend out "    LAYER $missing ;" "     RECT  [join $inner { }] ;"
+        }
+      }
+      set section ""
+    }
+    lappend out $line
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
+  puts "abstract: M1 to M5 covered 0.5 um in from the outline, $dropped shapes under the cover dropped"
+}
+
 # The netlist, constraints and abstract do not depend on the corner, so the slow session writes them.
 if {$corner eq "slow"} {
   # NETLIST AND CONSTRAINTS
@@ -44,6 +99,8 @@ if {$corner eq "slow"} {
     odb::dbObstruction_destroy $obstruction
   }
   write_abstract_lef $view_dir/ccb_partition.lef
+  cover_abstract $view_dir/ccb_partition.lef [expr {double([[$block getDieArea] xMax]) / $dbu}] \
+    [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
   # Every M6 obstruction of the abstract must lie outside the bands.
   set handle [open $view_dir/ccb_partition.lef]

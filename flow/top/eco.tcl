@@ -26,22 +26,8 @@ set before [eco_snapshot]
 eco_repair
 
 # SHIFT HOLD
-# Each endpoint that the shift session found short of hold gets delay buffers in front of it, one for every 10 ps
-# it lacks up to 5 ps of margin. A buffer adds 12 to 15 ps at the fast corner.
-set shift_index 0
-set handle [open $report_dir/5_3_shift_hold.txt]
-while {[gets $handle line] >= 0} {
-  lassign $line pin slack
-  set count [expr {int(ceil((5.0 - $slack) / 10.0))}]
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    set net [get_nets -of_objects [get_pins $pin]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins [list $pin] \
-      -buffer_name eco_shift_hold_$shift_index -net_name eco_shift_hold_net_$shift_index
-    incr shift_index
-  }
-}
-close $handle
-puts "shift hold buffers: $shift_index"
+# The endpoints that the shift session found under 5 ps of hold get delay buffers in front of them.
+insert_shift_hold_buffers $report_dir/5_3_shift_hold.txt 5.0 eco_shift_hold
 set changed [eco_legalize $before {}]
 
 # With nothing changed, the routed database is passed on as it stands.

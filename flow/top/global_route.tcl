@@ -2,6 +2,7 @@ source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
 source $::env(ROOT)/flow/top/reports.tcl
+source $::env(ROOT)/flow/common/eco.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -67,6 +68,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "global route: $blockages blockages over the partitions"
+
+# SHIFT HOLD
+# The func repair below sees no hold check on the reset inputs, which the tester drives in step with the clock in
+# shift. The shift session run just before this one lists the endpoints under 15 ps of hold on the clock-tree
+# database, with placement parasitics; each gets its delay buffers here, before any wire is routed.
+if {[insert_shift_hold_buffers $report_dir/5_1_shift_hold.txt 15.0 grt_shift_hold] > 0} {
+  detailed_placement
+  check_placement
+}
 
 # GLOBAL ROUTE
 # Signals and clocks route on M2 to M7. The fabric bus takes most of the spine's vertical

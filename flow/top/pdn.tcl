@@ -101,7 +101,10 @@ foreach inst $partitions {
 # via arrays above M6 need wider cut pitches than pdngen's default to meet the V6 and V8
 # spacing rules, so the stack takes the wider V8 pitch at every level.
 set stack_cut_pitch {0.114 0.114}
-add_pdn_connect -grid top -layers {M1 M2}
+# The spine and edge strips hold about 44,000 um2 of rows at a few percent use. At pdngen's default a V1 cut joins
+# the M1 and M2 rails every 0.036 um, 4.9 million cuts that the detailed router checks in every pass. One cut every
+# 0.432 um (eight sites) keeps the rails joined at every cell's width and takes a twelfth of them.
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch {0.432 0.432}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M9} -cut_pitch $stack_cut_pitch
