@@ -20,3 +20,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 24,kearsarge_ccb,0f2bf36,detailed route,,,,,,,"stopped in the second iteration: 8,116 violations after the first (107 minutes at 10 threads), second iteration at 10% after 19 minutes"
 25,ccb_partition,0f2bf36,sign-off,23.2,0.0,2.1,0,0,3667,"whole signoff run on run 23 with the rebudgeted SDC: all pass but ir (VDD 0.529% at clkbuf_sram_2); record written"
 26,ccb_partition,0f2bf36,ECO,,,,,,,"second rail-end rule (86 clock buffers moved past the strap): reroute stopped twice with DRT-1231 on a flop's scan input; no result, first rule kept"
+27,ccb_partition,9f8535a,detailed route,20.3,0.0,10.6,0,0,3661,"rebuilt on a new machine; 25,544 cells; signoff ir on the routed database: VSS 0.624%, VDD 0.581% at SRAM clock buffers in rail-end stretches; stopped in the ECO stage"

@@ -18,6 +18,43 @@ add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [
   -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap offset]
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
   -pitch [dict get $m6_strap pitch] -offset [dict get $m6_strap offset] -extend_to_boundary
+
+# RAIL ENDS BESIDE THE SRAMS
+# The rows stop at each SRAM's halo, and inside the SRAMs' height the core straps over the macro are cut, so the
+# rails between a halo and the nearest strap pair (2.3 to 3.1 um) would be fed from that pair alone. A clock
+# buffer near the halo then set the worst drop. One more pair at the halo end of each such stretch feeds those
+# rails from both ends. Its outer strap stands one site inside the row end.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strap_width [dict get $m5_strap width]
+set pair_width [expr {2 * $strap_width + [dict get $m5_strap spacing]}]
+set core_x [[$block getCoreArea] xMin]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set rail_end_pairs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set sram [$inst getBBox]
+  set west_end {}
+  set east_start {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [$sram yMin] || [$box yMin] >= [$sram yMax]} continue
+    if {[$box xMax] <= [$sram xMin]} { lappend west_end [$box xMax] }
+    if {[$box xMin] >= [$sram xMax]} { lappend east_start [$box xMin] }
+  }
+  if {$west_end eq {} || $east_start eq {}} {
+    error "SRAM [$inst getName] has no rows on both sides"
+  }
+  set inset [expr {$site_width + $pair_width}]
+  lappend rail_end_pairs [expr {[tcl::mathfunc::max {*}$west_end] / double($dbu) - $inset + $strap_width / 2.0}]
+  lappend rail_end_pairs [expr {[tcl::mathfunc::min {*}$east_start] / double($dbu) + $site_width + $strap_width / 2.0}]
+}
+foreach centre [lsort -real -unique $rail_end_pairs] {
+  puts "rail-end strap pair at x [format %.3f $centre] um"
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [dict get $m5_strap spacing] \
+    -pitch [dict get $m5_strap pitch] -offset [expr {$centre - $core_x / double($dbu)}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
