@@ -328,7 +328,7 @@ Layers and power
 
 Partitions route on M1 to M6, with signal pins on M4. A third of the M6 tracks over each partition is kept free by routing blockages in horizontal bands, shown free in the abstract, and the top routes the `lane_phy_*` nets there between the spine and the PHYs. The top routes up to M7.
 
-Power uses M1 and M2 rails and M5 and M6 straps in partitions and spine, with the partition's supply pins on M6. M8 and M9 straps cover the die and join M6 by stacked vias at every crossing of straps of the same net, and M7 carries only via landings. Static IR drop is shared as 0.5% in the partition and 2.5% at the top, 3% in all per rail. The partition is fed over its whole M6 pins (about 0.2% expected), while the top carries the current from the bumps, each rail's bumps 50 um apart, given to the analysis as points along the M9 straps under each 16 um pad. The M9 pitch is tightened over the SRAM pairs. Each SRAM is assumed to draw 1.8 mW.
+Power uses M1 and M2 rails and M5 and M6 straps in partitions and spine, with the partition's supply pins on M6. M8 and M9 straps cover the die and join M6 by stacked vias at every crossing of straps of the same net, and M7 carries only via landings. Static IR drop is shared as 0.5% in the partition and 2.5% at the top, 3% in all per rail. The partition is fed over its whole M6 pins (about 0.2% expected), while the top carries the current from the bumps, each rail's bumps 50 um apart, given to the analysis as points along the M9 straps under each 16 um pad. The M9 pitch is tightened over the SRAM pairs. Each SRAM is assumed to draw 1.8 mW. In the partition the rows stop at each SRAM's halo, and the core straps over the macros are cut, so one more M5 pair stands one site inside each such row end; without it the rails between a halo and the next pair were fed from one side, and clock buffers there set the partition's drop (0.62% on the routed database of run 27, 0.28% with the added pairs in run 28).
 
 Clock tree
 ----------

@@ -79,7 +79,37 @@ proc eco_reroute {changed congestion_report drc_report} {
   }
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $congestion_report
-  detailed_route -output_drc $drc_report -verbose 1
+
+  # The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, which has no access point
+  # left beside the kept wires. The router's messages are kept, the wires of the nets that it names are taken
+  # out as well, and the route is run again, at most three times.
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error "ECO reroute stopped (attempt $attempt): $message"
+    }
+    set freed 0
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO reroute: the router names $pin, whose instance is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+      puts "ECO reroute: $pin has no access point; net [$net getName] taken out"
+    }
+    if {$freed == 0} {
+      error "ECO reroute stopped (attempt $attempt): the pins without access point have no wires to take out"
+    }
+  }
   puts "router violations: [detailed_route_num_drvs]"
 }
 
