@@ -28,7 +28,9 @@ write_timing_model -library_name ccb_partition_$corner -cell_name ccb_partition 
 # against all of them in each of the eight copies, though the top never routes there. Each layer from M1 to M5 is
 # therefore one cover, 0.5 um in from the outline, where the top also blocks its own routing; only the shapes in
 # that edge ring, where the top reaches the pins, are kept as they are. M6, where the top routes in the reserved
-# bands, keeps every shape.
+# bands, keeps every shape. The shapes are written as drawn (no bloat): bloated and merged, they covered whole pins
+# on the east edge, which the top's router then could not reach (DRT-0073). A shape that overlaps a pin on its own
+# layer can only be the pin's own wire, and is left out, so that every pin stays open to the top.
 proc cover_abstract {lef width height} {
   set margin 0.5
   set covered {M1 M2 M3 M4 M5}
@@ -41,6 +43,19 @@ proc cover_abstract {lef width height} {
   set layer ""
   set dropped 0
   set seen {}
+  set pin_rects {}
+  set pin_layer ""
+  set in_pin 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} { set in_pin 1 }
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_pin 0 }
+    if {!$in_pin} continue
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> pin_layer]} continue
+    if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+      dict lappend pin_rects $pin_layer [list $x0 $y0 $x1 $y1]
+    }
+  }
+  set own_wires 0
   foreach line $lines {
     if {[regexp {^\s*PIN\s} $line]} { set section pin }
     if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
@@ -62,6 +77,18 @@ proc cover_abstract {lef width height} {
         continue
       }
     }
+    if {$section eq "obs" && [dict exists $pin_rects $layer] &&
+        [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+      set touches 0
+      foreach pin [dict get $pin_rects $layer] {
+        lassign $pin px0 py0 px1 py1
+        if {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} { set touches 1; break }
+      }
+      if {$touches} {
+        incr own_wires
+        continue
+      }
+    }
     if {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
       foreach missing $covered {
         if {$missing ni $seen} {
@@ -75,7 +102,8 @@ proc cover_abstract {lef width height} {
   set handle [open $lef w]
   puts -nonewline $handle [join $out "\n"]
   close $handle
-  puts "abstract: M1 to M5 covered 0.5 um in from the outline, $dropped shapes under the cover dropped"
+  puts "abstract: M1 to M5 covered 0.5 um in from the outline, $dropped shapes under the cover dropped,\
+    $own_wires shapes on pins left out"
 }
 
 # The netlist, constraints and abstract do not depend on the corner, so the slow session writes them.
@@ -98,7 +126,7 @@ if {$corner eq "slow"} {
     lappend bands [list [$box yMin] [$box yMax]]
     odb::dbObstruction_destroy $obstruction
   }
-  write_abstract_lef $view_dir/ccb_partition.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/ccb_partition.lef
   cover_abstract $view_dir/ccb_partition.lef [expr {double([[$block getDieArea] xMax]) / $dbu}] \
     [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
