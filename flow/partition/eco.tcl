@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/common/checks.tcl
 source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/common/eco_vt.tcl
 source $::env(ROOT)/flow/partition/corners.tcl
 source $::env(ROOT)/flow/partition/reports.tcl
 set build_dir $::env(BUILD_DIR)
@@ -21,8 +22,11 @@ foreach corner {slow fast} {
 }
 write_stage_summary 5_5_eco_before $report_dir
 
-# REPAIR ON EXTRACTED PARASITICS
+# HOLD BY THRESHOLD VOLTAGE, THEN REPAIR ON EXTRACTED PARASITICS
+# The swapped registers keep their footprint, so the snapshot is taken after the swap, and only what the repair
+# changes afterwards is legalized and routed again.
 set block [ord::get_db_block]
+eco_hold_vt_swap 2.0 50.0
 set before [eco_snapshot]
 eco_repair
 
