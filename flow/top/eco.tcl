@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/common/checks.tcl
 source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/common/eco_vt.tcl
 source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
 source $::env(ROOT)/flow/top/reports.tcl
@@ -21,7 +22,10 @@ foreach corner {slow fast} {
 }
 write_stage_summary 5_3_eco_before $report_dir
 
-# REPAIR ON EXTRACTED PARASITICS
+# HOLD BY THRESHOLD VOLTAGE, THEN REPAIR ON EXTRACTED PARASITICS
+# Swapped registers keep their footprint and wires, so the snapshot is taken after the swap; only what the repair
+# and the shift-hold buffers change is legalized and routed again.
+eco_hold_vt_swap 2.0 50.0
 set before [eco_snapshot]
 eco_repair
 
