@@ -23,3 +23,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27,ccb_partition,9f8535a,detailed route,20.3,0.0,10.6,0,0,3661,"rebuilt on a new machine; 25,544 cells; signoff ir on the routed database: VSS 0.624%, VDD 0.581% at SRAM clock buffers in rail-end stretches; stopped in the ECO stage"
 29,kearsarge_ccb,df2b67a,detailed route,,,,0,,,"trial on provisional partition views, covered abstract and sparse V1: first iteration at 50% after 56 minutes at 3 niced threads (run 24: 107 minutes at 10 threads for all of it); stopped"
 28,ccb_partition,5524322,ECO,20.8,0.0,4.4,0,0,3677,"rail-end M5 pairs beside the SRAMs; signoff ir on the routed database: VDD 0.246%, VSS 0.276%; hold mended by 3 Vt swaps without rerouting"
+30,ccb_partition,5524322,sign-off,19.8,0.0,4.4,0,0,3677,"whole signoff run on run 28: 26 pass, clocks fail (slew 76.9 ps against 60 at 9 pins of one leaf that crosses an SRAM); ir VDD 0.246%, VSS 0.248%; record written"

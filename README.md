@@ -8,40 +8,43 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 **Not signed off.** The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records. Later RTL changes need a reason from a report, a review or a failing test.
 
-The partition is routed to GDS with its views, and its whole sign-off run (run 25) passes every check but one: the static drop on VDD is 0.529% against the 0.5% share. An ECO rule that moved clock buffers onto the M5 strap beside the SRAMs (run 23) left it there, and a second rule that moved them past the strap did not route (run 26). The top is placed, scanned, clocked and globally routed on the partition's final abstract (run 21), but its detailed route was stopped after its first iteration left 8,116 violations in 107 minutes (run 24), so the top has no GDS and no sign-off run. The port budgets were rebudgeted once, from a flat timing run with the top at global route (`doc/plan.rst`, Budgets), and every group now lies within them. Every open item stands in `signoff/pending` with its figure.
+The partition is routed to GDS with its views (run 28), and its whole sign-off run (run 30) passes 26 checks and fails one: nine clock pins of one leaf net reach 76.9 ps of slew at TT against 60 ps, because the leaf's buffer stands across an SRAM from its registers. The static drop, the miss of the earlier layouts, now passes on both rails (0.246% and 0.248% against 0.5%), since the grid feeds the rails beside each SRAM from both ends. The top was rebuilt on this partition's views with a faster detailed route (sparser V1 on the spine's rails, a covered partition abstract) and with the shift-hold fix before global routing; its detailed route was still running when these figures were taken (run 31), so the top has no GDS and no sign-off run. The port budgets were reset once, from a flat timing run with the top at global route; with this partition, the lane input group arrives 2.2 ps past its budget (`doc/budgets.rst`). Every open item stands in `signoff/pending` with its figure.
 
-Figures come from commit `aec33b3` for function (bench, mutants, coverage) and from the runs named in the table for layout (`runs/runs.csv`). Runs 21 to 26 used the flow of commit `0f2bf36`.
+Figures come from commit `aec33b3` for function (bench, mutants, coverage) and from the runs named in the table for layout (`runs/runs.csv`), each of which names the commit of its flow.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, partition | 0 or better | +23.2 ps | sign-off, run 25 |
-| hold at FF, partition | 0 or better | +2.1 ps | sign-off, run 25 |
-| slew, capacitance, clock slew, partition | Liberty and SDC limits, 60 ps clock slew | within (clock slew 58.7 ps in run 22) | sign-off, runs 22 and 25 |
-| DRC, LVS, routing, partition | no class beyond a stock block's | pass (36 of 81 windows drawn) | sign-off, run 25 |
-| static IR drop, partition | 0.5% | 0.529% VDD (miss), VSS within | sign-off, run 25 |
-| setup and hold, top | 0 or better | +9.0 and +5.0 ps at global route (estimates) | run 21 |
-| flat timing, func | 0 or better | setup +24.6 ps at SS, hold +0.4 ps at FF, top at global route (estimates) | `make flat-timing`, after run 23 |
-| flat timing, shift | 0 or better | hold -44.8 ps at SS and -28.0 ps at FF on `core_rst_n` into its synchronizer (miss) | `make flat-timing`, after run 23 |
-| port budgets after the rebudget | every group within | 9 of 9 groups within, top at global route | `doc/budgets.rst` |
-| SLVT share | at most 35% of cells | 0% at both levels | `make slvt-share` on runs 21 and 23 |
+| setup at SS, partition | 0 or better | +19.8 ps | sign-off, run 30 |
+| hold at FF, partition | 0 or better | +4.4 ps | sign-off, run 30 |
+| slew, capacitance, partition | Liberty and SDC limits | within | sign-off, run 30 |
+| clock slew, partition | 60 ps at TT | 76.9 ps on 9 of 4,562 clock pins (miss) | sign-off, run 30 |
+| DRC, LVS, routing, partition | no class beyond a stock block's | pass | sign-off, run 30 |
+| static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, run 30 |
+| setup and hold, top | 0 or better | -1.7 ps (`scan_out[6]`) and +5.0 ps at global route (estimates) | run 31 |
+| flat timing, func | 0 or better | setup +10.3 ps at SS, hold +1.2 ps at FF, top at global route (estimates) | `make flat-timing`, runs 28 and 31 |
+| flat timing, shift | 0 or better | hold +11.8 ps at SS and +1.2 ps at FF, top at global route (estimates) | `make flat-timing`, runs 28 and 31 |
+| port budgets after the reset | every group within | 8 of 9 groups within; `lane_*` inputs 482.2 ps against 480 (miss), top at global route | `doc/budgets.rst` |
+| SLVT share | at most 35% of cells | 0% at both levels | flow summaries of runs 28 and 31 |
 | static IR drop, top | 2.5% | not run (no routed top) | |
-| M6 drop between the top's stacks | within the 3% total with both levels | 0.602%; total not judged without the top's figure | `make m6-segments` |
+| M6 drop between the top's stacks | within the 3% total with both levels | 0.602%, 0.850% with the partition's; the top's own not yet known | `make m6-segments`, on the top's global-route grid |
 | latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm` |
 | throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload` |
-| partition size | about 24,500 cells, four SRAMs | 25,632 cells routed (20,854 at synthesis) | run 25 |
-| spine size | about 16,000 cells | 14,108 at synthesis, 24,135 at global route with port buffers, 128 lockup latches and repair | runs 03, 21 |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% and 85% at the top, 90% and 90% at the partition | `signoff --only mutants`, run 25 |
+| partition size | about 24,500 cells, four SRAMs | 25,771 cells routed (20,854 at synthesis) | run 28 |
+| spine size | about 16,000 cells | 14,108 at synthesis, 24,397 at global route with port buffers, 128 lockup latches, shift-hold buffers and repair | runs 03, 31 |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% and 85% at the top, 90% and 90% at the partition | `signoff --only mutants`; sign-off, run 30 |
 | coverage | 90% of lines and branches | 99.1% and 97.8% | `signoff --only coverage` |
+| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition | `make scan-shift-partition` on run 28 |
 
-SRAM-based figures rest on the macro's typical-only model and are estimates. The partition's clock tree puts its port registers within 25.6 ps of the mean arrival at SS (the plan allows 30 ps), and sign-off measured 33.8 ps in run 22.
+SRAM-based figures rest on the macro's typical-only model and are estimates. The partition's clock tree puts its port registers within 23.3 ps of the mean arrival at SS in the flow (the plan allows 30 ps), and sign-off measured 29.4 ps in run 30.
 
 Known weaknesses, beyond the pending rows:
 
 - The top's grid script is meant to halve the M9 pitch over the SRAM columns, but pdngen places those straps as 0.4 um slivers along the die's west and east edges (run 21). The M6 check measures what this costs.
 - The top's ECO stage (`flow/top/eco.tcl`, with `flow/top/shift_hold.tcl`) has run only as far as its shift-hold search, on the global-route checkpoint, which found the `core_rst_n` path above.
-- The top's detailed route takes hours on the sparse spine (run 24). The next pass should take rows out of the spine where no cell stands.
+- The top's detailed route took hours in run 24. With a V1 cut every 0.432 um on the spine's rails and the covered abstract, the first pass took 30 minutes at nine threads (run 31).
+- The partition's ECO stage reroutes the whole block for any changed cell, and that reroute has stopped with DRT-1231 on untouched pins; it now retries after taking those nets out, and mends hold first by Vt swaps that need no reroute (run 28).
 
-![Partition after routing (run 23): the four SRAMs in facing pairs at the north and south edges, lane pins on the west edge, fabric and bus pins on the east edge](doc/pictures/ccb_partition_routed.png)
+![Partition after routing (run 28): the four SRAMs in facing pairs at the north and south edges, lane pins on the west edge, fabric and bus pins on the east edge](doc/pictures/ccb_partition_routed.png)
 
 ## Layout of the repository
 
