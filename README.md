@@ -2,13 +2,13 @@
 
 kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a fronthaul switch chip, in ASAP7 at 1.0625 GHz (941 ps). Each CPRI option 10 lane (64b/66b) is block-locked, descrambled and aligned to its hyperframes, then re-timed onto the local block pace through a 128-entry elastic buffer that absorbs up to 100 ppm of rate offset by inserting and deleting filler blocks only. All 32 lanes leave on one pipelined fabric bus of 2,208 bits. The design is eight copies of one hardened lane partition (four lanes and four SRAMs each) around a spine that holds the APB4 slave, the time base and the fabric stations.
 
-![Top level after placement: partitions w0 to w3 and e0 to e3 (mirrored), spine with the north station (blue), row tap stations (green), register bus (purple) and south logic (orange)](doc/pictures/kearsarge_ccb_placed.png)
+![Top level after routing (run 31): partitions w0 to w3 and e0 to e3 (mirrored), spine with the north station (blue), row tap stations (green), register bus (purple) and south logic (orange)](doc/pictures/kearsarge_ccb_routed.png)
 
 ## Status
 
 **Not signed off.** The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records. Later RTL changes need a reason from a report, a review or a failing test.
 
-The partition is routed to GDS with its views (run 28), and its whole sign-off run (run 30) passes 26 checks and fails one: nine clock pins of one leaf net reach 76.9 ps of slew at TT against 60 ps, because the leaf's buffer stands across an SRAM from its registers. The static drop, the miss of the earlier layouts, now passes on both rails (0.246% and 0.248% against 0.5%), since the grid feeds the rails beside each SRAM from both ends. The top was rebuilt on this partition's views with a faster detailed route (sparser V1 on the spine's rails, a covered partition abstract) and with the shift-hold fix before global routing; its detailed route was still running when these figures were taken (run 31), so the top has no GDS and no sign-off run. The port budgets were reset once, from a flat timing run with the top at global route; with this partition, the lane input group arrives 2.2 ps past its budget (`doc/budgets.rst`). Every open item stands in `signoff/pending` with its figure.
+The partition is routed to GDS with its views (run 28), and its whole sign-off run (run 30) passes 26 checks and fails one: nine clock pins of one leaf net reach 76.9 ps of slew at TT against 60 ps, because the leaf's buffer stands across an SRAM from its registers. The static drop, the miss of the earlier layouts, now passes on both rails (0.246% and 0.248% against 0.5%), since the grid feeds the rails beside each SRAM from both ends. The top was rebuilt on this partition's views with a faster detailed route (a sparser V1 array on the spine's rails, a covered partition abstract) and with the shift-hold buffers placed before global routing, and it now reaches GDS (run 31): routed with no violation in 1 hour 47 minutes, then an ECO of Vt swaps only, which leaves hold misses of 6.8 and 2.7 ps on two scan inputs and 3.1 ps in shift on `u_phy_control.phy_ready[13]`, because buffers would have cost another whole route of the top. The top's whole sign-off run has not been made. The port budgets were reset once, from a flat timing run with the top at global route; with this partition, the lane input group arrives 2.2 ps past its budget (`doc/budgets.rst`). Every open item stands in `signoff/pending` with its figure.
 
 Figures come from commit `aec33b3` for function (bench, mutants, coverage) and from the runs named in the table for layout (`runs/runs.csv`), each of which names the commit of its flow.
 
@@ -20,12 +20,12 @@ Figures come from commit `aec33b3` for function (bench, mutants, coverage) and f
 | clock slew, partition | 60 ps at TT | 76.9 ps on 9 of 4,562 clock pins (miss) | sign-off, run 30 |
 | DRC, LVS, routing, partition | no class beyond a stock block's | pass | sign-off, run 30 |
 | static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, run 30 |
-| setup and hold, top | 0 or better | -1.7 ps (`scan_out[6]`) and +5.0 ps at global route (estimates) | run 31 |
+| setup and hold, top | 0 or better | setup +101.4 ps, hold -6.8 ps on a scan input, both in the flow on the extracted route (test controls free); shift hold -3.1 ps (misses) | run 31 |
 | flat timing, func | 0 or better | setup +10.3 ps at SS, hold +1.2 ps at FF, top at global route (estimates) | `make flat-timing`, runs 28 and 31 |
 | flat timing, shift | 0 or better | hold +11.8 ps at SS and +1.2 ps at FF, top at global route (estimates) | `make flat-timing`, runs 28 and 31 |
 | port budgets after the reset | every group within | 8 of 9 groups within; `lane_*` inputs 482.2 ps against 480 (miss), top at global route | `doc/budgets.rst` |
 | SLVT share | at most 35% of cells | 0% at both levels | flow summaries of runs 28 and 31 |
-| static IR drop, top | 2.5% | not run (no routed top) | |
+| static IR drop, top | 2.5% | not run (no sign-off run of the top yet) | |
 | M6 drop between the top's stacks | within the 3% total with both levels | 0.602%, 0.850% with the partition's; the top's own not yet known | `make m6-segments`, on the top's global-route grid |
 | latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm` |
 | throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload` |
@@ -40,7 +40,9 @@ SRAM-based figures rest on the macro's typical-only model and are estimates. The
 Known weaknesses, beyond the pending rows:
 
 - The top's grid script is meant to halve the M9 pitch over the SRAM columns, but pdngen places those straps as 0.4 um slivers along the die's west and east edges (run 21). The M6 check measures what this costs.
-- The top's ECO stage (`flow/top/eco.tcl`, with `flow/top/shift_hold.tcl`) has run only as far as its shift-hold search, on the global-route checkpoint, which found the `core_rst_n` path above.
+- The top's ECO stage ran once, with `TOP_ECO_REROUTE=0` (Vt swaps only); its default, which buffers and reroutes the whole top, has not run to its end.
+- The top of run 31 was built on partition views written before the partition's ECO stage; they match the final views in pins, M2 to M6 shapes and timing models, but `make top-gds` with the default views would rebuild the top from its floorplan.
+- The top's flat timing and port budgets were taken at its global-route checkpoint, before the routed top existed.
 - The top's detailed route took hours in run 24. With a V1 cut every 0.432 um on the spine's rails and the covered abstract, the first pass took 30 minutes at nine threads (run 31).
 - The partition's ECO stage reroutes the whole block for any changed cell, and that reroute has stopped with DRT-1231 on untouched pins; it now retries after taking those nets out, and mends hold first by Vt swaps that need no reroute (run 28).
 
