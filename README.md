@@ -21,8 +21,8 @@ Figures come from commit `aec33b3` for function (bench, mutants, coverage) and f
 | DRC, LVS, routing, partition | no class beyond a stock block's | pass | sign-off, run 30 |
 | static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, run 30 |
 | setup and hold, top | 0 or better | setup +101.4 ps, hold -6.8 ps on a scan input, both in the flow on the extracted route (test controls free); shift hold -3.1 ps (misses) | run 31 |
-| flat timing, func | 0 or better | setup +10.3 ps at SS, hold +1.2 ps at FF, top at global route (estimates) | `make flat-timing`, runs 28 and 31 |
-| flat timing, shift | 0 or better | hold +11.8 ps at SS and +1.2 ps at FF, top at global route (estimates) | `make flat-timing`, runs 28 and 31 |
+| flat timing, func | 0 or better | setup +19.8 ps at SS, hold -6.8 ps at FF on a scan input of the fabric bus (miss), both levels final | `make flat-timing`, runs 28 and 31 |
+| flat timing, shift | 0 or better | hold +11.8 ps at SS and +1.2 ps at FF with the top at global route; not finished on the final views | `make flat-timing`, runs 28 and 31 |
 | port budgets after the reset | every group within | 8 of 9 groups within; `lane_*` inputs 482.2 ps against 480 (miss), top at global route | `doc/budgets.rst` |
 | SLVT share | at most 35% of cells | 0% at both levels | flow summaries of runs 28 and 31 |
 | static IR drop, top | 2.5% | not run (no sign-off run of the top yet) | |
@@ -42,7 +42,7 @@ Known weaknesses, beyond the pending rows:
 - The top's grid script is meant to halve the M9 pitch over the SRAM columns, but pdngen places those straps as 0.4 um slivers along the die's west and east edges (run 21). The M6 check measures what this costs.
 - The top's ECO stage ran once, with `TOP_ECO_REROUTE=0` (Vt swaps only); its default, which buffers and reroutes the whole top, has not run to its end.
 - The top of run 31 was built on partition views written before the partition's ECO stage; they match the final views in pins, M2 to M6 shapes and timing models, but `make top-gds` with the default views would rebuild the top from its floorplan.
-- The top's flat timing and port budgets were taken at its global-route checkpoint, before the routed top existed.
+- The port budget table was taken with the top at its global-route checkpoint; only the func flat timing was repeated on the final views.
 - The top's detailed route took hours in run 24. With a V1 cut every 0.432 um on the spine's rails and the covered abstract, the first pass took 30 minutes at nine threads (run 31).
 - The partition's ECO stage reroutes the whole block for any changed cell, and that reroute has stopped with DRT-1231 on untouched pins; it now retries after taking those nets out, and mends hold first by Vt swaps that need no reroute (run 28).
 
