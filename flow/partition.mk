@@ -86,7 +86,7 @@ $(PART_BUILD)/5_4_route.spef: $(PART_BUILD)/5_4_route.odb part-force
 
 # The ECO stage repairs what the extracted wires still miss, and reroutes only the nets that it touched.
 $(PART_BUILD)/5_5_eco.odb: $(PART_BUILD)/5_4_route.spef part-force
-	$(call part_stage,eco,$< $(PART_BUILD)/5_4_route.odb flow/partition/eco.tcl flow/common/eco.tcl flow/common/eco_vt.tcl flow/common/eco_clock.tcl $(PART_SDC) $(PART_LATE),\
+	$(call part_stage,eco,$< $(PART_BUILD)/5_4_route.odb flow/partition/eco.tcl flow/common/eco.tcl flow/common/eco_vt.tcl $(PART_SDC) $(PART_LATE),\
 	  $(PART_ENV) $(OPENROAD_RUN) flow/partition/eco.tcl)
 
 $(PART_BUILD)/5_5_eco.spef: $(PART_BUILD)/5_5_eco.odb part-force

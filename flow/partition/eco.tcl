@@ -2,7 +2,6 @@ source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/common/checks.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/common/eco_vt.tcl
-source $::env(ROOT)/flow/common/eco_clock.tcl
 source $::env(ROOT)/flow/partition/corners.tcl
 source $::env(ROOT)/flow/partition/reports.tcl
 set build_dir $::env(BUILD_DIR)
@@ -10,7 +9,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
-read_corner_libraries_with_typical
+read_corner_libraries
 read_db $build_dir/5_4_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
@@ -18,7 +17,7 @@ free_test_controls
 source $platform_dir/setRC.tcl
 apply_dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-foreach corner {slow fast typical} {
+foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_4_route.spef
 }
 write_stage_summary 5_5_eco_before $report_dir
@@ -31,14 +30,7 @@ eco_hold_vt_swap 2.0 50.0
 set before [eco_snapshot]
 eco_repair
 
-# CLOCK SLEW
-# Sign-off run 30 found 9 clock pins of lane 1's fabric port registers at 76.9 ps against the 60 ps limit at TT:
-# their leaf buffer stood east of lane 1's SRAM, 13.8 um from the centre of its registers, west of it. Every leaf
-# whose sinks exceed 55 ps at TT on the extracted wires (5 ps under the limit, for the sign-off's own extraction)
-# has its buffer moved to the centre of its sinks.
-set moved [eco_move_clock_drivers [eco_slow_clock_leaves typical 55.0]]
-
-set changed [eco_legalize $before $moved]
+set changed [eco_legalize $before {}]
 
 # With nothing changed, the routed database is passed on as it stands.
 if {[dict size $changed] > 0} {
