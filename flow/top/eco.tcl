@@ -29,16 +29,65 @@ proc repair_setup {margin} {
 
 # HOLD BY THRESHOLD VOLTAGE, THEN REPAIR ON EXTRACTED PARASITICS
 # Swapped registers keep their footprint and wires, so the snapshot is taken after the swap; only what the repair
-# and the shift-hold buffers change is legalized and routed again. With TOP_ECO_REROUTE=0 the stage keeps to the
-# swaps, which need no new wire, and lists the hold endpoints still under their margins instead of mending them.
+# and the hold buffers change is legalized and routed again. TOP_ECO_MODE chooses what follows the swaps:
+#   vt (default)    no new cell and no new wire: the endpoints still short of hold are listed instead;
+#   hold            no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
+#                   margin) and at the shift endpoints under 5 ps, so that few nets are routed again;
+#   full            repair on the whole top, then delay buffers at the shift endpoints under 5 ps of hold.
+# Both hold and full end in a detailed route over the whole top, whose existing wires the router may rip up; on
+# the partition such a route ended with 412 violations (run 32), so the default keeps to the swaps.
+set mode vt
+if {[info exists ::env(TOP_ECO_MODE)]} {
+  set mode $::env(TOP_ECO_MODE)
+}
+if {$mode ni {full hold vt}} {
+  error "TOP_ECO_MODE is '$mode'; it takes full, hold or vt"
+}
+puts "ECO mode: $mode"
 eco_hold_vt_swap 2.0 50.0
-if {![info exists ::env(TOP_ECO_REROUTE)] || $::env(TOP_ECO_REROUTE)} {
+
+# The func hold endpoints under the margin, one line each: pin and slack in ps. An output port cannot take a buffer
+# in front of its pin, so one under the margin is listed in 5_3_eco_ports.txt and left to sign-off.
+set func_hold_margin 2.0
+set worst {}
+set ports {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $func_hold_margin] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {[catch {get_pins $endpoint}]} {
+    puts "func hold: port $endpoint is at $slack ps, under the $func_hold_margin ps margin, and keeps it"
+    dict set ports $endpoint $slack
+    continue
+  }
+  if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+    dict set worst $endpoint $slack
+  }
+}
+foreach {file list} [list 5_3_func_hold.txt $worst 5_3_eco_ports.txt $ports] {
+  set handle [open $report_dir/$file w]
+  dict for {endpoint slack} $list {
+    puts $handle [format "%s %.1f" $endpoint $slack]
+  }
+  close $handle
+}
+
+if {$mode eq "vt"} {
+  file copy -force $report_dir/5_3_func_hold.txt $report_dir/5_3_eco_left.txt
+  file copy -force $report_dir/5_3_shift_hold.txt $report_dir/5_3_eco_left_shift.txt
+  puts "ECO without reroute: hold endpoints left in 5_3_eco_left.txt and 5_3_eco_left_shift.txt"
+} else {
   set before [eco_snapshot]
-  eco_repair
+  if {$mode eq "full"} {
+    eco_repair
+  } else {
+    global_route -start_incremental
+    insert_shift_hold_buffers $report_dir/5_3_func_hold.txt $func_hold_margin eco_func_hold
+  }
 
   # SHIFT HOLD
   # The endpoints that the shift session found under 5 ps of hold get delay buffers in front of them.
   insert_shift_hold_buffers $report_dir/5_3_shift_hold.txt 5.0 eco_shift_hold
+  global_connect
   set changed [eco_legalize $before {}]
 
   # With nothing changed, the routed database is passed on as it stands.
@@ -46,14 +95,6 @@ if {![info exists ::env(TOP_ECO_REROUTE)] || $::env(TOP_ECO_REROUTE)} {
     eco_reroute $changed $report_dir/5_3_eco_congestion.rpt $report_dir/5_3_eco_drc.rpt
     check_supply_pins
   }
-} else {
-  set handle [open $report_dir/5_3_eco_left.txt w]
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
-    puts $handle [format "func %s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  close $handle
-  file copy -force $report_dir/5_3_shift_hold.txt $report_dir/5_3_eco_left_shift.txt
-  puts "ECO without reroute: hold endpoints left in 5_3_eco_left.txt and 5_3_eco_left_shift.txt"
 }
 estimate_parasitics -global_routing
 write_stage_summary 5_3_eco $report_dir
