@@ -84,6 +84,11 @@ stage = "layout"
 reason = "scan flops are swapped in at placement and the chains stitched after it, through the partitions' scan pins, which the RTL ties low and which no partition flop reads while scan_en is 0"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "every register is a 32-bit word, so the byte offset is not decoded, and the slave grants every access whatever its protection type, so PPROT is not read"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain enters or leaves a partition, open while core_clk is low, so that the next stage captures a bit that stays put through its own clock's skew"

@@ -40,11 +40,12 @@ SRAM-based figures rest on the macro's typical-only model and are estimates. The
 Known weaknesses, beyond the pending rows:
 
 - The top's grid script is meant to halve the M9 pitch over the SRAM columns, but pdngen places those straps as 0.4 um slivers along the die's west and east edges (run 21). The M6 check measures what this costs.
-- The top's ECO stage ran once, with `TOP_ECO_REROUTE=0` (Vt swaps only); its default, which buffers and reroutes the whole top, has not run to its end.
+- The top's ECO stage keeps to Vt swaps by default (`TOP_ECO_MODE=vt`) and lists the hold endpoints it leaves. Its `hold` and `full` modes insert delay buffers and end in a detailed route over the whole top, whose existing wires the router may rip up; neither has run to its end, and on the partition such a route ended with 412 violations (run 32).
 - The top of run 31 was built on partition views written before the partition's ECO stage; they match the final views in pins, M2 to M6 shapes and timing models, but `make top-gds` with the default views would rebuild the top from its floorplan.
 - The port budget table was taken with the top at its global-route checkpoint; only the func flat timing was repeated on the final views.
 - The top's detailed route took hours in run 24. With a V1 cut every 0.432 um on the spine's rails and the covered abstract, the first pass took 30 minutes at nine threads (run 31).
-- The partition's ECO stage reroutes the whole block for any changed cell, and that reroute has stopped with DRT-1231 on untouched pins; it now retries after taking those nets out, and mends hold first by Vt swaps that need no reroute (run 28).
+- The partition's ECO stage reroutes the whole block for any changed cell, and that reroute has stopped with DRT-1231 on untouched pins; it now retries after taking those nets out, and mends hold first by Vt swaps that need no reroute (run 28). Moving two clock leaf buffers (run 32) made it reroute the gated lane clocks' root nets against the rails and end with 412 spacing violations, so the clock slew of one leaf stays open.
+- Mutants that survive the bench have no sharper test yet: at the partition `lane_slip_count` bit 14 stuck at 0 (16,384 slips before it shows), `reg_addr_port[4]` stuck at 0, one elastic buffer entry's start flag stuck at 0, `!read_next` stuck at 1 in the rate compensation's send, and `aligned` stuck at 1 in the frame aligner's restart (run 33); the top's survivors are in its sign-off report.
 
 ![Partition after routing (run 28): the four SRAMs in facing pairs at the north and south edges, lane pins on the west edge, fabric and bus pins on the east edge](doc/pictures/ccb_partition_routed.png)
 
