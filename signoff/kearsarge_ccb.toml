@@ -43,12 +43,6 @@ from = ["apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous APB reset, taken through u_reset_control.u_apb_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test_mode routes each reset around its synchronizer, and the tester drives it in step with the shift clock"
-
 # REGISTER HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
