@@ -27,3 +27,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 31,kearsarge_ccb,5524322,ECO,101.4,0.0,-6.8,0,0,3802,"rebuilt on run 28 views: 272 shift-hold buffers before global route; detailed route 1 h 47 min at 9 threads, 0 violations after 14 passes; ECO with TOP_ECO_REROUTE=0 (29 Vt swaps); GDS written"
 32,ccb_partition,f7968a2,ECO,,,,,,,"rebuilt on a new machine (same figures as run 28 up to the ECO); clock ECO moved 2 leaf buffers (76.9 and 63.8 ps at TT): whole-partition reroute ended with 412 spacing violations after 85 minutes; not used, ECO taken back out"
 33,ccb_partition,d367ae8,sign-off,19.8,0.0,4.4,0,0,3677,"whole signoff run on the rebuilt partition: OPEN, 26 pass, clocks open (slew 76.9 ps against 60 at TT, pending); every figure equals run 30"
+34,kearsarge_ccb,a813074,sign-off,80.6,0.0,-6.8,0,963,3802,"rebuilt on a new machine (same route as run 31, 2 h 6 min at 8 threads); first whole signoff run: FAIL, 21 pass; crossings (entry removed since), macros (implants), ir (VDD source off the grid; VSS 1.379%), drc (960 M7 width, 3 others), lvs (2 shorts), slack (hold -6.8 ps), electrical (slew, scan_out[16]), sdc (scan port budgets); levels open"

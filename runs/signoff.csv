@@ -16,3 +16,21 @@ ccb_partition,setup_slack_ns,0.019757
 ccb_partition,synth_cells,20854
 ccb_partition,timed_endpoints,19594
 ccb_partition,wire_length_um,145312
+kearsarge_ccb,bench_lane_blocks_per_cycle,0.346955
+kearsarge_ccb,bench_latency_cycles,11
+kearsarge_ccb,bench_latency_spread_cycles,0
+kearsarge_ccb,bench_workload_from_ns,3263.4
+kearsarge_ccb,bench_workload_to_ns,53291.7
+kearsarge_ccb,cell_area_um2,3802.06
+kearsarge_ccb,core_area_um2,113146
+kearsarge_ccb,die_area_um2,113311
+kearsarge_ccb,excepted_endpoints,344
+kearsarge_ccb,exceptions,18
+kearsarge_ccb,hold_slack_ns,-0.006841
+kearsarge_ccb,max_delays_ns,0.941
+kearsarge_ccb,period_ns,0.941
+kearsarge_ccb,power_mw,338.546
+kearsarge_ccb,setup_slack_ns,0.08061
+kearsarge_ccb,synth_cells,15056
+kearsarge_ccb,timed_endpoints,32380
+kearsarge_ccb,wire_length_um,754535
