@@ -8,7 +8,7 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 **Not signed off.** The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records. Later RTL changes need a reason from a report, a review or a failing test.
 
-The build was lost with its machine and everything was rebuilt from the committed flow, with the same results as before. The partition (runs 32, 33) gives run 28's layout again, and its whole sign-off run (run 33) is OPEN: 26 checks pass, and only the clock slew stays open, where nine clock pins of one leaf reach 76.9 ps at TT against 60 ps because the leaf's buffer stands across an SRAM from its registers. An ECO that moved that buffer to its registers ran (run 32), but its reroute ran over the whole partition and ended with 412 spacing violations, so it was taken back out. The top (run 34) reaches GDS as in run 31, and its first whole sign-off run, in both modes, fails. Besides the partition's open item and the hold misses that the ECO of Vt swaps leaves (6.8 ps on a scan input), it found misses that no earlier run had looked for: two LVS shorts, a VDD drop that could not be computed because one power source lies on no VDD wire, 960 M7 shapes over the maximum width and three other DRC markers, 175 pins over the slew limit at SS on long spine nets, an unbuffered `scan_out[16]`, no port budgets for the scan ports, and the partition abstract's implant shapes, which differ from the final ones because the top was built on views written before the partition's ECO. Flat timing on the final views of both levels gives setup +19.8 ps and hold -6.8 ps at that scan input, and the port budget table, reset once before, now has two groups a few picoseconds under their early minimum (`doc/budgets.rst`). Every open item stands in `signoff/pending` with its figure.
+Both levels were rebuilt from the committed flow into an empty build folder, with the same results as before. The partition (runs 32, 33) gives run 28's layout again, and its whole sign-off run (run 33) is OPEN: 26 checks pass, and only the clock slew stays open, where nine clock pins of one leaf reach 76.9 ps at TT against 60 ps because the leaf's buffer stands across an SRAM from its registers. An ECO that moved that buffer to its registers ran (run 32), but its reroute ran over the whole partition and ended with 412 spacing violations, so it was taken back out. The top (run 34) reaches GDS as in run 31, and its first whole sign-off run, in both modes, fails. Besides the partition's open item and the hold misses that the ECO of Vt swaps leaves (6.8 ps on a scan input), it found misses that no earlier run had looked for: two LVS shorts, a VDD drop that could not be computed because one power source lies on no VDD wire, 960 M7 shapes over the maximum width and three other DRC markers, 175 pins over the slew limit at SS on long spine nets, an unbuffered `scan_out[16]`, no port budgets for the scan ports, and the partition abstract's implant shapes, which differ from the final ones because the top was built on views written before the partition's ECO. Flat timing on the final views of both levels gives setup +19.8 ps and hold -6.8 ps at that scan input, and the port budget table, reset once before, now has two groups a few picoseconds under their early minimum (`doc/budgets.rst`). Every open item stands in `signoff/pending` with its figure.
 
 Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration: function figures (bench, mutants, coverage) from the whole sign-off runs 33 (partition, files of commit `d367ae8`) and 34 (top, commit `a813074`), layout figures from the runs named in their rows. This README was written at the commit that adds run 34's record.
 
