@@ -1,0 +1,561 @@
+kearsarge-ccb integration notes
+===============================
+
+kearsarge-ccb is placed in the chip as one hard block of 304.992 x 371.520 um in ASAP7. It takes 32 CPRI lanes from the PHYs on its west and east edges, hands them to the switch fabric on its north edge, and takes APB, frame timing, clocks, resets and scan on its south edge. Inside, eight copies of one lane partition stand in two columns around a spine. These notes give what the chip must provide and respect at the block's boundary.
+
+The block is not signed off (see the last section). Layout figures are from run 34, the last routed top (`build/kearsarge_ccb`), which was built on views of the partition written before its ECO stage (run 32) and streamed with the partition of run 33. We measured the clock figures on the database of run 34 with the partition views of run 33 by `bash scripts/integration/run.sh`, one corner per session, which writes its results to `build/doc-work/clocks`. Every figure names its run, and the clock figures are refreshed by the same command once both levels are rebuilt.
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the lower left corner. It is set at RTL freeze and does not change with the rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - lower left (um)
+     - size (um)
+     - orientation
+   * - die
+     - 0, 0
+     - 304.992 x 371.520
+     - R0
+   * - `u_partition_w0` to `w3` (rows 0 to 3, north to south)
+     - 5.184, 279.936 / 188.352 / 96.768 / 5.184
+     - 87.264 x 86.400
+     - R0
+   * - `u_partition_e0` to `e3`
+     - 212.544, same rows
+     - 87.264 x 86.400
+     - MY
+   * - spine
+     - 92.448, 0
+     - 120.096 x 371.520
+     -
+
+The 5.184 um strips along the west and east edges hold the lane port buffers and their taps. The 5.184 um channels between rows, and the bands north of row 0 and south of row 3, hold no cells, only routes and supply straps.
+
+Every pin lies on the die boundary. The lane pins stand level with the partition pins that they feed, so each lane wire crosses the edge strip straight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - place (run 34)
+   * - lanes 0 to 15
+     - `lane_rx_block`, `lane_rx_valid`, `lane_slip`
+     - west
+     - M4
+     - y 7.3 to 365.9 um, lane 0 at the north, each lane's 68 pins together
+   * - lanes 16 to 31
+     - the same
+     - east
+     - M4
+     - mirror of the west edge
+   * - PHY control
+     - `lane_phy_ready`, `lane_phy_enable`
+     - west (lanes 0 to 15), east (16 to 31)
+     - M4
+     - y 19.0 to 366.3 um, level with the free M6 tracks over the lane's partition
+   * - fabric
+     - `fabric_block`, `fabric_valid`, `fabric_start`, `fabric_filler`
+     - north
+     - M3, M5, M7 in turn
+     - x 94.5 to 210.5 um over the spine, lane 0 at the west, each lane's 69 pins together
+   * - APB
+     - `apb_clk`, `apb_rst_n`, `apb_p*`, `scan_in[16]`, `scan_out[16]`
+     - south
+     - M5
+     - x 94.4 to 149.9 um
+   * - core clock
+     - `core_clk`
+     - south
+     - M7
+     - x 152.528 um, under the clock trunk at the spine centre
+   * - frame timing, reset, test
+     - `core_rst_n`, `frame_sync`, `frame_number`, `scan_en`, `test_mode`, `scan_in[15:0]`, `scan_out[15:0]`
+     - south
+     - M5
+     - x 153.1 to 180.5 um
+
+Lane pins are 0.072 x 0.024 um and the north and south pins 0.032 x 0.128 um. The exact places are in the top's DEF. The floorplan script derives them from the fixed outline and the partition's pins, so a rebuild on the same partition abstract puts them in the same places.
+
+Layers
+~~~~~~
+
+- The partitions route on M1 to M6, with their signal pins on M4 and their supply pins on M6.
+- In each partition, 16 horizontal M6 bands of 30 tracks (1.92 um) are reserved for the top, one in the middle of each gap between M6 supply pairs, every 5.4 um and snapped to the M6 tracks. In the partition's own coordinates the first band spans y = 2.544 to 4.464 um and the last y = 83.568 to 85.488 um. The bands hold 480 of the partition's 1,350 M6 tracks (35.6%). The top routes the 64 `lane_phy_*` nets in them between `u_phy_control` in the spine and the die edge, two tracks for each lane.
+- The top routes signals on M2 to M7 and clocks on M4 to M7. It keeps out of the partitions on M2 to M5 (0.5 um in from their edges, for pin access) and on M6 outside the reserved bands. M7 over the partitions is free for the top.
+- M8 and M9 carry power only, over the whole die.
+
+Every layer from M1 to M9 is in use over the whole outline. The chip must treat the outline as a full blockage on M1 to M9 and reach the block only at its pins and, for power, at the M9 straps under its bumps.
+
+Power
+-----
+
+The supply nets are `VDD` and `VSS`, with no other domain. The top's DEF lists them as special pins on the M6 strap ends at the east die edge, but the block is meant to be fed from above through bumps on its M9 straps, as the IR analysis assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row pitch
+     - cell rails, partitions and spine
+   * - M5
+     - vertical
+     - 0.120, pairs 0.072 apart
+     - 5.4
+     - partitions and spine; four times as dense over each SRAM
+   * - M6
+     - horizontal
+     - 0.288, pairs 0.096 apart
+     - 5.4
+     - partitions (their supply pins, VSS below VDD in each pair) and spine
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8 per net
+     - over the partitions only, in the gaps between M6 pairs, the nets in turn
+   * - M9
+     - vertical
+     - 1.6
+     - 10 per net
+     - whole die: VSS at x = 2.5 + 10k um, VDD at x = 7.5 + 10k um
+
+M7 carries only the landings of the via stacks. A stack joins M9 to M6 at every crossing of an M9 strap with an M6 strap of the same net, over the partitions and in the spine. The flow meant to halve the M9 pitch over the SRAM columns, but in run 34 those added straps came out as 0.4 um `VDD` pieces near the west and east die edges (centred at x = 0.28 to 4.76 um and 300.12 to 300.36 um).
+
+Bumps as assumed
+~~~~~~~~~~~~~~~~
+
+The IR analysis feeds the grid at the chip's bumps. `flow/top/bump_sources.tcl` writes the feed points into the top's sign-off configuration from the routed grid, and the chip's bump plan must match them:
+
+- Each net has bumps every 50 um in x and y, centred on the die. `VDD` bumps stand at x = 2.496 + 50i and y = 35.76 + 50j um (49 bumps), `VSS` bumps half a pitch away at x = 27.496 + 50i and y = 10.76 + 50j um (48 bumps).
+- Each bump has a 16 um pad. Every M9 strap of the bump's net whose centre line lies under the pad is fed every 2 um along that line, from 1 um inside the pad's lower edge to 1 um inside its upper edge. A pad covers one or two straps of its net.
+- Run 34's configuration holds 768 points for `VSS` and 753 for `VDD`. Some `VDD` points lie on the 0.4 um edge pieces, and one at (0.436, 228.76) um lies on no `VDD` wire, so sign-off could not compute the `VDD` drop (see below).
+
+The analysis holds every feed point at the ideal supply voltage.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification allows 3% of static drop per rail for the block, shared as 0.5% in the partition and 2.5% at the top, because the drops of the two levels add. That uses the whole 3%, so none of it is left to the chip: the drop from the chip's supply to the bump pads (package, bumps and anything above M9) must be carried by the chip's own budget, outside the block's 3%. Each SRAM is assumed to draw 1.8 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - VDD
+     - VSS
+     - source
+   * - partition
+     - 0.246%
+     - 0.248%
+     - sign-off, runs 30 and 33
+   * - top
+     - not computed
+     - 1.379%
+     - sign-off, run 34
+   * - M6 between the top's stacks
+     - 0.602%
+     - at most 0.602%
+     - `make m6-segments`, on the top's global-route grid before run 34
+   * - sum
+     - unknown
+     - 2.229%
+     -
+
+The M6 figure is the worst strap of either net (a `VDD` strap of `u_partition_e0`), so on `VSS` the block uses at most 2.229% of its 3% so far. On the testbench's workload the block draws 338.5 mW at TT (sign-off, run 34), 328.1 mW of it in the eight partitions.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period in func
+     - period in shift
+     - uncertainty (setup, hold)
+   * - `core_clk`
+     - south, M7, spine centre
+     - 941 ps
+     - 10 ns
+     - 30 ps, 8 ps
+   * - `apb_clk`
+     - south, M5, west end of the spine
+     - 10 ns
+     - 10 ns
+     - 30 ps, 8 ps
+
+The two clocks are asynchronous in every mode, and the chip needs no timing relation between them. Every crossing between them is inside the block and bounded there. Both clocks drive every register through the block's own trees (`core_clk` through a trunk up the spine's centre with a branch to each row's two partition pins, and a separate spine tree balanced to it), so the chip delivers each clock to one pin.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Latency from each clock pin to the clock pins of the registers, in ps, with extracted parasitics and the 5% derates, midway between early and late. Partition registers are the arrival at each copy's clock pin in the top plus their latency from that pin in the partition's own views, with the pin driven at the mean slew that the top gives it (77.8 ps at SS, 64.6 ps at FF). Lockup latches count on their active (falling) edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - SS min
+     - SS mean
+     - SS max
+     - FF min
+     - FF mean
+     - FF max
+   * - `core_clk`, spine flops and lockup latches
+     - 5,516
+     - 408.3
+     - 462.8
+     - 509.6
+     - 253.5
+     - 288.9
+     - 326.0
+   * - `core_clk`, partition clock pins
+     - 8
+     - 244.6
+     - 249.2
+     - 253.4
+     - 160.7
+     - 165.4
+     - 170.9
+   * - `core_clk`, inside a partition from its pin
+     - 4,566
+     - 207.5
+     - 223.3
+     - 268.3
+     - 125.2
+     - 135.8
+     - 167.9
+   * - `core_clk`, every register of the block
+     - 42,044
+     - 408.3
+     - 471.2
+     - 521.7
+     - 253.5
+     - 299.6
+     - 338.8
+   * - `apb_clk`, every register
+     - 93
+     - 84.6
+     - 86.5
+     - 87.8
+     - 48.1
+     - 50.3
+     - 51.8
+
+The skew over every `core_clk` register of the block is 113.4 ps at SS and 85.3 ps at FF, and over the `apb_clk` registers 3.2 ps and 3.7 ps (run 34, partition views of run 33). The 42,044 `core_clk` sinks are 5,388 spine flops, 128 lockup latches, 36,496 partition flops and 32 SRAMs. Sign-off on run 34 gives the same mean spine arrival (462.8 ps at SS, 352.5 ps at TT, 288.9 ps at FF for `core_clk`, 86.5, 63.4 and 50.3 ps for `apb_clk`) in both modes, and 45.5 ps of clock-pin slew at TT against 60 ps.
+
+The port timing below counts from the mean spine arrival, 462.8 ps at SS and 288.9 ps at FF after the edge at the `core_clk` pin, and 86.5 ps and 50.3 ps for `apb_clk`. The chip's registers that launch into the block or capture from it should therefore be clocked that much after the block's clock pin, so that the chip can treat each clock pin as an early pin of that latency. The registers behind each port group stand this far from that mean (run 34, partition views of run 33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - SS (ps)
+     - FF (ps)
+   * - lane inputs
+     - partition input registers, `u_phy_control.phy_ready`
+     - -32.1 to +16.6
+     - -26.1 to +16.8
+   * - lane outputs
+     - partition `lane_slip` registers, `u_phy_control.lane_phy_enable`
+     - -30.8 to +15.4
+     - -25.1 to +20.6
+   * - fabric outputs
+     - north station
+     - -23.2 to +30.8
+     - -18.5 to +24.3
+   * - frame timing inputs
+     - `u_time_base` port registers
+     - -23.3 to -12.3
+     - -19.8 to -8.3
+   * - `scan_in[15:0]`, `scan_out[15:0]`
+     - first and last flops of the chains
+     - -31.0 to +28.8
+     - -23.1 to +24.3
+   * - APB
+     - APB slave
+     - -1.9 to +1.3
+     - -2.2 to +1.5
+
+Sign-off's own check of port registers against the mean passes in run 34 at 32.1 ps (SS), 28.6 ps (TT) and 26.1 ps (FF) against 47.05 ps.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+     - what it times
+   * - func
+     - `scan_en` = 0, `test_mode` = 0
+     - `core_clk` 941 ps, `apb_clk` 10 ns
+     - every functional path; the scan ports as chain ends at 40% of the period
+   * - shift
+     - `scan_en` = 1, `test_mode` = 1
+     - both 10 ns
+     - the chains, with every port at 40% of the period and the resets as ordinary inputs
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF. The clock gates take `scan_en` on their SE pin and pass the clock in shift. The capture cycle of a scan test (`scan_en` 0, `test_mode` 1) is no mode of its own. Its paths are the functional ones, which func times at 941 ps, except the reset paths that `test_mode` selects, which shift times.
+
+Port timing
+-----------
+
+Every input is driven by `BUFx2_ASAP7_75t_L` and every output loaded with 5 fF. Delays count from the mean clock arrival at the spine's registers of the named clock, as the sign-off configuration requires (the `-reference_pin` of each delay names a register at that mean). The chip's side of each path, from its launching register to the pin or from the pin to its capturing register, may take at most the late figure, and its early figure is the least that the block allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+     - func late, early (ps)
+     - shift late, early (ps)
+   * - lane in
+     - `lane_rx_block`, `lane_rx_valid`, `lane_phy_ready`
+     - `core_clk`
+     - 380, 0
+     - 4,000, 0
+   * - lane out
+     - `lane_slip`, `lane_phy_enable`
+     - `core_clk`
+     - 380, 0
+     - 4,000, 0
+   * - fabric out
+     - `fabric_block`, `fabric_valid`, `fabric_start`, `fabric_filler`
+     - `core_clk`
+     - 470, 0
+     - 4,000, 0
+   * - frame in
+     - `frame_sync`, `frame_number`
+     - `core_clk`
+     - 420, 0
+     - 4,000, 0
+   * - scan, core
+     - `scan_in[15:0]`, `scan_out[15:0]`
+     - `core_clk`
+     - 376.4, 0
+     - 4,000, 0
+   * - APB in
+     - `apb_psel`, `apb_penable`, `apb_pwrite`, `apb_paddr`, `apb_pwdata`, `apb_pstrb`, `apb_pprot`
+     - `apb_clk`
+     - 4,500, 0
+     - 4,000, 0
+   * - APB out
+     - `apb_prdata`, `apb_pready`, `apb_pslverr`
+     - `apb_clk`
+     - 4,500, 0
+     - 4,000, 0
+   * - scan, APB
+     - `scan_in[16]`, `scan_out[16]`
+     - `apb_clk`
+     - 4,000, 0
+     - 4,000, 0
+   * - resets
+     - `core_rst_n`, `apb_rst_n`
+     - none
+     - at most 941 to the synchronizer, no hold
+     - 4,000, 0 on their own clock
+
+At SS, for example, a lane input must reach its pin within 380 ps of the mean arrival, which is 842.8 ps after the edge at the `core_clk` pin, and must not change before that mean arrival (462.8 ps after the edge). From a fabric pin the chip has 470 ps, its own setup included, to a register clocked at the mean arrival. The block keeps the rest of each cycle, 531 ps on lane paths and 441 ps on fabric paths after the 30 ps uncertainty. `apb_pprot` and `apb_paddr[1:0]` are not read.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+One SDC and budget serve all eight partition copies. Each partition budget counts from the mean arrival at the partition's own registers, which the top's clock tree balances to the spine's mean with two balance buffers at the root. On the extracted run 34 the partitions' registers are 9.7 ps later on average than the spine's at SS and 12.3 ps at FF, so insertion delay cancels at both levels and only the skew of the port registers remains. The lane budgets derive from the top's as follows, and the other groups are registered at both ends of a spine wire:
+
+- Lane inputs: the top gives the PHY 380 ps to its pin. The partition's late budget of 480 ps leaves the top 100 ps for the driving cell, the port buffer (26 to 29 ps) and the wire across the edge strip. Its early budget is -12 ps, because a lane input reaches the west partitions' pins before their mean arrival.
+- Lane outputs: the top gives the PHY 380 ps from its pin, and the partition's 460 ps leaves 80 ps for the wire and port buffer from the partition pin to the die edge.
+- Fabric, register bus and time bus: the partition's pins face the row stations in the spine, and each side gets about half the cycle (470 ps late). The early figures of the fabric outputs (-40 ps) and register bus outputs (-15 ps) allow for the stations being clocked up to about 31 ps after the partition's mean.
+- Scan: 660 ps in and 530 ps out, because the top's lockup latches pass scan data on the falling edge.
+
+The document Port budgets holds each group's budget against the worst flat figure over the eight copies. On the final views of both levels (runs 33 and 34) every late figure is within its budget, and two early figures are under their minimum: the lane inputs (-15.7 ps against -12 ps) and the fabric outputs (-41.3 ps against -40 ps).
+
+Scan
+----
+
+The block has 17 scan chains, all on the south edge. Chains 0 to 15 are on `core_clk`. Chain k of 0 to 7 threads spine flops and chain k of `u_partition_w3`, `w2`, `w1` and `w0` in that order, and chain k of 8 to 15 threads chain k - 8 of `e3` to `e0`. Chain 16 holds the 93 `apb_clk` flops of the spine and crosses no partition. A lockup latch (`DLLx1_ASAP7_75t_L`, open while `core_clk` is low) stands at every entry into and exit from a partition, eight on each core chain and 128 in all. Lockup latches take no shift cycle. No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - spine flops
+     - partition flops
+     - length
+     - output
+   * - 0
+     - `core_clk`
+     - 340
+     - 2,284
+     - 2,624
+     - true
+   * - 1
+     - `core_clk`
+     - 338
+     - 2,284
+     - 2,622
+     - true
+   * - 2, 3
+     - `core_clk`
+     - 338
+     - 2,280
+     - 2,618
+     - true
+   * - 4
+     - `core_clk`
+     - 337
+     - 2,280
+     - 2,617
+     - inverted
+   * - 5, 6, 7
+     - `core_clk`
+     - 334
+     - 2,280
+     - 2,614
+     - true
+   * - 8
+     - `core_clk`
+     - 339
+     - 2,284
+     - 2,623
+     - inverted
+   * - 9
+     - `core_clk`
+     - 338
+     - 2,284
+     - 2,622
+     - true
+   * - 10, 11, 12
+     - `core_clk`
+     - 338
+     - 2,280
+     - 2,618
+     - true
+   * - 13
+     - `core_clk`
+     - 336
+     - 2,280
+     - 2,616
+     - true
+   * - 14, 15
+     - `core_clk`
+     - 334
+     - 2,280
+     - 2,614
+     - true
+   * - 16
+     - `apb_clk`
+     - 93
+     - 0
+     - 93
+     - inverted
+
+The lengths and polarities are those of run 34 (`build/kearsarge_ccb/reports/scan_chains.txt`, which also gives every flop's position and polarity). The partition's own chains hold 571 flops (chains 0 and 1) or 570. In all, 41,977 flops are on chains, which is every flop of both levels. `make scan-shift-top` on run 34 loaded, captured once and unloaded every chain in a simulation of the routed netlists, and all 17 passed.
+
+Shift procedure:
+
+1. Hold `test_mode` at 1 for the whole test. The reset inputs then act directly, without their synchronizers and without the core reset's stretch.
+2. Run both clocks at 10 ns. Their phase against each other is free, because no chain crosses between them.
+3. With `scan_en` at 1, drive each `scan_in` bit within 4 ns after the clock edge and sample each `scan_out` at least 4 ns before the next edge, both counted from the mean clock arrival as in func (shift mode, 40% of the period). Load takes 2,624 cycles, the longest chain.
+4. Set `scan_en` to 0 for one capture cycle of both clocks, then set it to 1 and unload while the next pattern loads.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - at the pin
+     - while it is asserted
+     - after release
+   * - `core_rst_n`
+     - asynchronous, active low, at least three `core_clk` cycles
+     - the whole core domain is reset; lane blocks are dropped; `fabric_valid`, `fabric_start`, `fabric_filler`, `lane_slip` and `lane_phy_enable` are 0; APB accesses end with `apb_pslverr`
+     - the spine leaves reset 64 cycles after its synchronizer (two cycles) sees the release, the partitions three cycles later; the APB domain sees the end two or three APB cycles after that
+   * - `apb_rst_n`
+     - asynchronous, active low, at least three `apb_clk` cycles
+     - `apb_pready` is 0 from the synchronizer's delay on; lane traffic goes on
+     - the APB slave takes transfers two or three `apb_clk` cycles after the release
+
+Every register of the block is reset synchronously, because the kit's scan flops have no reset pin. Both clocks must therefore run while their reset is asserted, and the outputs are undefined from power-up until a reset has been clocked in. The four-state check (`make xcheck`) shows `fabric_valid`, `fabric_start`, `fabric_filler`, `lane_slip`, `lane_phy_enable`, `apb_pready` and `apb_pslverr` known for 1,000 core cycles after the resets, with every data input unknown.
+
+The chip's sequence:
+
+1. Assert both resets with both clocks running, for at least three cycles of each clock. They need not be released in any order.
+2. After `core_rst_n` rises, APB accesses end with `apb_pslverr` until the APB domain sees the core reset end, about 66 core cycles and two or three APB cycles later. The testbench finds the first error-free access starting within 70 core cycles and six APB cycles (`+test=core_reset`).
+3. Program the block. `PHY_ENABLE` is 0 after every core reset, so `lane_phy_enable` must be written again. `LANE_CONTROL` comes out of reset with every lane enabled, a fill target of one entry and a slip wait of 32 blocks.
+4. Deliver `frame_sync` (or set `free_run`). The time base starts on the first `frame_sync` after the core reset has ended, and one during the reset is ignored. Each lane starts sending at the first start block after it is locked, aligned and the time base has started.
+
+A core reset alone leaves the APB domain running, and an APB reset alone leaves lane traffic running. The outcome of an access that meets either reset is given in the document kearsarge-ccb interface (Where requests meet). In test mode the resets follow their pins directly, and register access is not supported.
+
+What is not signed off
+----------------------
+
+Neither level has passed sign-off. These items are open, each with its figure and run, as `signoff/pending` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - partition clock slew
+     - 9 of 4,562 clock pins at 76.9 ps against 60 ps at TT, on one leaf whose buffer stands across an SRAM from its registers
+     - 30, 33
+   * - top hold at FF, func and shift
+     - -6.8 ps at `u_fabric_bus.g_row[0].g_lane[7].tap_block[1]/SI` and -2.7 ps at `g_row[2].g_lane[5].tap_block[13]/SI` (the ECO keeps to Vt swaps)
+     - 34
+   * - flat timing across both levels
+     - setup +19.8 ps at SS, hold -6.8 ps at FF at the same scan input, in both modes
+     - 33, 34
+   * - port budgets
+     - earliest lane input -15.7 ps against -12 ps, earliest fabric output -41.3 ps against -40 ps
+     - 33, 34
+   * - top static IR drop
+     - `VDD` not computed (a feed point lies on no `VDD` wire); `VSS` 1.379% against 2.5%
+     - 34
+   * - M6 drop between the top's stacks
+     - 0.602% on the global-route grid, not yet measured on a routed top
+     - before 34
+   * - top slew
+     - 175 pins over 320 ps at SS, worst 484.9 ps, on long two-pin spine nets
+     - 34
+   * - port buffer
+     - `scan_out[16]` meets its last flop with no buffer between
+     - 34
+   * - top DRC
+     - 960 M7 shapes wider than 640 nm (likely the via-stack landings), 2 M4 spacing and 1 V4 spacing markers
+     - 34
+   * - top LVS
+     - 2 shorts, `VDD` to a lane port buffer's input net and `VSS` to `partition_block[1051]`
+     - 34
+   * - partition abstract
+     - the top was built on partition views written before the partition's ECO, which differ in implant shapes only
+     - 34
+   * - scan port budgets
+     - sign-off found no port budget in the configuration for `scan_in` and `scan_out` in func (the SDC gives them 40% of the period)
+     - 34
+
+Setup at SS is +80.6 ps at the top and +19.8 ps at the partition, and the latency (11 cycles, equal on all lanes) and throughput (0.346955 blocks per cycle per lane) targets are met in the testbench (run 34). SRAM-based timing figures rest on the macro's typical-only model, derated by 10%, and are estimates.
