@@ -8,7 +8,7 @@ The block is not signed off (see the last section). Layout figures are from run 
 Outline and pins
 ----------------
 
-The outline is a rectangle with its origin at the lower left corner. It is set at RTL freeze and does not change with the rebuild.
+The outline is a rectangle with its origin at the lower left corner. It was fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The outline is a rectangle with its origin at the lower left corner. It is set a
      - 120.096 x 371.520
      -
 
-The 5.184 um strips along the west and east edges hold the lane port buffers and their taps. The 5.184 um channels between rows, and the bands north of row 0 and south of row 3, hold no cells, only routes and supply straps.
+The 5.184 um strips along the west and east edges hold the lane port buffers and their taps. Outside the spine, the 5.184 um channels between rows and the bands north of row 0 and south of row 3 hold no cells, only routes and supply straps.
 
 Every pin lies on the die boundary. The lane pins stand level with the partition pins that they feed, so each lane wire crosses the edge strip straight.
 
@@ -97,7 +97,7 @@ Every layer from M1 to M9 is in use over the whole outline. The chip must treat 
 Power
 -----
 
-The supply nets are `VDD` and `VSS`, with no other domain. The top's DEF lists them as special pins on the M6 strap ends at the east die edge, but the block is meant to be fed from above through bumps on its M9 straps, as the IR analysis assumes.
+The supply nets are `VDD` and `VSS`, with no other domain. The top's DEF lists them as special pins made of the M1, M2 and M6 rail and strap ends along the east die edge, but the block is meant to be fed from above through bumps on its M9 straps, as the IR analysis assumes.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The specification allows 3% of static drop per rail for the block, shared as 0.5
      - `make m6-segments`, on the top's global-route grid before run 34
    * - sum
      - unknown
-     - 2.229%
+     - at most 2.229%
      -
 
 The M6 figure is the worst strap of either net (a `VDD` strap of `u_partition_e0`), so on `VSS` the block uses at most 2.229% of its 3% so far. On the testbench's workload the block draws 338.5 mW at TT (sign-off, run 34), 328.1 mW of it in the eight partitions.
@@ -320,7 +320,7 @@ Setup is closed at SS (0.63 V, 100 C) and hold at FF. The clock gates take `scan
 Port timing
 -----------
 
-Every input is driven by `BUFx2_ASAP7_75t_L` and every output loaded with 5 fF. Delays count from the mean clock arrival at the spine's registers of the named clock, as the sign-off configuration requires (the `-reference_pin` of each delay names a register at that mean). The chip's side of each path, from its launching register to the pin or from the pin to its capturing register, may take at most the late figure, and its early figure is the least that the block allows.
+The constraints assume every input driven by `BUFx2_ASAP7_75t_L` and every output loaded with 5 fF, so the chip's drivers must be at least that strong and its loads no heavier. Delays count from the mean clock arrival at the spine's registers of the named clock, as the sign-off configuration requires (the `-reference_pin` of each delay names a register at that mean). The chip's side of each path, from its launching register to the pin or from the pin to its capturing register, may take at most the late figure, and its early figure is the least that the block allows.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ Every input is driven by `BUFx2_ASAP7_75t_L` and every output loaded with 5 fF. 
    * - scan, core
      - `scan_in[15:0]`, `scan_out[15:0]`
      - `core_clk`
-     - 376.4, 0
+     - 376 (40% of the period), 0
      - 4,000, 0
    * - APB in
      - `apb_psel`, `apb_penable`, `apb_pwrite`, `apb_paddr`, `apb_pwdata`, `apb_pstrb`, `apb_pprot`

@@ -66,6 +66,15 @@ proc register_latencies {latencies clock} {
   return $found
 }
 
+# Latency of a rising edge of the clock at one pin, in picoseconds.
+proc pin_latency {pin clock} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival $clock]} {
+    error "clock figures: $clock does not reach [get_full_name $pin]"
+  }
+  ps [lindex [dict values [dict get $arrival $clock]] 0]
+}
+
 # Registers of one clock counted by cell family (the cell name up to its drive strength).
 proc cell_families {latencies clock} {
   set families {}
@@ -149,8 +158,7 @@ if {$level eq "top"} {
   set pin_arrivals {}
   foreach partition $partitions {
     set pin [get_pins $partition/core_clk]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set arrival_ps [ps [lindex [dict values [dict get $arrival core_clk]] 0]]
+    set arrival_ps [pin_latency $pin core_clk]
     dict set pin_arrivals $partition $arrival_ps
     note [format "pin %s arrival %.1f slew %.1f" $partition $arrival_ps [get_property $pin slew_max_rise]]
   }
@@ -234,9 +242,7 @@ if {$level eq "partition"} {
 
   set sram_latencies {}
   foreach instance [get_cells -hierarchical -filter "ref_name == $sram_master" *] {
-    set pin [get_pins [get_full_name $instance]/wclk]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict set sram_latencies [get_full_name $instance] [ps [lindex [dict values [dict get $arrival core_clk]] 0]]
+    dict set sram_latencies [get_full_name $instance] [pin_latency [get_pins [get_full_name $instance]/wclk] core_clk]
   }
   note [spread_line "srams core_clk" $sram_latencies]
 
