@@ -116,7 +116,7 @@ The supply nets are `VDD` and `VSS`, with no other domain. The top's DEF lists t
      - vertical
      - 0.120, pairs 0.072 apart
      - 5.4
-     - partitions and spine; four times as dense over each SRAM
+     - partitions and spine, four times as dense over each SRAM
    * - M6
      - horizontal
      - 0.288, pairs 0.096 apart
@@ -309,7 +309,7 @@ Modes
    * - func
      - `scan_en` = 0, `test_mode` = 0
      - `core_clk` 941 ps, `apb_clk` 10 ns
-     - every functional path; the scan ports as chain ends at 40% of the period
+     - every functional path, and the scan ports as chain ends at 40% of the period
    * - shift
      - `scan_en` = 1, `test_mode` = 1
      - both 10 ns
@@ -492,11 +492,11 @@ Resets
      - after release
    * - `core_rst_n`
      - asynchronous, active low, at least three `core_clk` cycles
-     - the whole core domain is reset; lane blocks are dropped; `fabric_valid`, `fabric_start`, `fabric_filler`, `lane_slip` and `lane_phy_enable` are 0; APB accesses end with `apb_pslverr`
-     - the spine leaves reset 64 cycles after its synchronizer (two cycles) sees the release, the partitions three cycles later; the APB domain sees the end two or three APB cycles after that
+     - the whole core domain is reset. Lane blocks are dropped. `fabric_valid`, `fabric_start`, `fabric_filler`, `lane_slip` and `lane_phy_enable` are 0. APB accesses end with `apb_pslverr`
+     - the spine leaves reset 64 cycles after its synchronizer (two cycles) sees the release, the partitions three cycles later. The APB domain sees the end two or three APB cycles after that
    * - `apb_rst_n`
      - asynchronous, active low, at least three `apb_clk` cycles
-     - `apb_pready` is 0 from the synchronizer's delay on; lane traffic goes on
+     - `apb_pready` is 0 from the synchronizer's delay on. Lane traffic goes on
      - the APB slave takes transfers two or three `apb_clk` cycles after the release
 
 Every register of the block is reset synchronously, because the kit's scan flops have no reset pin. Both clocks must therefore run while their reset is asserted, and the outputs are undefined from power-up until a reset has been clocked in. The four-state check (`make xcheck`) shows `fabric_valid`, `fabric_start`, `fabric_filler`, `lane_slip`, `lane_phy_enable`, `apb_pready` and `apb_pslverr` known for 1,000 core cycles after the resets, with every data input unknown.
@@ -534,7 +534,7 @@ Neither level has passed sign-off. These items are open, each with its figure an
      - earliest lane input -15.7 ps against -12 ps, earliest fabric output -41.3 ps against -40 ps
      - 33, 34
    * - top static IR drop
-     - `VDD` not computed (a feed point lies on no `VDD` wire); `VSS` 1.379% against 2.5%
+     - `VDD` not computed (a feed point lies on no `VDD` wire). `VSS` 1.379% against 2.5%
      - 34
    * - M6 drop between the top's stacks
      - 0.602% on the global-route grid, not yet measured on a routed top

@@ -402,7 +402,7 @@ APB and the resets
      - ends with `apb_pslverr` and zero read data as soon as the reset state reaches `apb_clk`, also when the acknowledge is seen in the same APB cycle, because the reset undoes a write that has landed. After the reset the register holds its reset value.
      - `+test=core_reset` (a 5 ns pulse during a waiting write, and a pulse stepped from 8 cycles before to 8 cycles after the handshake, in writes and reads)
    * - core reset while the second of two back-to-back accesses waits for the first handshake to close
-     - the second ends with `apb_pslverr`; the first has already ended without error
+     - the second ends with `apb_pslverr`. The first has already ended without error
      - `+test=core_reset` (back-to-back pairs)
    * - access in the first cycle after `core_rst_n` rises
      - ends with `apb_pslverr` until the APB domain sees the core reset end, which is 66 core cycles after the release (two synchronizer cycles and the 64-cycle stretch) and two or three APB cycles more. The first access after that completes normally.
@@ -438,21 +438,21 @@ Register fields and the hardware
      - checked by
    * - sticky bit (`lock_lost`, `misaligned`, `overflow`, `filler_sparse`, `sync_error`) set by its event in the cycle in which a write of 1 clears it
      - the bit stays set, because the event wins over the clear
-     - nothing; clears are tested with no event pending (`+test=lock`, `+test=registers`)
+     - nothing. Clears are tested with no event pending (`+test=lock`, `+test=registers`)
    * - clearing write without the strobe of byte 1, or with 0 in the bit
      - the bit stays set
      - `+test=lock`, `+test=registers`
    * - counter (`SLIP_COUNT`, `FILLER_COUNT`, `ERROR_COUNT`, `SYNC_ERRORS`) read in the cycle of its increment
-     - returns the value before that increment; the next read shows it. Both halves of `FILLER_COUNT` and of `ERROR_COUNT` are taken in the same cycle.
-     - `+test=ppm`, `+test=target`, `+test=workload`, `+test=lock` (each read lies between the counts seen at the ports before and after it); the exact cycle is not aimed at
+     - returns the value before that increment. The next read shows it. Both halves of `FILLER_COUNT` and of `ERROR_COUNT` are taken in the same cycle.
+     - `+test=ppm`, `+test=target`, `+test=workload`, `+test=lock` (each read lies between the counts seen at the ports before and after it). The exact cycle is not aimed at
    * - write with some byte strobes clear
      - bytes whose strobe is clear keep their value in every RW register, and a write with no strobe set changes nothing
      - `+test=registers` (`LANE_CONTROL`, `FRAME_LENGTH`, `PHY_ENABLE`)
    * - write to a counter or another read-only field
-     - ignored, and the counter goes on counting; completes without error
+     - ignored without error, and the counter goes on counting
      - `+test=registers`
    * - read of `FILL`, `LANE_STATUS` or `PHY_READY` while it changes
-     - returns the value of the sampling cycle; `PHY_READY` is `lane_phy_ready` one cycle late
+     - returns the value of the sampling cycle. `PHY_READY` is `lane_phy_ready` one cycle late
      - `+test=target` (`FILL` within T - 2 and T + 1), `+test=lock` (hyperframe count before or after the read)
    * - read of the delay readings while a new one arrives
      - the four readings change in one cycle, and `DELAY` holds the reading count, the fill at exit, the delay and the mark of one reading. A set read as `DELAY`, `ENTRY_TIME`, `EXIT_TIME`, `DELAY` is consistent when both reading counts agree.
@@ -465,21 +465,21 @@ Register fields and the hardware
      - nothing
    * - write of `FRAME_LENGTH` while the time base counts
      - from the next cycle the position is compared with the new length, and a length whose last position the frame position has already reached wraps it to 0 at once
-     - nothing; `+test=registers` writes it before the start
+     - nothing. `+test=registers` writes it before the start
    * - `free_run` set in the cycle of the first `frame_sync`
      - the time base starts once, on the `frame_sync`, and takes its frame number
      - nothing
    * - `free_run` cleared after the time base has started
-     - nothing changes; only a core reset stops the time base
+     - nothing changes. Only a core reset stops the time base
      - nothing
    * - `frame_sync` on the time base's own frame boundary
      - nothing changes
      - `+test=registers`
    * - `frame_sync` off the boundary, next to a tick
-     - counted in `SYNC_ERRORS`, sets `sync_error`, realigns; a tick right after a tick is dropped, and readings across the jump are marked
+     - counted in `SYNC_ERRORS`, sets `sync_error`, realigns. A tick right after a tick is dropped, and readings across the jump are marked
      - `+test=registers`, `+test=delay` (case `delay_realign`)
    * - `frame_sync` during a core reset
-     - ignored; the time base starts at the first `frame_sync` after the reset
+     - ignored. The time base starts at the first `frame_sync` after the reset
      - nothing
    * - register written just before a core reset
      - the reset returns it to its reset value, and `lane_phy_enable` falls to 0
@@ -496,8 +496,8 @@ Lane control and the fill loop
      - outcome
      - checked by
    * - `fill_target` written while the loop adjusts the fill
-     - the 7-bit field changes on one edge, so no decision sees part of it. A decision in the cycle that executes the write still uses the old target, every later one the new. A lower target is reached by deleting incoming fillers, at most one per tick and only with a filler at the head; a higher one by inserting on every tick while f <= T - 2, which reads nothing, so the fill rises at the rate of the writes. Nothing limits the target below the buffer's 128 entries.
-     - `+test=target` (targets raised to 3 to 120 and lowered to 2: inserts and deletes counted, none of the other kind, `FILL` in range); targets above 120 are not run
+     - the 7-bit field changes on one edge, so no decision sees part of it. A decision in the cycle that executes the write still uses the old target, every later one the new. A lower target is reached by deleting incoming fillers, at most one per tick and only with a filler at the head. A higher one is reached by inserting on every tick while f <= T - 2, which reads nothing, so the fill rises at the rate of the writes. Nothing limits the target below the buffer's 128 entries.
+     - `+test=target` (targets raised to 3 to 120 and lowered to 2: inserts and deletes counted, none of the other kind, `FILL` in range). Targets above 120 are not run
    * - `enable` cleared while the lane runs
      - from the cycle after the write the lane makes no decision, and its buffer is flushed (`FILL` reads 0). Blocks already decided leave the fabric port during the next five cycles.
      - `+test=target` (no block 20 cycles after the write, status and `FILL`)
@@ -505,13 +505,13 @@ Lane control and the fill loop
      - the lane starts at the first start block that arrives after the cycle that executes the write, with an empty buffer (aligned and with the time base started)
      - nothing
    * - `slip_wait` written while a slip wait counts
-     - the wait in progress keeps the value loaded at its slip request; the new value applies from the next request
+     - the wait in progress keeps the value loaded at its slip request. The new value applies from the next request
      - nothing
    * - lane start and a tick in the same cycle
-     - the tick sends nothing for that lane; the lane runs from the next cycle
-     - `+test=delay` compares latencies and filler counts with the reference model, which starts lanes the same way; the case is not aimed at
+     - the tick sends nothing for that lane. The lane runs from the next cycle
+     - `+test=delay` compares latencies and filler counts with the reference model, which starts lanes the same way. The case is not aimed at
    * - overflow and a tick in the same cycle
-     - the lane stops, sends nothing on that tick and flushes; it restarts at the next start block
+     - the lane stops, sends nothing on that tick and flushes. It restarts at the next start block
      - `+test=lock` (no block sent after an overflow, restart at the next start block)
 
 Shared resources inside a lane and the spine
@@ -526,9 +526,9 @@ Shared resources inside a lane and the spine
      - checked by
    * - SRAM write and read port on one entry in one cycle
      - never happens: a decision reads only entries written at least one cycle earlier (f >= 1 for the head, f >= 2 for the entry after it), and a write that finds the buffer full is refused as an overflow. The flag array is safe for the same reason.
-     - `+test=ppm` and `+test=workload` check for stale and repeated blocks; no check looks at the addresses
+     - `+test=ppm` and `+test=workload` check for stale and repeated blocks. No check looks at the addresses
    * - delay monitor: entry and exit of start blocks in the same cycle
-     - the exit's reading takes the previous entry time, and the new entry's time is kept from the end of that cycle; the mark restarts with the new entry
+     - the exit's reading takes the previous entry time, and the new entry's time is kept from the end of that cycle. The mark restarts with the new entry
      - nothing
    * - delay monitor: a second start block enters before the first has left the buffer
      - the monitor keeps one entry time, so the first start block's reading takes the second one's entry time and mark, and the second's reading repeats that entry time. This needs a start block that realigns the lane within f blocks of the previous one.
@@ -537,8 +537,8 @@ Shared resources inside a lane and the spine
      - never meet: only one register request is outstanding, and every source drives zero read data while it does not answer
      - `+test=registers` (back-to-back accesses to lanes of different partitions and the spine)
    * - partition register request in the first cycle after `core_reset` falls at the partition's pin
-     - kept, because the port register is cleared by the pin itself; a request while the pin is high is dropped. From the APB side no request can reach a partition this early: the partitions leave reset three core cycles after the spine, and the APB domain sees the reset end two or three APB cycles after the spine.
+     - kept, because the port register is cleared by the pin itself. A request while the pin is high is dropped. From the APB side no request can reach a partition this early: the partitions leave reset three core cycles after the spine, and the APB domain sees the reset end two or three APB cycles after the spine.
      - nothing at the partition's own ports
    * - lane block at the port during a core reset, and in the first cycle after it
-     - dropped during the reset; taken in the first cycle after `core_reset` falls at the partition's pin
-     - `+test=core_reset` resets lanes in mid-traffic and restarts them; no block is aimed at the first cycle
+     - dropped during the reset, and taken from the first cycle after `core_reset` falls at the partition's pin
+     - `+test=core_reset` resets lanes in mid-traffic and restarts them. No block is aimed at the first cycle
