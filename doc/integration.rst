@@ -204,7 +204,7 @@ The two clocks are asynchronous in every mode, and the chip needs no timing rela
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Latency from each clock pin to the clock pins of the registers, in ps, with extracted parasitics and the 5% derates, midway between early and late. Partition registers are the arrival at each copy's clock pin in the top plus their latency from that pin in the partition's own views, with the pin driven at the mean slew that the top gives it (77.8 ps at SS, 64.6 ps at FF). Lockup latches count on their active (falling) edge.
+The table gives the latency from each clock pin to the clock pins of the registers in ps, with extracted parasitics and the 5% derates, midway between early and late. Partition registers are the arrival at each copy's clock pin in the top plus their latency from that pin in the partition's own views, with the pin driven at the mean slew that the top gives it (77.8 ps at SS, 64.6 ps at FF). Lockup latches count on their active (falling) edge.
 
 .. list-table::
    :header-rows: 1
