@@ -39,16 +39,16 @@ set_input_delay {*}$core_outside -max 420 $frame_inputs
 set_input_delay {*}$core_outside -min 0 $frame_inputs
 
 # Scan pins carry no functional data, but the chain ends are real paths in this mode
-# too. They take 40% of the period, as in shift. Chain 16 is on apb_clk.
+# too. They take 40% of the period (376.4 ps), as in shift. Chain 16 is on apb_clk.
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 376 $core_scan_inputs
+set_input_delay {*}$core_outside -max 376.4 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 376 $core_scan_outputs
+set_output_delay {*}$core_outside -max 376.4 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # APB_CLK PORTS

@@ -26,3 +26,7 @@ ir_drop_pct = 0.5
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 7540

@@ -46,6 +46,12 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
@@ -74,3 +80,7 @@ max = 15
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 113311
