@@ -115,6 +115,125 @@ dict for {sram iterms} $sram_pins {
 }
 global_connect
 
+# LEAVES ACROSS AN SRAM
+# The tree builder clusters sinks without regard to the SRAMs, so a gated lane clock whose registers sit on both
+# sides of its SRAM (the read data registers beside the macro's pins, the rest beyond it) got one leaf across the
+# macro, with its buffer legalized to one side, and 77 ps of slew at TT. Sinks that a straight line joins without
+# crossing an SRAM form one group. The largest group keeps the leaf buffer, moved to its centre, and each other
+# group gets a copy of the buffer at its own centre, fed from the same net.
+proc crosses_box {x0 y0 x1 y1 box} {
+  lassign $box left bottom right top
+  # The SRAM's own clock pins lie on its edge, and never count as across it.
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    if {$x >= $left - 100 && $x <= $right + 100 && $y >= $bottom - 100 && $y <= $top + 100} { return 0 }
+  }
+  set low 0.0
+  set high 1.0
+  foreach {start delta min max} [list $x0 [expr {$x1 - $x0}] $left $right $y0 [expr {$y1 - $y0}] $bottom $top] {
+    if {$delta == 0} {
+      if {$start <= $min || $start >= $max} { return 0 }
+      continue
+    }
+    set enter [expr {double($min - $start) / $delta}]
+    set leave [expr {double($max - $start) / $delta}]
+    if {$enter > $leave} { lassign [list $enter $leave] leave enter }
+    set low [expr {max($low, $enter)}]
+    set high [expr {min($high, $leave)}]
+    if {$low >= $high} { return 0 }
+  }
+  return 1
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 1 }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set count [llength $sinks]
+  if {$trunk || $count < 2} continue
+
+  # Groups by union of sink pairs joined in the clear.
+  set group {}
+  for {set i 0} {$i < $count} {incr i} { lappend group $i }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $sinks $i] - xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $sinks $j] - xj yj
+      set blocked 0
+      foreach box $macro_boxes {
+        if {[crosses_box $xi $yi $xj $yj $box]} { set blocked 1; break }
+      }
+      if {$blocked} continue
+      set from [lindex $group $j]
+      set to [lindex $group $i]
+      if {$from == $to} continue
+      for {set k 0} {$k < $count} {incr k} {
+        if {[lindex $group $k] == $from} { lset group $k $to }
+      }
+    }
+  }
+  set members {}
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend members [lindex $group $i] [lindex $sinks $i]
+  }
+  if {[dict size $members] < 2} continue
+  set ordered [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict values $members]]
+
+  set leaf_buffer [$driver getInst]
+  set master [$leaf_buffer getMaster]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set part 0
+  foreach members $ordered {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      lassign $sink - x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    if {$part == 0} {
+      $leaf_buffer setLocation $x $y
+    } else {
+      set name "[$leaf_buffer getName]_split_$part"
+      set buffer [odb::dbInst_create $block $master $name]
+      set split_net [odb::dbNet_create $block "[$net getName]_split_$part"]
+      $split_net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent_net
+      [$buffer findITerm Y] connect $split_net
+      foreach sink $members {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      puts "[$net getName]: [llength $members] sinks across an SRAM moved to $name"
+      incr split_count
+    }
+    incr part
+  }
+}
+puts "leaf buffers added for sinks across an SRAM: $split_count"
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which is known only now.
 set ::clock_tree_built 1
