@@ -106,8 +106,9 @@ $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.odb part-force
 
 # Each timing view is written in a session with one corner loaded, so that no view takes another corner's delays.
 $(PART_VIEWS)/ccb_partition.lef: $(PART_BUILD)/6_final.gds part-force
-	$(call part_stage,views,$(PART_BUILD)/6_final.odb $< flow/partition/views.tcl $(PART_SDC) $(PART_COMMON),\
-	  ( for corner in slow typical fast; do \
+	$(call part_stage,views,$(PART_BUILD)/6_final.odb $< flow/partition/views.tcl flow/partition/ring_shapes.py $(PART_SDC) $(PART_COMMON),\
+	  ( mkdir -p $(PART_VIEWS) && $(PYTHON_EXE) flow/partition/ring_shapes.py $< $(PART) 0.5 $(PART_VIEWS)/ring_shapes.txt || exit 1; \
+	  for corner in slow typical fast; do \
 	    $(PART_ENV) VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/partition/views.tcl || exit 1; \
 	  done; cp $(PART_VIEWS)/ccb_partition.lef $(PART_VIEWS)/ccb_partition_slow.lib \
 	  $(PART_VIEWS)/ccb_partition_typical.lib $(PART_VIEWS)/ccb_partition_fast.lib $(PART_BUILD)/ ))

@@ -32,6 +32,35 @@ check_macros
 check_supply_pins
 check_grid
 
+# PIN METAL
+# A pin streams on its pin purpose only, and the partition's own wire covers part of it. A top wire that lands on
+# the bare part then stands 24 nm from the partition's wire (M4.S.2 at the edge). Each signal pin is drawn in
+# full as a patch of its net's wire.
+set block [ord::get_db_block]
+set pin_shapes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $encoder newPath [$box getTechLayer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]
+      incr pin_shapes
+    }
+  }
+  $encoder end
+}
+puts "pin metal: $pin_shapes pin shapes drawn"
+
 # SCAN CHAIN ORDER
 set scan_inputs {}
 set scan_outputs {}

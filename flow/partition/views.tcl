@@ -26,73 +26,80 @@ write_timing_model -library_name ccb_partition_$corner -cell_name ccb_partition 
 # COVERED ABSTRACT
 # Below M6 the abstract would list every wire of the partition, and the top's router would check its own routes
 # against all of them in each of the eight copies, though the top never routes there. Each layer from M1 to M5 is
-# therefore one cover, 0.5 um in from the outline, where the top also blocks its own routing; only the shapes in
-# that edge ring, where the top reaches the pins, are kept as they are. M6, where the top routes in the reserved
-# bands, keeps every shape. The shapes are written as drawn (no bloat): bloated and merged, they covered whole pins
-# on the east edge, which the top's router then could not reach (DRT-0073). A shape that overlaps a pin on its own
-# layer can only be the pin's own wire, and is left out, so that every pin stays open to the top.
-proc cover_abstract {lef width height} {
+# therefore one cover, 0.5 um in from the outline, where the top also blocks its own routing. In the edge ring,
+# where the top reaches the pins, the abstract takes every drawn shape from the stream (ring_shapes.py), cuts
+# and supply rails included: write_abstract_lef leaves out both, and the top's router put an M2 jog on a
+# partition rail and a V4 beside a partition via there. A pin's own area on its layer stays open. M6, where the
+# top routes in the reserved bands, keeps every shape as written.
+proc cover_abstract {lef width height ring_file} {
   set margin 0.5
   set covered {M1 M2 M3 M4 M5}
+  set cuts {V1 V2 V3 V4}
   set inner [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+  set ring {}
+  set handle [open $ring_file]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer x0 y0 x1 y1
+    dict lappend ring $layer "     RECT  $x0 $y0 $x1 $y1 ;"
+  }
+  close $handle
   set handle [open $lef]
   set lines [split [read $handle] "\n"]
   close $handle
+
+  # M6 supply pins, whose own wires are left out of the obstructions as before.
+  set pin_rects {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s} $line]} { set section pin }
+    if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+    if {$section eq "pin" && $layer eq "M6" &&
+        [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+      lappend pin_rects [list $x0 $y0 $x1 $y1]
+    }
+  }
   set out {}
   set section ""
   set layer ""
   set dropped 0
   set seen {}
-  set pin_rects {}
-  set pin_layer ""
-  set in_pin 0
-  foreach line $lines {
-    if {[regexp {^\s*PIN\s} $line]} { set in_pin 1 }
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_pin 0 }
-    if {!$in_pin} continue
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> pin_layer]} continue
-    if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
-      dict lappend pin_rects $pin_layer [list $x0 $y0 $x1 $y1]
-    }
-  }
-  set own_wires 0
   foreach line $lines {
     if {[regexp {^\s*PIN\s} $line]} { set section pin }
     if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       lappend out $line
-      if {$section eq "obs" && $layer in $covered} {
-        lappend out "     RECT  [join $inner { }] ;"
+      if {$section eq "obs" && $layer in [concat $covered $cuts]} {
+        if {$layer in $covered} { lappend out "     RECT  [join $inner { }] ;" }
+        if {[dict exists $ring $layer]} { lappend out {*}[dict get $ring $layer] }
         lappend seen $layer
       }
       continue
     }
-    if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1] && $layer in $covered} {
-      set inside [expr {$x0 >= $margin && $y0 >= $margin && $x1 <= $width - $margin && $y1 <= $height - $margin}]
-      if {$section eq "pin" && $x1 > $margin && $x0 < $width - $margin && $y1 > $margin && $y0 < $height - $margin} {
+    if {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+      if {$section eq "pin" && $layer in $covered && $x1 > $margin && $x0 < $width - $margin &&
+          $y1 > $margin && $y0 < $height - $margin} {
         error "a $layer pin shape ($x0 $y0 $x1 $y1) lies under the abstract's cover"
       }
-      if {$section eq "obs" && $inside} {
+      if {$section eq "obs" && $layer in [concat $covered $cuts]} {
         incr dropped
         continue
       }
-    }
-    if {$section eq "obs" && [dict exists $pin_rects $layer] &&
-        [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
-      set touches 0
-      foreach pin [dict get $pin_rects $layer] {
-        lassign $pin px0 py0 px1 py1
-        if {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} { set touches 1; break }
-      }
-      if {$touches} {
-        incr own_wires
-        continue
+      if {$section eq "obs" && $layer eq "M6"} {
+        set own 0
+        foreach pin $pin_rects {
+          lassign $pin px0 py0 px1 py1
+          if {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} { set own 1; break }
+        }
+        if {$own} continue
       }
     }
     if {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
-      foreach missing $covered {
+      foreach missing [concat $covered $cuts] {
         if {$missing ni $seen} {
-          lappend out "    LAYER $missing ;" "     RECT  [join $inner { }] ;"
+          lappend out "    LAYER $missing ;"
+          if {$missing in $covered} { lappend out "     RECT  [join $inner { }] ;" }
+          if {[dict exists $ring $missing]} { lappend out {*}[dict get $ring $missing] }
         }
       }
       set section ""
@@ -102,8 +109,10 @@ proc cover_abstract {lef width height} {
   set handle [open $lef w]
   puts -nonewline $handle [join $out "\n"]
   close $handle
-  puts "abstract: M1 to M5 covered 0.5 um in from the outline, $dropped shapes under the cover dropped,\
-    $own_wires shapes on pins left out"
+  set added 0
+  dict for {layer rects} $ring { incr added [llength $rects] }
+  puts "abstract: M1 to M5 covered 0.5 um in from the outline, $dropped written shapes replaced,\
+    $added drawn shapes of the edge ring added"
 }
 
 # The netlist, constraints and abstract do not depend on the corner, so the slow session writes them.
@@ -128,7 +137,7 @@ if {$corner eq "slow"} {
   }
   write_abstract_lef -bloat_factor 0 $view_dir/ccb_partition.lef
   cover_abstract $view_dir/ccb_partition.lef [expr {double([[$block getDieArea] xMax]) / $dbu}] \
-    [expr {double([[$block getDieArea] yMax]) / $dbu}]
+    [expr {double([[$block getDieArea] yMax]) / $dbu}] $view_dir/ring_shapes.txt
 
   # Every M6 obstruction of the abstract must lie outside the bands.
   set handle [open $view_dir/ccb_partition.lef]
