@@ -35,7 +35,7 @@ endef
 
 .PHONY: partition-synth partition-outline partition-floorplan partition-pdn partition-global-place \
   partition-place partition-pictures partition-routed-picture partition-early partition-eco partition-check partition-check-rejects \
-  partition-ci part-force partition-scan partition-cts partition-route partition-final partition-views partition partition-check-scan
+  partition-ci partition-eco-trial part-force partition-scan partition-cts partition-route partition-final partition-views partition partition-check-scan
 
 part-force:
 
@@ -112,6 +112,15 @@ $(PART_VIEWS)/ccb_partition.lef: $(PART_BUILD)/6_final.gds part-force
 	    $(PART_ENV) VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/partition/views.tcl || exit 1; \
 	  done; cp $(PART_VIEWS)/ccb_partition.lef $(PART_VIEWS)/ccb_partition_slow.lib \
 	  $(PART_VIEWS)/ccb_partition_typical.lib $(PART_VIEWS)/ccb_partition_fast.lib $(PART_BUILD)/ ))
+
+# The ECO reroute, tried once on the routed partition: one leaf buffer moves to its sinks, and only its nets are
+# routed again. It writes nothing into the build.
+PART_TRIAL_DIR ?= $(PART_BUILD)/eco_trial
+PART_TRIAL_CELL ?= clkbuf_3_3__f_g_lane\[1\].fabric_port_clk
+partition-eco-trial: $(PART_BUILD)/5_4_route.odb
+	mkdir -p $(PART_TRIAL_DIR)
+	$(PART_ENV) TRIAL_DIR=$(PART_TRIAL_DIR) TRIAL_CELL='$(PART_TRIAL_CELL)' $(OPENROAD_RUN) flow/partition/eco_trial.tcl \
+	  2>&1 | tee $(PART_TRIAL_DIR)/trial.log | grep "^trial:\|^ECO"
 
 partition-synth: $(PART_BUILD)/1_synth.v
 partition-floorplan: $(PART_BUILD)/2_floorplan.odb

@@ -61,7 +61,83 @@ proc eco_legalize {before moved} {
   return $changed
 }
 
+# HELD WIRES
+# The detailed router routes every net it is given again, so a reroute after a small ECO moved wires far from it
+# and broke clean ones (412 violations on a partition). Each untouched routed net is therefore held for the
+# reroute: its wire is detached, its global-route guides dropped, and its shapes stand in as special wiring,
+# which the router keeps as fixed shapes and does not route. Afterwards the special shapes go and the wire is
+# attached again as it was.
+proc hold_wires {touched} {
+  set block [ord::get_db_block]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set held {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  puts "ECO nets held: [llength $held], with $shapes shapes as fixed special wiring"
+  return $held
+}
+
+# The router writes its access points back over those of the first route, and crashed there on a held net's
+# pin (signal 11 in updateDbAccessPoints). A database read from DEF has none, and routed clean, so the old ones
+# are cleared first.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  set indices {}
+  foreach inst [$block getInsts] {
+    dict set indices [$inst getPinAccessIdx] 1
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach index [dict keys $indices] {
+        $master clearPinAccess $index
+      }
+    }
+  }
+}
+
+proc release_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
 # REROUTE OF THE TOUCHED NETS
+# Only the nets that the ECO touched are routed again, on guides of the incremental global route, with every
+# other wire held as it was.
 proc eco_reroute {changed congestion_report drc_report} {
   set touched {}
   dict for {name inst} $changed {
@@ -80,37 +156,16 @@ proc eco_reroute {changed congestion_report drc_report} {
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $congestion_report
 
-  # The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, which has no access point
-  # left beside the kept wires. The router's messages are kept, the wires of the nets that it names are taken
-  # out as well, and the route is run again, at most three times.
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-      error "ECO reroute stopped (attempt $attempt): $message"
-    }
-    set freed 0
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO reroute: the router names $pin, whose instance is not in the block"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-      puts "ECO reroute: $pin has no access point; net [$net getName] taken out"
-    }
-    if {$freed == 0} {
-      error "ECO reroute stopped (attempt $attempt): the pins without access point have no wires to take out"
-    }
+  set held [hold_wires $touched]
+  clear_access_points
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set violations [detailed_route_num_drvs]
+  release_wires $held
+  if {$failed} {
+    error "ECO reroute stopped: $message"
   }
-  puts "router violations: [detailed_route_num_drvs]"
+  puts "router violations: $violations"
+  return $violations
 }
 
 # SHIFT HOLD BUFFERS

@@ -29,14 +29,14 @@ proc repair_setup {margin} {
 
 # HOLD BY THRESHOLD VOLTAGE, THEN REPAIR ON EXTRACTED PARASITICS
 # Swapped registers keep their footprint and wires, so the snapshot is taken after the swap; only what the repair
-# and the hold buffers change is legalized and routed again. TOP_ECO_MODE chooses what follows the swaps:
-#   vt (default)    no new cell and no new wire: the endpoints still short of hold are listed instead;
+# and the hold buffers change is legalized and routed again, with every other wire held (eco_reroute).
+# TOP_ECO_MODE chooses what follows the swaps:
+#   full (default)  repair of slew, setup and hold on the whole top, then delay buffers at the shift endpoints
+#                   under 5 ps of hold;
 #   hold            no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
-#                   margin) and at the shift endpoints under 5 ps, so that few nets are routed again;
-#   full            repair on the whole top, then delay buffers at the shift endpoints under 5 ps of hold.
-# Both hold and full end in a detailed route over the whole top, whose existing wires the router may rip up; on
-# the partition such a route ended with 412 violations (run 32), so the default keeps to the swaps.
-set mode vt
+#                   margin) and at the shift endpoints under 5 ps;
+#   vt              no new cell and no new wire: the endpoints still short of hold are listed instead.
+set mode full
 if {[info exists ::env(TOP_ECO_MODE)]} {
   set mode $::env(TOP_ECO_MODE)
 }

@@ -1,0 +1,64 @@
+source $::env(ROOT)/flow/common/settings.tcl
+source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/partition/corners.tcl
+set build_dir $::env(BUILD_DIR)
+set trial_dir $::env(TRIAL_DIR)
+file mkdir $trial_dir
+set_thread_count $::env(THREADS)
+
+read_corner_libraries
+read_db $build_dir/5_4_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/sdc/ccb_partition_func.sdc
+source $platform_dir/setRC.tcl
+apply_dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# TRIAL EDIT
+# The leaf buffer named in TRIAL_CELL moves to the centre of its sinks, as a clock ECO would move it, and the
+# stage's reroute runs on the routed partition. Nothing is written back to the build.
+set block [ord::get_db_block]
+global_route -start_incremental
+set before [eco_snapshot]
+set buffer [$block findInst $::env(TRIAL_CELL)]
+if {$buffer eq "NULL"} {
+  error "trial: no cell $::env(TRIAL_CELL)"
+}
+set net [[$buffer findITerm Y] getNet]
+set sum_x 0
+set sum_y 0
+set sinks 0
+foreach iterm [$net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+  incr sinks
+}
+$buffer setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+set changed [eco_legalize $before [dict create [$buffer getName] $buffer]]
+
+# WIRES BEFORE AND AFTER
+proc wire_figures {} {
+  set figures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    dict set figures [$net getName] [list [$wire getLength] [$wire count]]
+  }
+  return $figures
+}
+set before_wires [wire_figures]
+puts "trial: [dict size $before_wires] routed nets before the reroute"
+set start [clock seconds]
+set violations [eco_reroute $changed $trial_dir/congestion.rpt $trial_dir/drc.rpt]
+set after_wires [wire_figures]
+set moved {}
+dict for {name figures} $before_wires {
+  if {![dict exists $after_wires $name] || [dict get $after_wires $name] ne $figures} {
+    lappend moved $name
+  }
+}
+puts "trial: reroute took [expr {[clock seconds] - $start}] s, $violations violations,\
+  [llength $moved] of [dict size $before_wires] wires changed: $moved"
+write_db $trial_dir/5_5_eco_trial.odb
