@@ -31,34 +31,63 @@ write_timing_model -library_name ccb_partition_$corner -cell_name ccb_partition 
 # and supply rails included: write_abstract_lef leaves out both, and the top's router put an M2 jog on a
 # partition rail and a V4 beside a partition via there. A pin's own area on its layer stays open. M6, where the
 # top routes in the reserved bands, keeps every shape as written.
+# The parts of a rectangle outside another, as up to four rectangles.
+proc subtract_rect {rect cut} {
+  lassign $rect x0 y0 x1 y1
+  lassign $cut cx0 cy0 cx1 cy1
+  if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$cy0 > $y0} { lappend pieces [list $x0 $y0 $x1 $cy0] }
+  if {$cy1 < $y1} { lappend pieces [list $x0 $cy1 $x1 $y1] }
+  set bottom [expr {max($y0, $cy0)}]
+  set top [expr {min($y1, $cy1)}]
+  if {$cx0 > $x0} { lappend pieces [list $x0 $bottom $cx0 $top] }
+  if {$cx1 < $x1} { lappend pieces [list $cx1 $bottom $x1 $top] }
+  return $pieces
+}
+
 proc cover_abstract {lef width height ring_file} {
   set margin 0.5
   set covered {M1 M2 M3 M4 M5}
   set cuts {V1 V2 V3 V4}
   set inner [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-  set ring {}
-  set handle [open $ring_file]
-  while {[gets $handle line] >= 0} {
-    lassign $line layer x0 y0 x1 y1
-    dict lappend ring $layer "     RECT  $x0 $y0 $x1 $y1 ;"
-  }
-  close $handle
   set handle [open $lef]
   set lines [split [read $handle] "\n"]
   close $handle
 
-  # M6 supply pins, whose own wires are left out of the obstructions as before.
+  # PIN SHAPES BY LAYER
   set pin_rects {}
   set section ""
   foreach line $lines {
     if {[regexp {^\s*PIN\s} $line]} { set section pin }
     if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
     if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
-    if {$section eq "pin" && $layer eq "M6" &&
-        [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
-      lappend pin_rects [list $x0 $y0 $x1 $y1]
+    if {$section eq "pin" && [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+      dict lappend pin_rects $layer [list $x0 $y0 $x1 $y1]
     }
   }
+
+  # EDGE RING
+  # The supply pins' M1 and M2 ends at the outline, where the top's rails abut them, are cut out of the ring's
+  # rails, so that the abstract keeps them as pins.
+  set ring {}
+  set handle [open $ring_file]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer x0 y0 x1 y1
+    set pieces [list [list $x0 $y0 $x1 $y1]]
+    if {[dict exists $pin_rects $layer]} {
+      foreach pin [dict get $pin_rects $layer] {
+        set pieces [concat {*}[lmap piece $pieces {subtract_rect $piece $pin}]]
+      }
+    }
+    foreach piece $pieces {
+      dict lappend ring $layer "     RECT  [join $piece { }] ;"
+    }
+  }
+  close $handle
+
   set out {}
   set section ""
   set layer ""
@@ -85,9 +114,9 @@ proc cover_abstract {lef width height ring_file} {
         incr dropped
         continue
       }
-      if {$section eq "obs" && $layer eq "M6"} {
+      if {$section eq "obs" && $layer eq "M6" && [dict exists $pin_rects M6]} {
         set own 0
-        foreach pin $pin_rects {
+        foreach pin [dict get $pin_rects M6] {
           lassign $pin px0 py0 px1 py1
           if {$x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} { set own 1; break }
         }
