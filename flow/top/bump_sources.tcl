@@ -11,13 +11,16 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
 # M9 STRAPS BY NET
+# Only straps of 1 um and wider take a bump: pdngen also leaves 0.4 um M9 pieces along the die's west and east
+# edges, which are no strap under a pad.
 set m9 [[ord::get_db_tech] findLayer M9]
+set min_strap_width [expr {1.0 * $dbu}]
 set straps {}
 foreach net {VDD VSS} {
   dict set straps $net {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $m9} continue
+      if {[$wire isVia] || [$wire getTechLayer] ne $m9 || [$wire getDX] < $min_strap_width} continue
       dict lappend straps $net [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
     }
   }
