@@ -165,6 +165,8 @@ module ccb_tb;
   block_kind_t     override_kind     [LANES][3];
   int unsigned     quiet_from        [LANES];   // fillers sent as data blocks from here
   int unsigned     quiet_to          [LANES];
+  int unsigned     start_run_from    [LANES];   // every block a start block from here
+  int unsigned     start_run_to      [LANES];
   bit              disturb_set       [LANES][2];
   int unsigned     disturb_index     [LANES][2];
   logic [LANES*66-1:0] block_vector = '0;
@@ -200,6 +202,7 @@ module ccb_tb;
   longint          throughput_to = 0;
   bit              lockstep_check = 0;
   int unsigned     first_start_out   [LANES];   // start block that began the lane's output
+  int              starts_total      [LANES];
   int unsigned     last_start_out    [LANES];
 
   // FRAME SYNC SCHEDULE
@@ -244,6 +247,8 @@ module ccb_tb;
       end
       quiet_from[k] = 0;
       quiet_to[k] = 0;
+      start_run_from[k] = 0;
+      start_run_to[k] = 0;
       for (int i = 0; i < 4; i++) begin
         error_from[k][i] = 32'hFFFF_FFFF;
         error_to[k][i] = 0;
@@ -281,6 +286,7 @@ module ccb_tb;
       model_slip_wait[k] = 32;
       first_start_out[k] = 0;
       last_start_out[k] = 0;
+      starts_total[k] = 0;
     end
     for (int i = 0; i < MAX_SYNCS; i++) begin
       sync_cycle[i] = -1;
@@ -296,6 +302,9 @@ module ccb_tb;
     kind = block_kind(index, preamble[k], filler_gap[k]);
     if (kind == KIND_FILLER && index >= quiet_from[k] && index < quiet_to[k]) begin
       kind = KIND_DATA;
+    end
+    if (index >= start_run_from[k] && index < start_run_to[k]) begin
+      kind = KIND_START;
     end
     for (int i = 0; i < 3; i++) begin
       if (override_set[k][i] && override_index[k][i] == index) begin
@@ -655,6 +664,7 @@ module ccb_tb;
       if (kind == KIND_START) begin
         if (!synced[k]) first_start_out[k] = index;
         last_start_out[k] = index;
+        starts_total[k]++;
       end
       if (!synced[k]) begin
         if (kind != KIND_START) begin
@@ -720,7 +730,11 @@ module ccb_tb;
           if (slip_countdown[k] >= 0) begin
             fail($sformatf("lane %0d: slip requested at cycle %0d while the previous one is pending", k, c));
           end
-          slip_countdown[k] = slip_latency[k];
+          if (slip_latency[k] == 0) begin
+            apply_slip(k);
+          end else begin
+            slip_countdown[k] = slip_latency[k];
+          end
         end
       end
       slip_previous[k] = lane_slip[k];
@@ -735,6 +749,25 @@ module ccb_tb;
     if (lockstep_check && running_mask == '1 && fabric_valid != '0 && fabric_valid != '1) begin
       fail($sformatf("lanes out of step at cycle %0d: fabric_valid %08h", c, fabric_valid));
     end
+  endfunction
+
+  // PLAIN HYPERFRAME STREAM
+  // One block per cycle on every lane: zero payloads, and a start block every HYPERFRAME_BLOCKS from
+  // block 100. A start block after a zero payload descrambles to its own type byte, so the stream
+  // needs no scrambler.
+  bit     frame_drive = 0;
+  longint frame_blocks = 0;
+
+  function automatic void drive_frame();
+    logic [65:0] block;
+    if (frame_blocks >= 100 && (frame_blocks - 100) % HYPERFRAME_BLOCKS == 0) begin
+      block = {64'h78, 2'b01};
+    end else begin
+      block = {64'h0, 2'b10};
+    end
+    valid_vector = '1;
+    block_vector = {LANES{block}};
+    frame_blocks++;
   endfunction
 
   // CORE RESET BOOKKEEPING
@@ -782,8 +815,12 @@ module ccb_tb;
     end else begin
       frame_sync <= 0;
     end
-    for (int k = 0; k < LANES; k++) begin
-      drive_lane(k, cycle + 1);
+    if (frame_drive) begin
+      drive_frame();
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        drive_lane(k, cycle + 1);
+      end
     end
     lane_rx_valid <= valid_vector;
     lane_rx_block <= block_vector;
@@ -1051,6 +1088,19 @@ module ccb_tb;
     endcase
   endfunction
 
+  // The hyperframe boundary carries a data block, and a start block follows a few blocks later. The
+  // aligner's counters stop at the boundary, and the start must align the lane there and then.
+  function automatic void lose_start(int k, int unsigned boundary);
+    override_set[k][0] = 1;
+    override_index[k][0] = boundary;
+    override_kind[k][0] = KIND_DATA;
+    override_set[k][2] = 1;
+    override_index[k][2] = boundary + 64;
+    override_kind[k][2] = KIND_START;
+    disturb_set[k][0] = 1;
+    disturb_index[k][0] = boundary;
+  endfunction
+
   task automatic run_lock();
     int unsigned late_start;
     int unsigned window;
@@ -1063,9 +1113,11 @@ module ccb_tb;
       case (lock_case(k))
         LOCK_SLIPS: begin
           start_lane(k, NOMINAL_NUM, NOMINAL_DEN, 0, base, late_start, 4096, lock_slips(k), 4);
+          lose_start(k, late_start + HYPERFRAME_BLOCKS);
         end
         LOCK_SLOW_PHY: begin
           start_lane(k, NOMINAL_NUM, NOMINAL_DEN, 0, base, late_start, 4096, lock_slips(k), 20);
+          lose_start(k, late_start + HYPERFRAME_BLOCKS);
         end
         LOCK_LOSS: begin
           start_lane(k, NOMINAL_NUM, NOMINAL_DEN, 0, base, 100, 4096);
@@ -1174,13 +1226,17 @@ module ccb_tb;
     expect_status(7, 32'h0000_0000, 32'h0000_0800, "filler_sparse after writing 1");
 
     // MISSING START
-    run_end = base + longint'(real'(100 + HYPERFRAME_BLOCKS + 200) * 53125.0 / 18432.0);
+    run_end = base + longint'(real'(late_start + HYPERFRAME_BLOCKS + 200) * 53125.0 / 18432.0);
     wait_until(run_end);
     for (int k = 0; k < LANES; k++) begin
       case (lock_case(k))
         LOCK_MISSING: begin
           expect_status(k, 32'h0000_0201, 32'h0000_0F07, "after a missing start block");
           expect_lane(k, ERROR_COUNT, 32'h0001_0000, "ERROR_COUNT after a missing start block");
+        end
+        LOCK_SLIPS, LOCK_SLOW_PHY: begin
+          expect_status(k, 32'h0000_0207, 32'h0000_0F07, "after a missing start block and a start soon after");
+          expect_lane(k, ERROR_COUNT, 32'h0001_0000, "ERROR_COUNT after a missing start block and a start soon after");
         end
         LOCK_DISPLACED: begin
           expect_status(k, 32'h0000_0207, 32'h0000_0F07, "after the hyperframe's own start block");
@@ -1215,7 +1271,7 @@ module ccb_tb;
     for (int k = 0; k < LANES; k++) begin
       check_hyperframe(k, "after one hyperframe");
     end
-    if (hyperframe_lanes < 24) begin
+    if (hyperframe_lanes < 16) begin
       fail($sformatf("only %0d lanes past a hyperframe boundary in place", hyperframe_lanes));
     end
     note($sformatf("%0d lanes past a hyperframe boundary in place", hyperframe_lanes));
@@ -1254,6 +1310,8 @@ module ccb_tb;
     for (int i = 0; i < 2; i++) disturb_set[k][i] = 0;
     quiet_from[k] = 0;
     quiet_to[k] = 0;
+    start_run_from[k] = 0;
+    start_run_to[k] = 0;
   endfunction
 
   // LANE ERRORS
@@ -1265,6 +1323,7 @@ module ccb_tb;
   localparam int unsigned LOSS_BEFORE  = 11800;   // header errors that drop it
   localparam int unsigned DISPLACED_AT = 17800;   // start block off the hyperframe grid
   localparam int unsigned QUIET_END    = 18500;   // fillers again from here
+  localparam int unsigned START_RUN    = 132;     // start blocks in a row, more than the buffer holds
 
   function automatic longint block_cycle(int unsigned index);
     return base + 1 + 2 * longint'(index);
@@ -1276,6 +1335,9 @@ module ccb_tb;
     int unsigned first_window;
     int unsigned loss_end;
     int unsigned realigned_latest;
+    int unsigned run_from [LANES];
+    int unsigned run_latest;
+    int starts_before [LANES];
     longint outputs_before [LANES];
     base = cycle + 10;
     for (int k = 0; k < LANES; k++) begin
@@ -1391,6 +1453,30 @@ module ccb_tb;
       expect_status(k, 32'h0000_0A03, 32'h0000_0F07, "after clearing lock_lost and overflow");
       write_register(lane_address(k, LANE_STATUS), 32'h0000_0A00, 4'b0010);
       expect_status(k, 32'h0000_0003, 32'h0000_0F07, "after clearing misaligned and filler_sparse");
+    end
+
+    // START RUN
+    // A row of start blocks longer than the buffer puts a start flag in every entry, and each one must
+    // leave with fabric_start. The first restarts the stopped lane and every later one realigns it.
+    run_latest = 0;
+    for (int k = 0; k < LANES; k++) begin
+      run_from[k] = next_index[k] + 40;
+      start_run_from[k] = run_from[k];
+      start_run_to[k] = run_from[k] + START_RUN;
+      starts_before[k] = starts_total[k];
+      if (run_from[k] > run_latest) run_latest = run_from[k];
+    end
+    wait_until(block_cycle(run_latest + START_RUN + 300));
+    for (int k = 0; k < LANES; k++) begin
+      if (starts_total[k] - starts_before[k] != START_RUN || last_start_out[k] != run_from[k] + START_RUN - 1) begin
+        fail($sformatf("lane %0d: %0d of %0d start blocks in a row sent, the last %0d", k,
+                       starts_total[k] - starts_before[k], START_RUN, last_start_out[k]));
+      end
+      if (model_misaligned[k] != 1 + START_RUN) begin
+        fail($sformatf("lane %0d: the model shows %0d misalignments after the start run", k, model_misaligned[k]));
+      end
+      expect_status(k, 32'h0000_0207, 32'h0000_0F07, "after a row of start blocks");
+      expect_lane(k, ERROR_COUNT, {16'(model_misaligned[k]), 16'd3}, "ERROR_COUNT after a row of start blocks");
     end
     note($sformatf("lane 0: start at block %0d after lock, %0d slips, %0d deletes, %0d inserts", first_start_out[0],
                    model_slips[0], deletes_total[0], inserts_total[0]));
@@ -1759,7 +1845,7 @@ module ccb_tb;
     longint earlier;
     longint sync_at;
     logic [15:0] unmapped [$];
-    watchdog_ns = 90000.0;
+    watchdog_ns = 130000.0;
 
     // RESET VALUES
     expect_register(BRIDGE_ID_ADDRESS, BRIDGE_ID_VALUE, "BRIDGE_ID");
@@ -1964,6 +2050,39 @@ module ccb_tb;
     expect_register(TIME_STATUS_ADDRESS, 32'h001, "sync_error after writing 1");
     write_register(TIME_CONTROL_ADDRESS, 32'h1);
     expect_register(TIME_CONTROL_ADDRESS, 32'h1, "TIME_CONTROL free_run");
+
+    run_slip_counter();
+  endtask
+
+  // SLIP COUNTER WIDTH
+  // With slip_wait at 0 and every header invalid, each block requests a slip, so SLIP_COUNT passes
+  // 2^14 in about 33,000 cycles. The PHY moves its boundary as soon as it sees the request.
+  localparam longint SLIP_BLOCKS = 16500;
+
+  task automatic run_slip_counter();
+    for (int k = 0; k < LANES; k++) begin
+      write_register(lane_address(k, LANE_CONTROL), 32'h0000_0000, 4'b0100);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, SLIP_COUNT, 0, "SLIP_COUNT before the slip run");
+    end
+    base = cycle + 10;
+    for (int k = 0; k < LANES; k++) begin
+      clear_stimulus(k);
+      start_lane(k, 1, 2, 0, base, 32'h7FFF_FFFF, 1000000, 0, 0);
+      error_from[k][0] = 0;
+      error_to[k][0] = 32'hFFFF_FFFF;
+      model_slip_wait[k] = 0;
+    end
+    wait_until(base + 2 * SLIP_BLOCKS);
+    for (int k = 0; k < LANES; k++) lane_active[k] = 0;
+    wait_cycles(20);
+    for (int k = 0; k < LANES; k++) begin
+      if (model_slips[k] < 16384 || slips_requested[k] != model_slips[k]) begin
+        fail($sformatf("lane %0d: %0d slip pulses, the model requests %0d", k, slips_requested[k], model_slips[k]));
+      end
+      expect_lane(k, SLIP_COUNT, 32'(model_slips[k]), "SLIP_COUNT after a slip on every block");
+    end
   endtask
 
   // FILL TARGET CHANGES
@@ -2263,6 +2382,39 @@ module ccb_tb;
     run_cases('{"delay_realign"});
   endtask
 
+  // RADIO FRAME
+  // Long run, kept out of the sign-off list: 151 hyperframes, so that the hyperframe counter wraps
+  // from 149 to 0. The time base is not started, so no lane runs and only the aligners count.
+  task automatic check_frame_position(int expected);
+    logic [31:0] data;
+    for (int k = 0; k < LANES; k++) begin
+      read_register(lane_address(k, LANE_STATUS), data);
+      if (data[31:24] != 8'(expected) || data[1:0] != 2'b11) begin
+        fail($sformatf("lane %0d: LANE_STATUS %08h, expected hyperframe %0d, locked and aligned", k, data, expected));
+      end
+    end
+  endtask
+
+  task automatic run_radio_frame();
+    longint first_start;
+    watchdog_ns = 3.8e6;
+    base = cycle + 1;
+    first_start = base + 100;
+    frame_blocks = 0;
+    frame_drive = 1;
+    wait_until(first_start + HYPERFRAME_BLOCKS / 2);
+    check_frame_position(0);
+    wait_until(first_start + 149 * HYPERFRAME_BLOCKS + HYPERFRAME_BLOCKS / 2);
+    check_frame_position(149);
+    wait_until(first_start + 150 * HYPERFRAME_BLOCKS + HYPERFRAME_BLOCKS / 2);
+    check_frame_position(0);
+    frame_drive = 0;
+    valid_vector = '0;
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, ERROR_COUNT, 0, "ERROR_COUNT after a radio frame");
+    end
+  endtask
+
   function automatic longint total_outputs();
     longint total;
     total = 0;
@@ -2282,6 +2434,7 @@ module ccb_tb;
       "registers":  run_registers();
       "target":     run_target();
       "delay":      run_delay();
+      "radio_frame": run_radio_frame();
       "delay_nominal", "delay_target", "delay_fast", "delay_slow", "delay_realign": begin
         watchdog_ns = 160000.0;
         run_cases('{test_name});
