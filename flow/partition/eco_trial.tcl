@@ -40,11 +40,22 @@ set changed [eco_legalize $before [dict create [$buffer getName] $buffer]]
 
 # WIRES BEFORE AND AFTER
 proc wire_figures {} {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
   set figures {}
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} continue
-    dict set figures [$net getName] [list [$wire getLength] [$wire count]]
+    set shapes {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    dict set figures [$net getName] $shapes
   }
   return $figures
 }
@@ -60,5 +71,5 @@ dict for {name figures} $before_wires {
   }
 }
 puts "trial: reroute took [expr {[clock seconds] - $start}] s, $violations violations,\
-  [llength $moved] of [dict size $before_wires] wires changed: $moved"
+  [llength $moved] of [dict size $before_wires] wires changed: [lrange $moved 0 9]"
 write_db $trial_dir/5_5_eco_trial.odb
