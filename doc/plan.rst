@@ -424,3 +424,108 @@ Targets
      - 0.346955 blocks per cycle per lane
    * - size
      - partition about 24,500 cells and four SRAMs, spine about 16,000 cells
+
+Verification
+------------
+
+The self-checking testbench (`tb/ccb_tb.sv`) drives all 32 lanes through a PHY model that scrambles, slips its block boundary on request and injects header errors, and it runs the lock and alignment rules above on every block it sends. Every block at the fabric ports is checked against what was sent: content, lane, order, header and flags, the gap of two or three cycles between blocks, deletes only of incoming fillers and inserts only as filler blocks. Registers are checked over APB. The delay cases in `tests/cases` are written by the reference model (`make cases`, from `model/make_cases.py`) and must match it (`make cases-check`).
+
+A run is chosen by `+test=NAME`. The sign-off configuration runs the first eight below on the RTL of both levels, and they must stay under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - `workload`
+     - all 32 lanes at nominal rate in the same phase, target 1, for one pace period of 53,125 cycles: 18,432 blocks on every lane, lanes in step, worst latency of every lane at most 15 cycles and the same on all lanes
+   * - `ppm`
+     - even lanes at +100 ppm and odd lanes at -100 ppm for 48,000 cycles: worst latency of every lane at most 15 cycles, deletes on fast lanes, inserts on slow lanes, `FILLER_COUNT`
+   * - `lock`
+     - per-lane cases of slips before lock, a slow PHY, loss and keeping of lock, a displaced and a missing start block, a missing start block followed 64 blocks later by a start block, sparse fillers and overflow, then all lanes through header errors, dense fillers, overflow, relock and a row of 132 start blocks, with the status, sticky and counter registers against the testbench's model
+   * - `core_reset`
+     - see Resets below
+   * - `apb_reset`
+     - see Resets below
+   * - `registers`
+     - reset values, access types, byte strobes, unmapped addresses, back-to-back transfers, time base start and realignment, and 16,500 slips on every lane with `slip_wait` 0, so that `SLIP_COUNT` passes 2^14
+   * - `target`
+     - raising and lowering `fill_target` on running lanes, lane disable
+   * - `delay`
+     - the delay cases against the reference model (below)
+   * - `radio_frame`
+     - long run, not in the sign-off list: 151 hyperframes on every lane, so that the hyperframe counter wraps from 149 to 0
+
+Latency and delay readings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Equal latency within the bound is shown by the `workload` run. Latency is taken per block from its valid cycle at `lane_rx_*` to its cycle at `fabric_*`. The run fails when the worst latency of any lane is over 15 cycles or when the worst latencies of two lanes differ, and it prints the figures `latency_cycles` and `latency_spread_cycles` (11 and 0 in run 35). The `ppm` run holds every lane to 15 cycles at +100 and -100 ppm.
+
+The delay monitor is checked by the `delay` run, on the cases `delay_nominal`, `delay_fast` and `delay_slow` (sharing one run, each on its own lanes), `delay_target` and `delay_realign`. Each case gives the frame length, the `frame_sync` cycles, the lane's rate and phase, and the model's readings. The testbench reads `DELAY`, `ENTRY_TIME`, `EXIT_TIME` and `DELAY` again for every new reading on every lane and fails on any word that differs from the case, on a reading count that skips, and on a reading of the case that never comes. It also compares each lane's best and worst latency and its insert and delete counts with the case. In run 35 a copy of `delay_nominal.memh` with the exit time of reading 0 raised by one cycle (192 for 191) made the run `+test=delay_nominal`, which puts that case on all 32 lanes, fail once on every lane, and the committed case passed. In the same run the partition's mutant 5 (bit 4 of `exit_time` stuck at 0) was caught by the `delay` run, which read an exit time of 172 where the case gives 188.
+
+Resets
+~~~~~~
+
+The register map has no soft reset and no per-lane reset. Clearing a lane's `enable` stops and flushes the lane without resetting it, and is checked by the `target` run. Each reset input has its own run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reset alone in traffic
+     - access in the first cycle after the reset
+   * - `core_reset`
+     - `core_rst_n` pulses of 5 ns on all 32 running lanes, while APB transfers wait and at every core cycle of a lane register write and read (stepped trials) and behind back-to-back transfers; a transfer still waiting ends with `apb_pslverr`, a write cut by the reset is undone, lane and fabric outputs stay 0 during the reset, and the lanes restart at the next start block after it; the same in test mode with short pulses
+     - APB reads issued back to back from the first APB cycle after `core_rst_n` rises: at least the first ends with `apb_pslverr`, those refused once the APB domain has seen the reset end in one access cycle, and the first read that completes without error ends at least 64 core cycles after the rise, starts at most 70 core cycles plus 6 APB cycles after it, and returns the reset value
+   * - `apb_reset`
+     - `apb_rst_n` pulses of 4 APB cycles at points three core cycles apart across a lane register write, with all lanes running in step: `apb_pready` stays 0 in the reset, the write lands whole or not at all, and no lane misses a block
+     - an APB read in the first APB cycle after `apb_rst_n` rises completes with the right data and no error; in test mode the same with the reset bypassing its synchronizer
+
+The lane ports are driven through every core reset, but the testbench does not find the exact first core cycle in which a lane block is taken after the stretched reset, because the stretch is specified only as at least 64 cycles. It checks that the lanes lock, align and run again from the first start block after the reset.
+
+Mutation testing
+~~~~~~~~~~~~~~~~
+
+The sign-off command draws 50 mutants at each level and runs the eight sign-off runs against each. The survivors of the sign-off runs 33 (partition) and 34 (top) got the tests listed here, and run 35 repeated both draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - outcome
+   * - partition
+     - `ccb_partition_regs.sv:137`, bit 14 of `lane_slip_count` stuck at 0
+     - caught by `registers` (16,500 slips on every lane)
+   * - partition
+     - `ccb_elastic_buffer.sv:89`, bit 31 of `entry_start` stuck at 0 (start flag of entry 31)
+     - caught by `lock` (a row of 132 start blocks puts a start flag in every entry, and each must leave with `fabric_start`)
+   * - partition
+     - `ccb_frame_align.sv:48`, `aligned` stuck at 1 in `!aligned` of `restart`
+     - caught by `lock` (after a missing start block the counters stand at the hyperframe's last block, and the start block 64 blocks later must align the lane)
+   * - partition
+     - `ccb_partition.sv:65`, `reg_addr_port[4]` stuck at 0
+     - not reachable from the top's ports, so a miss at the partition level (below)
+   * - partition
+     - `ccb_rate_comp.sv:49`, `!read_next` stuck at 1 in `read_head`
+     - equivalent (below)
+   * - top
+     - `ccb_frame_align.sv:74`, bit 7 of the constant 0 inverted in the hyperframe wrap
+     - a miss in the sign-off runs; caught by `radio_frame` (below)
+   * - top
+     - `ccb_elastic_buffer.sv:108`, SRAM `read_enable` stuck at 1
+     - equivalent (below)
+   * - top
+     - `ccb_frame_align.sv:89`, `!block_lock || lost_start` stuck at 0 for `sparse_count`
+     - equivalent (below)
+
+These three are equivalent at the ports:
+
+- `read_enable` stuck at 1. The SRAM then reads its read address on every edge. Its data is loaded into the read data register only in the cycle after a send decision, and such a decision that inserts nothing always asserts `read_head` or `read_next`, so the data loaded was read on the decision's edge in both designs. The extra reads change the SRAM's output only in cycles where nothing takes it.
+- `!read_next` stuck at 1. `read_head` is then also high whenever `read_next` is. The read pointer takes `read_next` first, the read address is chosen by `read_next`, and the read enable is the OR of both, so these do not change. `exit` would differ only for a head entry that is both a filler and a start block, and no entry is, because both flags come from the block type byte.
+- `sparse_count` not cleared on loss of lock or a missing start block. The count only matters while the lane is aligned, and after either event the lane is in hunt. The next block that passes is the start block that aligns it, and that block sets the count to 1 in both designs, so `filler_sparse` is unchanged.
+
+Two survivors remain misses:
+
+- `reg_addr_port[4]` stuck at 0. The APB slave forwards to a partition only lane offsets up to 16'h20 (words 0 to 8) and answers every other lane offset itself with `apb_pslverr`, so bit 4 of the partition's word address is 0 on every request that reaches it. At the partition's own ports the mutant would alias words 16 to 31 of a lane onto words 0 to 15, but the partition is tested where it stands, in the top, and no access at the top's ports can show it. At the top the mutant is equivalent.
+- The hyperframe wrap constant. The counter wraps only after 150 hyperframes, 3,686,400 aligned blocks, which takes about 3.7 million cycles even at one block per cycle, far beyond the 40 s of the sign-off runs. The `radio_frame` run drives that stream (one block per cycle on every lane, outside the PHY's gearbox pattern, which only the latency bound relies on) and reads `LANE_STATUS` in hyperframes 0, 149 and 0 again. In run 35 it failed with the mutant on and passed without it.
