@@ -89,10 +89,29 @@ estimate_parasitics -global_routing
 write_stage_summary 5_1_global_route_first $report_dir
 
 # REPAIR ON ROUTED PARASITICS
+# The estimate from global routes reads slew low on long resistive wires: a 170 um M3 net driven by a BUFx3
+# read 274 ps here and 485 ps extracted (run 34), with the same wire resistance per um. Such wires are split at
+# 100 um, and slew and capacitance are repaired with 20% of margin.
+set max_wire_length 100
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
+
+# Hold at FF read here against the extracted route of run 34, over 979 endpoints under 40 ps: the estimate was
+# within 2.2 ps of it at the 90th percentile, but up to 28.6 ps optimistic on the scan inputs of the fabric bus
+# taps, where all 21 extracted misses lay, at 3.8 to 17 ps here. Hold is repaired to 5 ps, and every scan input
+# under 15 ps gets delay buffers to 15 ps; a scan input's path is timed only in shift, at 10 ns. A margin of
+# 30 ps would have buffered 4,199 scan inputs. What the extracted route still misses is left to the ECO.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set scan_hold_margin 15.0
+set handle [open $report_dir/5_1_scan_input_hold.txt w]
+foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $scan_hold_margin -corner fast] {
+  set endpoint [get_property $path endpoint]
+  if {[catch {get_pins [get_full_name $endpoint]}] || [get_property $endpoint lib_pin_name] ne "SI"} continue
+  puts $handle [format "%s %.1f" [get_full_name $endpoint] [get_property $path slack]]
+}
+close $handle
+insert_shift_hold_buffers $report_dir/5_1_scan_input_hold.txt $scan_hold_margin grt_scan_hold
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt

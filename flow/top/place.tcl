@@ -96,7 +96,9 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 write_db $out_dir/3_2_global_place.odb
 
 # ELECTRICAL REPAIR
-repair_design
+# Wires over 100 um are split here already, because the estimate reads their slew low (global_route.tcl).
+set max_wire_length 100
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 write_db $out_dir/3_3_detail_place.odb
 

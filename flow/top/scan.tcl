@@ -85,6 +85,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set members [keep_synchronizers_together [scan_order_by_location $apb_placed 2.16] $apb_pairs]
 thread_chain 16 "scan_in\[16\]" "scan_out\[16\]" $members [[$block findBTerm apb_clk] getNet]
 
+# The core chains end on a lockup latch, but this one ends on a flop, whose output would meet the port directly.
+# The port gets a buffer like every other port.
+set out_term [$block findBTerm "scan_out\[16\]"]
+set chain_net [$out_term getNet]
+set last_flop [[$chain_net getFirstOutput] getInst]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_16_buffer]
+set port_net [odb::dbNet_create $block scan_out_16_port]
+$out_term connect $port_net
+[$port_buffer findITerm A] connect $chain_net
+[$port_buffer findITerm Y] connect $port_net
+$port_buffer setLocation {*}[$last_flop getLocation]
+$port_buffer setPlacementStatus PLACED
+
 # ELECTRICAL REPAIR
 # The scan enable and test mode are freed from case analysis, so that repair buffers them.
 free_test_controls
