@@ -19,6 +19,7 @@ help:
 	@echo "function-top        signoff lock, design, bench and mutants at the top"
 	@echo "partition-place     partition to placement; top-place likewise"
 	@echo "signoff             every level from a clean checkout to GDS and the whole sign-off"
+	@echo "handoff             hand-off views of both levels from their final databases, each read back"
 
 # REFERENCE MODEL CASES
 cases:
@@ -73,3 +74,4 @@ signoff:
 -include tests/checks.mk
 -include tests/scan.mk
 -include tests/flat.mk
+-include flow/handoff.mk

@@ -1,0 +1,121 @@
+Hand-off views
+==============
+
+kearsarge-ccb is handed to chip integration at two levels: the lane partition `ccb_partition`, whose one GDS is placed eight times, and the subsystem `kearsarge_ccb`, with the eight partitions merged into its GDS. `make handoff` writes the views of both levels from their final databases into one folder per level under `build/handoff` (the variable `HANDOFF_DIR` moves it), and reads every view back with the tool that will use it. Nothing in the target starts another level's flow: it copies what the partition's views stage and the top's final stage have written, and writes only the top's abstract and timing models itself.
+
+Views
+-----
+
+.. list-table:: `ccb_partition`
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - `ccb_partition.gds`
+     - the partition's stream, the same file that the top's stream merges in all eight placements
+   * - `ccb_partition.lef`
+     - abstract: M1 to M5 covered 0.5 um in from the outline, the edge ring and M6 as drawn, the reserved M6 bands free
+   * - `ccb_partition_slow.lib`, `_typical.lib`, `_fast.lib`
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - `ccb_partition.v`
+     - final netlist, taps and fillers included
+   * - `ccb_partition.spef`
+     - extracted parasitics, one file for every corner
+   * - `ccb_partition_func.sdc`, `ccb_partition_shift.sdc`
+     - the partition's constraints of both modes
+   * - `ccb_partition.budgets.toml`
+     - the port budgets that the SDC applies, as sign-off reads them
+
+.. list-table:: `kearsarge_ccb`
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - `kearsarge_ccb.gds`
+     - the top's stream with the partition GDS merged
+   * - `kearsarge_ccb.lef`
+     - abstract: M1 to M7 covered 0.5 um in from the outline, the edge ring, M8 and M9 as drawn
+   * - `kearsarge_ccb_slow.lib`, `_typical.lib`, `_fast.lib`
+     - timing models at SS, TT and FF, the partitions timed by their own model of the same corner
+   * - `kearsarge_ccb.v`
+     - final netlist, taps and fillers included
+   * - `kearsarge_ccb.spef`
+     - extracted parasitics of the top's own nets
+   * - `kearsarge_ccb_func.sdc`, `kearsarge_ccb_shift.sdc`
+     - the top's constraints of both modes, with `kearsarge_ccb_derates.sdc` and `kearsarge_ccb_crossings.sdc`, which both source from their own folder
+
+The partition's views are copies of what its views stage writes into `build/ccb_partition/views`, and the target refuses views older than the partition's stream. ASAP7 has one set of extraction rules, so the three SPEF files of that stage differ only in their date line, which the target checks before it hands over one of them.
+
+Timing models
+-------------
+
+Each model is written by `write_timing_model` in an OpenROAD session with one corner loaded, so that no model takes another corner's delays. The constraints are those of the func mode with scan enable and test mode left free, so that the model keeps the scan arcs for chip-level shift timing. Clocks are propagated, so every clock-to-output and setup figure includes the level's own clock insertion delay.
+
+The constraints carry no `set_driving_cell`, because `write_timing_model` would count the driving cell into every arc. The partition's SDC leaves it out when `::timing_view` is set. The top's SDC has no such switch, so the target writes a copy without that line for the model sessions and checks that none remains.
+
+Note that the SRAM (`fakeregfile_128x64`) has a typical view only, which every corner uses with a 10% derate. Any figure of the models on a path that starts or ends at an SRAM rests on that view and is an estimate.
+
+Abstracts
+---------
+
+The partition's abstract is written by its own views stage. The top routes over the partitions in the reserved M6 bands, so the abstract must show them free: the read-back finds 718 of the 1,350 M6 tracks across the partition (53.2%) with no M6 shape on them, against the third that the specification reserves.
+
+The top's abstract is written as drawn and then covered on M1 to M7 by `flow/handoff/cover_lef.py`. In the edge ring of 0.5 um, where the chip level reaches the pins, the shapes stay as drawn, less those that overlap a signal pin on its own layer, so that every pin stays open. `write_abstract_lef` writes no cut shapes and no supply rails, so the ring lacks them too. M8 and M9 keep the supply straps as drawn.
+
+Read-back
+---------
+
+Every view is read once by the tool that uses it, and a check that can't read a view or finds it wrong exits non-zero. `make handoff-reject` cuts the partition's typical model off halfway and runs the view check on it, which must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - view
+     - tool
+     - check
+   * - abstract and models
+     - OpenROAD, `flow/handoff/check_views.tcl`
+     - the macro and its outline are read, every signal pin has a shape, each corner's model holds exactly the abstract's signal pins and an arc to every output, and at the partition at least a third of the M6 tracks are free
+   * - netlist, SPEF and SDC
+     - OpenROAD, `flow/handoff/check_netlist.tcl`
+     - the netlist links against the kit's Liberty and, at the top, the partition's hand-off abstract and slow model, every cell but taps and fillers has a model, the hard macros are counted, the SPEF annotates no driver in part, both modes' SDC read without an unknown object, and func slack is reported at SS
+   * - GDS
+     - KLayout, `flow/handoff/check_gds.py`
+     - the one top cell lies inside the abstract's outline, no cell is empty but the SRAM's, and at the top the eight placements of `ccb_partition` hold cells equal, shape for shape, to the partition's GDS
+
+Results
+-------
+
+We ran `make handoff` and `make handoff-reject` on the partition of run 33 and the top of run 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - result
+   * - partition abstract and models
+     - 87.264 x 86.400 um, 680 signal pins, 1,003 arc sets in each corner's model, 718 of 1,350 M6 tracks free (53.2%)
+   * - partition netlist
+     - 110,778 cells with taps and fillers, 4 SRAMs, 509 drivers without parasitics and none in part, func setup 19.8 ps and hold 30.2 ps at SS
+   * - partition GDS
+     - 91 cells, only `fakeregfile_128x64` empty
+   * - top abstract and models
+     - 304.992 x 371.520 um, 4,593 signal pins, 6,855 arc sets in each corner's model
+   * - top netlist
+     - 1,499,359 cells with taps and fillers, 8 partitions, 606 drivers without parasitics and none in part, func setup 80.2 ps and hold 12.0 ps at SS
+   * - top GDS
+     - 158 cells, only `fakeregfile_128x64` empty, the 91 cells under `ccb_partition` equal to the partition's GDS
+   * - truncated model
+     - rejected: `[ERROR STA-0164] ... ccb_partition_typical.lib line 6225, syntax error`
+
+The drivers without parasitics are those that the SPEF does not list at all. The flat timing run counts none of them on a net with a load.
+
+What is not checked:
+
+- The GDS is read, not verified: DRC and LVS are sign-off's.
+- A shape can stand more than once in a cell of a stream. In the partition's stream 15 cells hold a shape twice: 14 kit cells as the kit draws them, and `ccb_partition` with 4 shapes on layer 50. In the top's stream 86 of the 91 cells under `ccb_partition` do, and the kit cells there hold every shape twice, most likely because the top's stream merges the kit's GDS again into cells that the partition's GDS already brings. The check compares shapes as sets, so it passes both streams and only reports the count.
+- Hold and slack at the fast corner are not read back from the netlist, because the flat timing run covers both corners.
