@@ -476,17 +476,17 @@ The register map has no soft reset and no per-lane reset. Clearing a lane's `ena
      - access in the first cycle after the reset
    * - `core_reset`
      - `core_rst_n` pulses of 5 ns on all 32 running lanes, while APB transfers wait and at every core cycle of a lane register write and read (stepped trials) and behind back-to-back transfers; a transfer still waiting ends with `apb_pslverr`, a write cut by the reset is undone, lane and fabric outputs stay 0 during the reset, and the lanes restart at the next start block after it; the same in test mode with short pulses
-     - APB reads issued back to back from the first APB cycle after `core_rst_n` rises: at least the first ends with `apb_pslverr`, those refused once the APB domain has seen the reset end in one access cycle, and the first read that completes without error ends at least 64 core cycles after the rise, starts at most 70 core cycles plus 6 APB cycles after it, and returns the reset value
+     - lane blocks from the first cycle after the stretched reset (above); APB reads issued back to back from the first APB cycle after `core_rst_n` rises: at least the first ends with `apb_pslverr`, those refused once the APB domain has seen the reset end in one access cycle, and the first read that completes without error ends at least 64 core cycles after the rise, starts at most 70 core cycles plus 6 APB cycles after it, and returns the reset value
    * - `apb_reset`
      - `apb_rst_n` pulses of 4 APB cycles at points three core cycles apart across a lane register write, with all lanes running in step: `apb_pready` stays 0 in the reset, the write lands whole or not at all, and no lane misses a block
      - an APB read in the first APB cycle after `apb_rst_n` rises completes with the right data and no error; in test mode the same with the reset bypassing its synchronizer
 
-The lane ports are driven through every core reset, but the testbench does not find the exact first core cycle in which a lane block is taken after the stretched reset, because the stretch is specified only as at least 64 cycles. It checks that the lanes lock, align and run again from the first start block after the reset.
+The lane ports are driven through every core reset, and the lanes must lock, align and run again from the first start block after it. The `core_reset` run ends with a reset in which every lane gets a block with an invalid header every other cycle, odd lanes one cycle after even ones, so that the first slip of each lane after the release marks the first block it took, three cycles earlier. No lane may take a block within 64 cycles of the rise of `core_rst_n`, and every lane must take the first block it is sent from the cycle in which the first lane takes one, because the reset reaches all partitions through equal stations. The stretch is specified only as at least 64 cycles, so that first cycle is measured (68 cycles after the rise in run 35) rather than checked against a stated figure.
 
 Mutation testing
 ~~~~~~~~~~~~~~~~
 
-The sign-off command draws 50 mutants at each level and runs the eight sign-off runs against each. The survivors of the sign-off runs 33 (partition) and 34 (top) got the tests listed here, and run 35 repeated both draws.
+The sign-off command draws 50 mutants at each level and runs the eight sign-off runs against each. The survivors of the sign-off runs 33 (partition) and 34 (top) got the tests listed here, and run 35 repeated both draws: 29 of 30 and 19 of 20 caught at the partition (bars 26 and 14), and 30 of 30 and 17 of 20 at the top, where the remaining three are the wrap constant and two equivalent mutants.
 
 .. list-table::
    :header-rows: 1
@@ -528,4 +528,4 @@ These three are equivalent at the ports:
 Two survivors remain misses:
 
 - `reg_addr_port[4]` stuck at 0. The APB slave forwards to a partition only lane offsets up to 16'h20 (words 0 to 8) and answers every other lane offset itself with `apb_pslverr`, so bit 4 of the partition's word address is 0 on every request that reaches it. At the partition's own ports the mutant would alias words 16 to 31 of a lane onto words 0 to 15, but the partition is tested where it stands, in the top, and no access at the top's ports can show it. At the top the mutant is equivalent.
-- The hyperframe wrap constant. The counter wraps only after 150 hyperframes, 3,686,400 aligned blocks, which takes about 3.7 million cycles even at one block per cycle, far beyond the 40 s of the sign-off runs. The `radio_frame` run drives that stream (one block per cycle on every lane, outside the PHY's gearbox pattern, which only the latency bound relies on) and reads `LANE_STATUS` in hyperframes 0, 149 and 0 again. In run 35 it failed with the mutant on and passed without it.
+- The hyperframe wrap constant. The counter wraps only after 150 hyperframes, 3,686,400 aligned blocks, which takes about 3.7 million cycles even at one block per cycle, far beyond the 40 s of the sign-off runs. The `radio_frame` run drives that stream (one block per cycle on every lane, outside the PHY's gearbox pattern, which only the latency bound relies on) and reads `LANE_STATUS` in hyperframes 0, 149 and 0 again. It is started by hand on the bench as built for sign-off, and takes about 4 minutes. In run 35 it failed with the mutant on and passed without it.

@@ -93,10 +93,15 @@ Also checked
 - A copy of `delay_nominal.memh` with reading 0's exit time raised from 191 to 192 made `+test=delay_nominal`
   fail once on each of the 32 lanes; the committed case passed.
 - The `workload` run printed `latency_cycles` 11 and `latency_spread_cycles` 0 at both levels.
+- The `core_reset` run got a last reset in which every lane is sent invalid headers, so that its first slip marks
+  the first block it took after the release. All 32 lanes took their first block 68 cycles after `core_rst_n` rose.
+  Built by hand with the stretch of `ccb_reset_control` cut from 64 to 32 cycles, the run failed with
+  `a lane took a block 36 cycles after core_rst_n rose, inside the stretched reset` (and the APB checks failed too).
 
 Not done
 --------
 
 - `reg_addr_port[4]` and the hyperframe wrap stay survivors of the sign-off draw, and the equivalent mutants 96,
   100 and 102 were not proved by the sign-off command, whose analysis did not decide them.
-- The lane ports' first accepted block after a core reset is not pinned to a cycle by the bench.
+- The lanes' first block after a core reset is measured and held equal on all lanes and outside the 64 cycles,
+  but not checked against a stated cycle, because the specification gives the stretch only as a minimum.

@@ -203,6 +203,7 @@ module ccb_tb;
   bit              lockstep_check = 0;
   int unsigned     first_start_out   [LANES];   // start block that began the lane's output
   int              starts_total      [LANES];
+  longint          first_slip        [LANES];   // first lane_slip after the last core reset
   int unsigned     last_start_out    [LANES];
 
   // FRAME SYNC SCHEDULE
@@ -287,6 +288,7 @@ module ccb_tb;
       first_start_out[k] = 0;
       last_start_out[k] = 0;
       starts_total[k] = 0;
+      first_slip[k] = -1;
     end
     for (int i = 0; i < MAX_SYNCS; i++) begin
       sync_cycle[i] = -1;
@@ -726,6 +728,7 @@ module ccb_tb;
         if (slip_previous[k] === 1'b1) begin
           fail($sformatf("lane %0d: lane_slip high for two cycles at cycle %0d", k, c));
         end else begin
+          if (first_slip[k] < 0 && reset_rise > reset_fall) first_slip[k] = c;
           slips_requested[k]++;
           if (slip_countdown[k] >= 0) begin
             fail($sformatf("lane %0d: slip requested at cycle %0d while the previous one is pending", k, c));
@@ -776,6 +779,7 @@ module ccb_tb;
     if (!core_rst_n && core_reset_previous) begin
       reset_fall = c;
       for (int k = 0; k < LANES; k++) begin
+        first_slip[k] = -1;
         disturbed[k] = 1;
         last_output[k] = -1;
         model_valid[k] = 0;
@@ -1682,6 +1686,51 @@ module ccb_tb;
     test_mode = 0;
     wait_cycles(200);
     expect_all_synced("after leaving test mode");
+
+    run_lane_release();
+  endtask
+
+  // LANE PORTS AFTER RELEASE
+  // Every header is invalid and the lanes alternate in phase, so the first slip of a lane after the
+  // release shows the first block it took, three cycles before. No lane may take a block inside the
+  // stretched reset, and every lane must take the first block it is sent after the reset ends, the
+  // same cycle on all lanes as the stations are equal.
+  localparam longint SLIP_AFTER_BLOCK = 3;
+
+  task automatic run_lane_release();
+    longint first_taken;
+    for (int k = 0; k < LANES; k++) lane_active[k] = 0;
+    wait_cycles(40);
+    clear_checker();
+    core_rst_n = 0;
+    for (int k = 0; k < LANES; k++) begin
+      clear_stimulus(k);
+      start_lane(k, 1, 2, k % 2, cycle + 2, 32'h7FFF_FFFF, 1000000);
+      error_from[k][0] = 0;
+      error_to[k][0] = 32'hFFFF_FFFF;
+    end
+    wait_cycles(8);
+    core_rst_n = 1;
+    wait_cycles(150);
+    first_taken = -1;
+    for (int k = 0; k < LANES; k++) begin
+      if (first_slip[k] < 0) begin
+        fail($sformatf("lane %0d: no slip within 150 cycles of the core reset's release", k));
+      end else if (first_taken < 0 || first_slip[k] - SLIP_AFTER_BLOCK < first_taken) begin
+        first_taken = first_slip[k] - SLIP_AFTER_BLOCK;
+      end
+    end
+    if (first_taken < 0) return;
+    if (first_taken - reset_rise < 64) begin
+      fail($sformatf("a lane took a block %0d cycles after core_rst_n rose, inside the stretched reset", first_taken - reset_rise));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (first_slip[k] - SLIP_AFTER_BLOCK > first_taken + 1) begin
+        fail($sformatf("lane %0d: first block taken in cycle %0d after the reset, lanes began in cycle %0d", k,
+                       first_slip[k] - SLIP_AFTER_BLOCK, first_taken));
+      end
+    end
+    note($sformatf("lanes took their first block %0d cycles after core_rst_n rose", first_taken - reset_rise));
   endtask
 
   task automatic back_to_back_reset_trial(int offset, inout int errors_seen);
