@@ -35,7 +35,7 @@ check_grid
 # PIN METAL
 # A pin streams on its pin purpose only, and the partition's own wire covers part of it. A top wire that lands on
 # the bare part then stands 24 nm from the partition's wire (M4.S.2 at the edge). Each signal pin is drawn in
-# full as a patch of its net's wire.
+# full as a wire segment of its net, at the layer's width and with no end extension, along the pin's length.
 set block [ord::get_db_block]
 set pin_shapes 0
 foreach bterm [$block getBTerms] {
@@ -49,11 +49,22 @@ foreach bterm [$block getBTerms] {
   $encoder append $wire
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      $encoder newPath [$box getTechLayer] ROUTED
-      $encoder addPoint $x $y
-      $encoder addRect [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]
+      set layer [$box getTechLayer]
+      set width [$layer getWidth]
+      if {[$box getDX] >= [$box getDY]} {
+        set ends [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set across [$box getDY]
+      } else {
+        set ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+        set across [$box getDX]
+      }
+      if {$across != $width} {
+        error "pin [$bterm getName] is [expr {$across / 1000.0}] um across, not the [$layer getName] width"
+      }
+      lassign $ends x0 y0 x1 y1
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x0 $y0 0
+      $encoder addPoint $x1 $y1 0
       incr pin_shapes
     }
   }
