@@ -30,3 +30,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 34,kearsarge_ccb,a813074,sign-off,80.6,0.0,-6.8,0,963,3802,"rebuilt on a new machine (same route as run 31, 2 h 6 min at 8 threads); first whole signoff run: FAIL, 21 pass; crossings (entry removed since), macros (implants), ir (VDD source off the grid; VSS 1.379%), drc (960 M7 width, 3 others), lvs (2 shorts), slack (hold -6.8 ps), electrical (slew, scan_out[16]), sdc (scan port budgets); levels open"
 36,ccb_partition,668dde1,ECO trial,,,,,0,,"make partition-eco-trial on run 28's routed partition: one leaf buffer moved to its sinks; 2 nets rerouted with 25,876 wires held as fixed special wiring; 0 violations in 149 to 220 s, 2 of 25,878 wires changed (run 32's whole reroute: 412 violations after 85 min)"
 37,kearsarge_ccb,33a108a,global route,-22.3,-22.3,3.2,0,,4152,"trial on run 33 views with the new abstract: stacks four cuts wide (M7 landings 0.630 um at most), 56 SRAM pair M9 straps drawn after pdngen, wires split at 100 um with 20% slew margin, 899 scan inputs buffered to 15 ps of hold, NDR partition trunk; one setup miss on lane_phy_ready[16]; 27,266 spine cells"
+38,ccb_partition,ea3074a,final,21.1,0.0,4.7,0,0,3670,"rebuilt from the tree stage: 13 leaves split where sinks stood across an SRAM; detailed route 76 min, 0 violations after 17 passes; ECO: 1 Vt swap, 1 slew buffer, 2 nets rerouted with the rest held, 0 violations; pins drawn in full; abstract edge ring of 38,943 shapes"
