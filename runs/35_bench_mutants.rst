@@ -25,14 +25,15 @@ What ran
 --------
 
 `signoff run signoff/ccb_partition.toml --only lock,design,bench,mutants -j 2` and `signoff run
-signoff/kearsarge_ccb.toml --only lock,design,bench,coverage,mutants -j 2`, side by side at commit `6fa140a`, each
-with its own `--out` folder, on a shared machine with a load of about 14::
+signoff/kearsarge_ccb.toml --only lock,design,bench,coverage,mutants -j 2`, side by side, each with its own `--out`
+folder, on a shared machine with a load of about 14. They ran first at commit `6fa140a` and again at `c1fc8e0`,
+which adds the lane check after a core reset, with the same verdicts and counts. The second pair::
 
-    ccb_partition  PASS  bench    11 of 11 items passed, 246 s    (the runs took 42 s in all)
-                   PASS  mutants  2 of 2 items passed, 1119 s
-    kearsarge_ccb  PASS  coverage 3 of 3 items passed, 466 s
-                   PASS  bench    12 of 12 items passed, 476 s    (the runs took 44 s in all)
-                   PASS  mutants  2 of 2 items passed, 1894 s
+    ccb_partition  PASS  bench    11 of 11 items passed, 244 s    (the runs took 47 s in all)
+                   PASS  mutants  2 of 2 items passed, 1091 s
+    kearsarge_ccb  PASS  bench    12 of 12 items passed, 473 s    (the runs took 42 s in all)
+                   PASS  coverage 3 of 3 items passed, 478 s      (lines 99.101 %, branches 97.835 %, as in run 34)
+                   PASS  mutants  2 of 2 items passed, 1895 s
 
 Both draws were the same as in runs 33 and 34. Lines from the partition's `mutants.csv`::
 
@@ -48,8 +49,8 @@ and the failures that caught them::
     lane 2: fabric_start 0 for a KIND_START at cycle 142378
     lane 0 after a missing start block and a start soon after at 16'h8004 read 01000201, expected 00000207 (mask 00000f07)
 
-At the top the three survivors stand as before (90, 96 and 100). The long run was built by hand from the same
-sources with Verilator and run once on the RTL and once on the top's mutated netlist with mutant 90 on. It passed
+At the top the three survivors stand as before (90, 96 and 100). The long run was built by hand with Verilator from this change's bench
+and run once on the RTL and once on the top's mutated netlist with mutant 90 on. It passed
 on the RTL in 227 s and failed with the mutant in 358 s::
 
     BENCH FAIL at 3482223.300 ns: lane 21: LANE_STATUS 80000803, expected hyperframe 0, locked and aligned
@@ -84,8 +85,8 @@ Bench time
 The new tests lengthen `registers` from 61,914 to 101,447 cycles and `lock` from 139,683 to 147,568. With both bench binaries run one after
 the other on the same loaded machine, twice each, `registers` took 1.9 and 2.8 s before and 3.7 and 3.8 s after,
 and the eight runs together 37.9 and 41.6 s before against 39.1 and 39.6 s after, so the machine's load moved the
-totals more than the change did. Both sign-off bench checks printed their note that the runs took over 40 s; run
-34 measured 30.7 s for the same runs before the change on a quieter machine. The long run adds nothing to CI.
+totals more than the change did. Both sign-off bench checks printed their note that the runs took over 40 s (42 and
+47 s); run 34 measured 30.7 s for the runs before the change on a quieter machine. The long run adds nothing to CI.
 
 Also checked
 ------------
