@@ -28,6 +28,22 @@ def drawn(number, purpose=0):
     return db.Region(top.begin_shapes_rec(index)).merged()
 
 
+# The pin's own area is left open, and so is a stretch of its track beyond each end, so that no obstruction
+# touches a pin. An obstruction that abuts a pin left the top's router no access point on it (DRT-0073).
+pin_end_margin = int(round(0.05 / dbu))
+
+
+def pin_keepout(number):
+    keepout = db.Region()
+    for pin in drawn(number, pin_purpose).each():
+        box = pin.bbox()
+        if box.width() >= box.height():
+            keepout.insert(box.enlarged(pin_end_margin, 0))
+        else:
+            keepout.insert(box.enlarged(0, pin_end_margin))
+    return keepout
+
+
 # EDGE RING
 # Every drawn shape of the ring is written as an obstruction, except the pins' own area on their layer, which
 # the top must reach. Cuts are kept as they are, so that the top's vias keep their spacing to the partition's.
@@ -36,7 +52,7 @@ with open(out, "w") as handle:
     for name, number in {**metals, **cuts}.items():
         shapes = drawn(number) & ring
         if name in metals:
-            shapes -= drawn(number, pin_purpose)
+            shapes -= pin_keepout(number)
         for polygon in shapes.merged().decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
             box = polygon.bbox()
             if not polygon.is_box():
