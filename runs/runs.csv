@@ -28,6 +28,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32,ccb_partition,f7968a2,ECO,,,,,,,"rebuilt on a new machine (same figures as run 28 up to the ECO); clock ECO moved 2 leaf buffers (76.9 and 63.8 ps at TT): whole-partition reroute ended with 412 spacing violations after 85 minutes; not used, ECO taken back out"
 33,ccb_partition,d367ae8,sign-off,19.8,0.0,4.4,0,0,3677,"whole signoff run on the rebuilt partition: OPEN, 26 pass, clocks open (slew 76.9 ps against 60 at TT, pending); every figure equals run 30"
 34,kearsarge_ccb,a813074,sign-off,80.6,0.0,-6.8,0,963,3802,"rebuilt on a new machine (same route as run 31, 2 h 6 min at 8 threads); first whole signoff run: FAIL, 21 pass; crossings (entry removed since), macros (implants), ir (VDD source off the grid; VSS 1.379%), drc (960 M7 width, 3 others), lvs (2 shorts), slack (hold -6.8 ps), electrical (slew, scan_out[16]), sdc (scan port budgets); levels open"
+35,both,c1fc8e0,bench and mutants,,,,,,,"sharper bench runs (lock, registers, core_reset) and a hand-started +test=radio_frame: partition mutants 29 of 30 and 19 of 20 caught (27 and 18 in run 33), top 30 of 30 and 17 of 20 (unchanged); three survivors argued equivalent in doc/plan.rst, reg_addr_port[4] unreachable from the top bench, the hyperframe wrap caught only by radio_frame; latency 11 cycles, spread 0"
 36,ccb_partition,668dde1,ECO trial,,,,,0,,"make partition-eco-trial on run 28's routed partition: one leaf buffer moved to its sinks; 2 nets rerouted with 25,876 wires held as fixed special wiring; 0 violations in 149 to 220 s, 2 of 25,878 wires changed (run 32's whole reroute: 412 violations after 85 min)"
 37,kearsarge_ccb,33a108a,global route,-22.3,-22.3,3.2,0,,4152,"trial on run 33 views with the new abstract: stacks four cuts wide (M7 landings 0.630 um at most), 56 SRAM pair M9 straps drawn after pdngen, wires split at 100 um with 20% slew margin, 899 scan inputs buffered to 15 ps of hold, NDR partition trunk; one setup miss on lane_phy_ready[16]; 27,266 spine cells"
 38,ccb_partition,ea3074a,final,21.1,0.0,4.7,0,0,3670,"rebuilt from the tree stage: 13 leaves split where sinks stood across an SRAM; detailed route 76 min, 0 violations after 17 passes; ECO: 1 Vt swap, 1 slew buffer, 2 nets rerouted with the rest held, 0 violations; pins drawn in full; abstract edge ring of 38,943 shapes"
