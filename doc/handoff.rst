@@ -62,7 +62,9 @@ Abstracts
 
 The partition's abstract is written by its own views stage. The top routes over the partitions in the reserved M6 bands, so the abstract must show them free: the read-back finds 718 of the 1,350 M6 tracks across the partition (53.2%) with no M6 shape on them, against the third that the specification reserves.
 
-The top's abstract is written as drawn and then covered on M1 to M7 by `flow/handoff/cover_lef.py`. In the edge ring of 0.5 um, where the chip level reaches the pins, the shapes stay as drawn, less those that overlap a signal pin on its own layer, so that every pin stays open. `write_abstract_lef` writes no cut shapes and no supply rails, so the ring lacks them too. M8 and M9 keep the supply straps as drawn.
+The top's abstract is written as drawn and then covered on M1 to M7 by `flow/handoff/cover_lef.py`. In the edge ring of 0.5 um, where the chip level reaches the pins, the shapes stay as drawn, less those that overlap a signal pin on its own layer, so that every pin stays open. M8 and M9 keep their shapes as drawn.
+
+Note that `write_abstract_lef` writes no cut shapes, and of the supply nets only the ends that touch the outline (M1 and M2 rails, M6 straps) as pins of `VDD` and `VSS`. The M8 and M9 straps are therefore obstructions in the abstract, not supply pins.
 
 Read-back
 ---------

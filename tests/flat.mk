@@ -4,6 +4,7 @@ FLAT_THREADS ?= 4
 FLAT_INPUTS ?= final
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_SCRIPTS := scripts/flat_timing/flat_timing.tcl flow/common/settings.tcl
+FLAT_GROUPS := $(FLAT_DIR)/port_groups.txt
 
 FLAT_PARTITION_NETLIST ?= $(BUILD)/ccb_partition/views/ccb_partition.v
 FLAT_PARTITION_SPEF_slow ?= $(BUILD)/ccb_partition/views/ccb_partition_slow.spef
@@ -53,7 +54,7 @@ FLAT_TOP_SPEF := $(FLAT_DIR)/checkpoint/kearsarge_ccb.spef
 FLAT_VIEWS += $(FLAT_DIR)/checkpoint/kearsarge_ccb.stamp
 endif
 
-.PHONY: flat-timing budget-table flat-reject flat-force
+.PHONY: flat-timing budget-table flat-reject flat-excerpts flat-force
 flat-force:
 
 # INPUTS
@@ -84,13 +85,24 @@ $(FLAT_DIR)/checkpoint/kearsarge_ccb.stamp: $(FLAT_DIR)/inputs.stamp scripts/fla
 	grep "^checkpoint views" $(@D)/kearsarge_ccb.log
 	touch $@
 
+# PORT GROUPS
+# The [[timing.port]] groups of each mode, from the top's limits and the partition's limits and budgets. The list
+# is rewritten only when it changes, so that the sessions don't run again for a change elsewhere in the script.
+$(FLAT_GROUPS): signoff/kearsarge_ccb.limits.toml signoff/ccb_partition.limits.toml signoff/ccb_partition.budgets.toml \
+  scripts/flat_timing/worst_paths.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/flat_timing/worst_paths.py groups --top signoff/kearsarge_ccb.limits.toml \
+	  --partition signoff/ccb_partition.limits.toml signoff/ccb_partition.budgets.toml --output $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SESSIONS
 # A session fails only when it can't run. Slack is judged by flat-timing, so that the table is written either way.
-$(FLAT_DIR)/%/summary.txt: $(FLAT_DIR)/inputs.stamp $(FLAT_VIEWS) $(FLAT_SCRIPTS) $(wildcard sdc/kearsarge_ccb_*.sdc)
+# Each also writes the worst setup and hold path of every clock and port group (worst_paths.txt and .rpt).
+$(FLAT_DIR)/%/summary.txt: $(FLAT_DIR)/inputs.stamp $(FLAT_VIEWS) $(FLAT_SCRIPTS) $(FLAT_GROUPS) $(wildcard sdc/kearsarge_ccb_*.sdc)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	env ROOT=$(ROOT) PLATFORM=$(PLATFORM) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLAT_PARTITION_FROM=$(FLAT_PARTITION_FROM) FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_OUT=$(@D) \
+	  FLAT_PARTITION_FROM=$(FLAT_PARTITION_FROM) FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_OUT=$(@D) FLAT_PORT_GROUPS=$(FLAT_GROUPS) \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(word 2,$(subst _, ,$*))) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(@D)/session.log 2>&1 \
@@ -115,10 +127,19 @@ budget-table: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.
 	  --sdc sdc/ccb_partition_func.sdc --slow $(FLAT_DIR)/func_slow --fast $(FLAT_DIR)/func_fast \
 	  --sessions $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)) --output doc/budgets.rst
 
+# EXCERPTS
+# The run rows of runs/runs.csv that built the two databases are named on the command line, for example
+# make flat-excerpts FLAT_PARTITION_RUN=33 FLAT_TOP_RUN=34.
+flat-excerpts: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+	@test -n "$(FLAT_PARTITION_RUN)" -a -n "$(FLAT_TOP_RUN)" \
+	  || { echo "flat excerpts: give FLAT_PARTITION_RUN and FLAT_TOP_RUN, the runs that built the two databases"; exit 1; }
+	$(PYTHON) scripts/flat_timing/worst_paths.py excerpts --flat $(FLAT_DIR) --partition-run $(FLAT_PARTITION_RUN) \
+	  --top-run $(FLAT_TOP_RUN) --runs runs/runs.csv --output runs/flat_timing_excerpts.rst
+
 # REJECTS
 # Each check must fail on a bad input: the lane budget cut to 100 ps in the budget file and the SDC, a summary
 # with a line it can't read, and a session without its top parasitics.
-flat-reject: $(FLAT_DIR)/func_slow/summary.txt $(FLAT_DIR)/func_fast/summary.txt
+flat-reject: $(FLAT_DIR)/func_slow/summary.txt $(FLAT_DIR)/func_fast/summary.txt $(FLAT_GROUPS)
 	rm -rf $(FLAT_DIR)/reject
 	mkdir -p $(FLAT_DIR)/reject/func_slow
 	sed 's/0\.460/0.100/' signoff/ccb_partition.budgets.toml > $(FLAT_DIR)/reject/budgets.toml
@@ -134,7 +155,7 @@ flat-reject: $(FLAT_DIR)/func_slow/summary.txt $(FLAT_DIR)/func_fast/summary.txt
 	  --sessions $(FLAT_DIR)/func_slow --output $(FLAT_DIR)/reject/budgets.rst 2> $(FLAT_DIR)/reject/summary.txt
 	grep "line not understood" $(FLAT_DIR)/reject/summary.txt
 	! env ROOT=$(ROOT) PLATFORM=$(PLATFORM) FLAT_MODE=func FLAT_CORNER=slow FLAT_PARTITION_FROM=$(FLAT_PARTITION_FROM) \
-	  FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_OUT=$(FLAT_DIR)/reject/session PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_OUT=$(FLAT_DIR)/reject/session FLAT_PORT_GROUPS=$(FLAT_GROUPS) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  PARTITION_SPEF=$(FLAT_PARTITION_SPEF_slow) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_DIR)/reject/none.spef \
 	  sta -no_init -no_splash -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/reject/session.txt 2>&1
 	grep "none.spef is missing" $(FLAT_DIR)/reject/session.txt

@@ -14,7 +14,8 @@ set partition_spef $::env(PARTITION_SPEF)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set sdc_file $::env(ROOT)/sdc/kearsarge_ccb_$mode.sdc
-foreach file [list $partition_netlist $partition_spef $top_netlist $top_spef $sdc_file] {
+set group_file $::env(FLAT_PORT_GROUPS)
+foreach file [list $partition_netlist $partition_spef $top_netlist $top_spef $sdc_file $group_file] {
   if {![file readable $file]} {
     error "flat timing: input $file is missing"
   }
@@ -188,6 +189,125 @@ foreach {name pins} [list into $partition_inputs out_of $partition_outputs] {
       -fields {slew cap fanout} -digits 1 > $out_dir/boundary_${name}_$check.rpt
   }
 }
+
+# WORST PATHS BY CLOCK, SRAM AND PORT GROUP
+# A port joins the first group of its mode whose name matches it, as sign-off binds them. A partition group
+# takes the matching pins of all eight instances, and each path names the instances that it passes through.
+# The paths at the SRAM pins are listed too, because their figures rest on the SRAM's typical view.
+set sram_instances {}
+foreach instance [get_cells -hierarchical -filter "ref_name == $sram_master" *] {
+  dict set sram_instances [get_full_name $instance] 1
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set candidates [dict create top {} partition {}]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  dict lappend candidates top [list $name [get_property $port direction] $port $name]
+}
+foreach pin [concat $partition_inputs $partition_outputs] {
+  dict lappend candidates partition [list [get_property $pin lib_pin_name] [get_property $pin direction] $pin \
+    [get_full_name $pin]]
+}
+
+set handle [open $group_file]
+set group_lines [split [string trim [read $handle]] "\n"]
+close $handle
+set groups {}
+set claimed {}
+foreach line $group_lines {
+  if {[llength $line] != 4 || [lindex $line 1] ni {top partition} || [lindex $line 3] ni {input output}} {
+    error "flat timing: port group line not understood: $line"
+  }
+  lassign $line group_mode level pattern direction
+  if {$group_mode ne $mode} continue
+  set pins {}
+  foreach candidate [dict get $candidates $level] {
+    lassign $candidate name pin_direction object full_name
+    if {$pin_direction ne $direction || [dict exists $claimed $full_name] || ![string match $pattern $name]} continue
+    dict set claimed $full_name 1
+    lappend pins $object
+  }
+  if {[llength $pins] == 0} {
+    error "flat timing: the $level port group $pattern ($direction) matches no pin in $mode"
+  }
+  lappend groups [list $level $pattern $direction $pins]
+}
+
+set options {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
+sta::parse_report_path_options report_checks options full 1
+
+# Gives slack, ends, clocks, the partitions passed, whether an SRAM model times the path, and its report.
+proc worst_path {check selection} {
+  global partitions sram_instances
+  # One path comes back for each path group that the selection reaches, the worst first.
+  set paths [find_timing_paths -path_delay [dict get {setup max hold min} $check] {*}$selection \
+    -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  set crossed {}
+  set sram "-"
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set instance [lindex [split $name /] 0]
+    if {$instance in $partitions && $instance ni $crossed} {
+      lappend crossed $instance
+    }
+    if {[dict exists $sram_instances [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+      set sram "sram"
+    }
+  }
+  set clocks {}
+  foreach end {startpoint_clock endpoint_clock} {
+    set clock [get_property $path $end]
+    lappend clocks [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
+  }
+  sta::redirect_string_begin
+  sta::report_path_ends [list $path]
+  set text [sta::redirect_string_end]
+  return [list [format %.1f [sta::time_sta_ui [$path slack]]] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] {*}$clocks [expr {[llength $crossed] ? [join $crossed ,] : "-"}] \
+    $sram $text]
+}
+
+set searches {}
+foreach clock [all_clocks] {
+  lappend searches [list clock [get_name $clock] - [list -to $clock]]
+}
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master" *]]
+lappend searches [list macro $sram_master - [list -through $sram_pins]]
+foreach group $groups {
+  lassign $group level pattern direction pins
+  set key [expr {$level eq "partition" ? "-through" : ($direction eq "input" ? "-from" : "-to")}]
+  lappend searches [list $level $pattern $direction [list $key $pins]]
+}
+
+set table [open $out_dir/worst_paths.txt w]
+set report [open $out_dir/worst_paths.rpt w]
+puts $table "# check kind group direction slack_ps startpoint endpoint launch capture partitions sram"
+foreach search $searches {
+  lassign $search kind name direction selection
+  foreach check {setup hold} {
+    set worst [worst_path $check $selection]
+    if {[llength $worst] == 0} {
+      puts $table [list $check $kind $name $direction none]
+      continue
+    }
+    puts $table [list $check $kind $name $direction {*}[lrange $worst 0 end-1]]
+    puts $report "WORST $check, $kind $name $direction"
+    puts $report [lindex $worst end]
+  }
+}
+close $table
+close $report
 
 # Worst setup path through each port of the partition, over the eight instances.
 if {$mode eq "func" && $corner eq "slow"} {
