@@ -66,6 +66,11 @@ The top's abstract is written as drawn and then covered on M1 to M7 by `flow/han
 
 Note that `write_abstract_lef` writes no cut shapes, and of the supply nets only the ends that touch the outline (M1 and M2 rails, M6 straps) as pins of `VDD` and `VSS`. The M8 and M9 straps are therefore obstructions in the abstract, not supply pins.
 
+Flat timing reports
+-------------------
+
+The flat timing reports go with the views. For func and shift at SS and FF, `make flat-timing` writes the worst setup and hold path per clock, at the SRAM pins and per port group, each with the partition instances that it passes through (`worst_paths.txt` and `worst_paths.rpt` in each session's folder). `make flat-excerpts`, given the runs that built the two databases, turns them into `runs/flat_timing_excerpts.rst`. On runs 33 and 34 the flat run misses hold at FF in both modes: by 6.8 ps at a scan input of the fabric bus, and by 0.2 ps from a fabric output of `u_partition_e1` to its row tap.
+
 Read-back
 ---------
 
@@ -91,7 +96,7 @@ Every view is read once by the tool that uses it, and a check that can't read a 
 Results
 -------
 
-We ran `make handoff` and `make handoff-reject` on the partition of run 33 and the top of run 34.
+We ran `make handoff` and `make handoff-reject` on the partition of run 33 and the top of run 34, into an empty folder with two threads: both took 10 minutes 22 seconds together, about 2 minutes of it for each of the top's model sessions.
 
 .. list-table::
    :header-rows: 1
