@@ -4,18 +4,18 @@ ccb_partition,bench_latency_cycles,11
 ccb_partition,bench_latency_spread_cycles,0
 ccb_partition,bench_workload_from_ns,3263.4
 ccb_partition,bench_workload_to_ns,53291.7
-ccb_partition,cell_area_um2,3677.41
+ccb_partition,cell_area_um2,3669.8
 ccb_partition,core_area_um2,7492.49
 ccb_partition,die_area_um2,7539.61
 ccb_partition,excepted_endpoints,0
 ccb_partition,exceptions,4
-ccb_partition,hold_slack_ns,0.004378
+ccb_partition,hold_slack_ns,0.004745
 ccb_partition,period_ns,0.941
-ccb_partition,power_mw,41.011
-ccb_partition,setup_slack_ns,0.019757
+ccb_partition,power_mw,41.0458
+ccb_partition,setup_slack_ns,0.016747
 ccb_partition,synth_cells,20854
 ccb_partition,timed_endpoints,19594
-ccb_partition,wire_length_um,145312
+ccb_partition,wire_length_um,144799
 kearsarge_ccb,bench_lane_blocks_per_cycle,0.346955
 kearsarge_ccb,bench_latency_cycles,11
 kearsarge_ccb,bench_latency_spread_cycles,0
