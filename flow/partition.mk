@@ -34,7 +34,7 @@ define part_stage
 endef
 
 .PHONY: partition-synth partition-outline partition-floorplan partition-pdn partition-global-place \
-  partition-place partition-pictures partition-routed-picture partition-early partition-eco partition-check partition-check-rejects \
+  partition-place partition-pictures partition-routed-picture partition-layout-picture partition-early partition-eco partition-check partition-check-rejects \
   partition-ci partition-eco-trial part-force partition-scan partition-cts partition-route partition-final partition-views partition partition-check-scan
 
 part-force:
@@ -149,6 +149,10 @@ partition-pictures: $(PART_BUILD)/pictures/ccb_partition_congestion.png
 partition-routed-picture:
 	$(PART_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/partition/picture_routed.tcl
 	cp $(PART_BUILD)/pictures/ccb_partition_routed.png doc/pictures/ccb_partition_routed.png
+
+# The routing layers as streamed, drawn by KLayout from the final GDS.
+partition-layout-picture:
+	$(PYTHON_EXE) flow/common/layout_picture.py $(PART_BUILD)/6_final.gds doc/pictures/ccb_partition_layout.png 500
 
 partition-early: $(PART_EARLY_DB)
 	signoff run signoff/$(PART).toml --early $(PART_EARLY_DB)

@@ -39,7 +39,7 @@ define top_stamp
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-bumps top-place top-scan top-cts top-global-route top-route \
-  top-eco top-final top-gds top top-pictures top-early FORCE
+  top-eco top-final top-gds top top-pictures top-layout-picture top-early FORCE
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -167,6 +167,10 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp
 top-pictures: $(TOP_DIR)/6_final.odb
 	env PLATFORM=$(PLATFORM) $(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/3_place.def $(PARTITION_LEF) doc/pictures/kearsarge_ccb_placed.png 900
 	env PLATFORM=$(PLATFORM) $(PYTHON_EXE) flow/top/picture.py $(TOP_DIR)/6_final.def $(PARTITION_LEF) doc/pictures/kearsarge_ccb_routed.png 900
+
+# The routing layers as streamed, drawn by KLayout from the final GDS.
+top-layout-picture: $(TOP_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_DIR)/6_final.gds doc/pictures/kearsarge_ccb_layout.png 600
 
 # EARLY SIGN-OFF
 top-early: $(TOP_EARLY_INPUT)
