@@ -99,9 +99,9 @@ proc hold_wires {touched} {
     $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held [list $net $wire $swire]
+    dict set held [$net getName] [list $net $wire $swire]
   }
-  puts "ECO nets held: [llength $held], with $shapes shapes as fixed special wiring"
+  puts "ECO nets held: [dict size $held], with $shapes shapes as fixed special wiring"
   return $held
 }
 
@@ -127,7 +127,7 @@ proc clear_access_points {} {
 }
 
 proc release_wires {held} {
-  foreach entry $held {
+  dict for {name entry} $held {
     lassign $entry net wire swire
     odb::dbSWire_destroy $swire
     $net clearSpecial
@@ -135,9 +135,29 @@ proc release_wires {held} {
   }
 }
 
+# A held net named in a router violation is released to be routed again: its wire goes, and it is left to the
+# next global route.
+proc release_for_reroute {held names} {
+  set released 0
+  foreach name $names {
+    if {![dict exists $held $name]} continue
+    lassign [dict get $held $name] net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    odb::dbWire_destroy $wire
+    set held [dict remove $held $name]
+    incr released
+  }
+  return [list $held $released]
+}
+
 # REROUTE OF THE TOUCHED NETS
 # Only the nets that the ECO touched are routed again, on guides of the incremental global route, with every
-# other wire held as it was.
+# other wire held as it was. Held wires are fixed to the router, so a new pin hemmed in by them can keep
+# violations that no iteration clears (5 after 40 minutes on the top). Releasing every net within 1 um of a
+# changed cell took 6,279 nets into the route there, so only the held nets that a pass's violations name are
+# released for the next pass.
 proc eco_reroute {changed congestion_report drc_report} {
   set touched {}
   dict for {name inst} $changed {
@@ -147,6 +167,7 @@ proc eco_reroute {changed congestion_report drc_report} {
       dict set touched [$net getName] $net
     }
   }
+
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -156,14 +177,37 @@ proc eco_reroute {changed congestion_report drc_report} {
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $congestion_report
 
+  # A pass ends after 12 iterations. Held nets that its violations name are then released, a global route of
+  # every net not held gives new guides, and the route runs again, at most twice. The held nets are special
+  # then, so the global route leaves them out.
   set held [hold_wires $touched]
-  clear_access_points
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-  set violations [detailed_route_num_drvs]
-  release_wires $held
-  if {$failed} {
-    error "ECO reroute stopped: $message"
+  for {set pass 1} {1} {incr pass} {
+    clear_access_points
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1} message]
+    if {$failed} {
+      release_wires $held
+      error "ECO reroute stopped: $message"
+    }
+    set violations [detailed_route_num_drvs]
+    puts "ECO route pass $pass: $violations violations"
+    if {$violations == 0 || $pass >= 3} break
+    set names {}
+    set handle [open $drc_report]
+    while {[gets $handle line] >= 0} {
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          lappend names $name [string map {[ \\[ ] \\]} $name]
+        }
+      }
+    }
+    close $handle
+    lassign [release_for_reroute $held [lsort -unique $names]] held released
+    puts "ECO route pass $pass: $released held nets named in its violations released"
+    if {$released == 0} break
+    global_route -congestion_report_file $congestion_report
   }
+  release_wires $held
   puts "router violations: $violations"
   return $violations
 }

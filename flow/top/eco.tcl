@@ -31,12 +31,15 @@ proc repair_setup {margin} {
 # Swapped registers keep their footprint and wires, so the snapshot is taken after the swap; only what the repair
 # and the hold buffers change is legalized and routed again, with every other wire held (eco_reroute).
 # TOP_ECO_MODE chooses what follows the swaps:
-#   full (default)  repair of slew, setup and hold on the whole top, then delay buffers at the shift endpoints
-#                   under 5 ps of hold;
+#   vt (default)    no new cell and no new wire: the endpoints still short of hold are listed instead;
 #   hold            no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
 #                   margin) and at the shift endpoints under 5 ps;
-#   vt              no new cell and no new wire: the endpoints still short of hold are listed instead.
-set mode full
+#   full            repair of slew, setup and hold on the whole top, then delay buffers at the shift endpoints
+#                   under 5 ps of hold.
+# On run 34's routed top, full repair changed 259 cells and its held-wire route kept 5 shorts on M2 between new
+# and held wires after 20 iterations (run 40), so the default stays with the swaps, and the flow before routing
+# carries the margins that should leave nothing to repair.
+set mode vt
 if {[info exists ::env(TOP_ECO_MODE)]} {
   set mode $::env(TOP_ECO_MODE)
 }
