@@ -79,5 +79,5 @@ Results at global route
 
 The one setup miss is `lane_phy_ready[16]` to `u_phy_control.phy_ready[16]`, whose wire from the die edge
 now carries four repeaters. The resizer warns that wires split under 178 um gain delay (RSZ-0065). Run 34 came
-out 78 ps better after extraction than at global route, so the route was started on this flow (run 40).
+out 78 ps better after extraction than at global route, so the route was started on this flow (run 41).
 Not checked here: slew and hold on extracted parasitics, and DRC and LVS, which need the routed top.
