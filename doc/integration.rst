@@ -3,7 +3,7 @@ kearsarge-ccb integration notes
 
 kearsarge-ccb is placed in the chip as one hard block of 304.992 x 371.520 um in ASAP7. It takes 32 CPRI lanes from the PHYs on its west and east edges, hands them to the switch fabric on its north edge, and takes APB, frame timing, clocks, resets and scan on its south edge. Inside, eight copies of one lane partition stand in two columns around a spine. These notes give what the chip must provide and respect at the block's boundary.
 
-The block is not signed off (see the last section). Layout figures are from run 34, the last routed top (`build/kearsarge_ccb`), which was built on views of the partition written before its ECO stage (run 32) and streamed with the partition of run 33. We measured the clock figures on the database of run 34 with the partition views of run 33 by `bash scripts/integration/run.sh`, one corner per session, which writes its results to `build/doc-work/clocks`. Every figure names its run, and the clock figures are refreshed by the same command once both levels are rebuilt.
+The partition is signed off (run 39, on the partition of run 38). The top is not, and the block is therefore not signed off (see the last two sections). Layout figures of the top are from run 34, the last top that went through sign-off (`build/kearsarge_ccb`), which was built on views of the partition written before its ECO stage (run 32) and streamed with the partition of run 33. The top is being built again on the partition of run 38 with the grid and flow changes described below (run 41). We measured the clock figures on the database of run 34 with the partition views of run 33 by `bash scripts/integration/run.sh`, one corner per session, which writes its results to `build/doc-work/clocks`. Every figure names its run, and the layout, clock, port and scan figures of run 34 are to be replaced by those of run 41 from the same scripts.
 
 Outline and pins
 ----------------
@@ -91,6 +91,7 @@ Layers
 - In each partition, 16 horizontal M6 bands of 30 tracks (1.92 um) are reserved for the top, one in the middle of each gap between M6 supply pairs, every 5.4 um and snapped to the M6 tracks. In the partition's own coordinates the first band spans y = 2.544 to 4.464 um and the last y = 83.568 to 85.488 um. The bands hold 480 of the partition's 1,350 M6 tracks (35.6%). The top routes the 64 `lane_phy_*` nets in them between `u_phy_control` in the spine and the die edge, two tracks for each lane.
 - The top routes signals on M2 to M7 and clocks on M4 to M7. It keeps out of the partitions on M2 to M5 (0.5 um in from their edges, for pin access) and on M6 outside the reserved bands. M7 over the partitions is free for the top.
 - M8 and M9 carry power only, over the whole die.
+- The top's router sees each partition's edge ring of 0.5 um as streamed, with its cuts and supply rails, and each signal pin drawn in full as a piece of its net's wire (38,943 shapes in the ring, run 38). The top therefore cannot jog onto a partition rail or place a via or wire end beside one of the partition's own at the edge.
 
 Every layer from M1 to M9 is in use over the whole outline. The chip must treat the outline as a full blockage on M1 to M9 and reach the block only at its pins and, for power, at the M9 straps under its bumps.
 
@@ -132,17 +133,24 @@ The supply nets are `VDD` and `VSS`, with no other domain. The top's DEF lists t
      - 1.6
      - 10 per net
      - whole die: VSS at x = 2.5 + 10k um, VDD at x = 7.5 + 10k um
+   * - M9, SRAM pairs
+     - vertical
+     - 1.2
+     - 10 per net
+     - over the middle 34.72 um of each partition, its height only: VDD at x = 5 + 10k um, VSS at x = 10k um
 
-M7 carries only the landings of the via stacks. A stack joins M9 to M6 at every crossing of an M9 strap with an M6 strap of the same net, over the partitions and in the spine. The flow meant to halve the M9 pitch over the SRAM columns, but in run 34 those added straps came out as 0.4 um `VDD` pieces near the west and east die edges (centred at x = 0.28 to 4.76 um and 300.12 to 300.36 um).
+M7 carries only the landings of the via stacks. A stack joins M9 to M6 at every crossing of an M9 strap with an M6 strap of the same net, over the partitions and in the spine. Each stack is at most four cuts wide, so that no M7 landing is wider than 0.630 um, under the 0.640 um that M7 allows. In run 34 the stacks were twelve cuts wide and their 1.542 um landings gave 960 M7 width markers. In run 37 every landing was 0.374 or 0.630 um wide.
+
+The added M9 straps halve the M9 pitch over each partition's two SRAM pairs, which draw about twice the partition's mean current density. Each lies a quarter pitch after a base strap of the other net. pdngen drew none of them in run 34, so the power grid stage now draws them after pdngen: seven per partition and 56 in all, with 448 vias to the partitions' M8 straps (runs 37 and 41). `check_power_grid` finds both nets connected. pdngen also leaves 0.4 um M9 pieces along the west and east die edges (centred at x = 0.28 to 4.76 um and 300.12 to 300.36 um in run 34). They remain in the grid but take no bump feed point.
 
 Bumps as assumed
 ~~~~~~~~~~~~~~~~
 
-The IR analysis feeds the grid at the chip's bumps. `flow/top/bump_sources.tcl` writes the feed points into the top's sign-off configuration from the routed grid, and the chip's bump plan must match them:
+The IR analysis feeds the grid at the chip's bumps. `flow/top/bump_sources.tcl` (`make top-bumps`) writes the feed points into the top's sign-off configuration from the power grid stage's database, and the chip's bump plan must match them:
 
 - Each net has bumps every 50 um in x and y, centred on the die. `VDD` bumps stand at x = 2.496 + 50i and y = 35.76 + 50j um (49 bumps), `VSS` bumps half a pitch away at x = 27.496 + 50i and y = 10.76 + 50j um (48 bumps).
-- Each bump has a 16 um pad. Every M9 strap of the bump's net whose centre line lies under the pad is fed every 2 um along that line, from 1 um inside the pad's lower edge to 1 um inside its upper edge. A pad covers one or two straps of its net.
-- Run 34's configuration holds 768 points for `VSS` and 753 for `VDD`. Some `VDD` points lie on the 0.4 um edge pieces, and one at (0.436, 228.76) um lies on no `VDD` wire, so sign-off could not compute the `VDD` drop (see below).
+- Each bump has a 16 um pad. Every M9 strap of 1 um or wider of the bump's net whose centre line lies under the pad is fed every 2 um along that line, from 1 um inside the pad's lower edge to 1 um inside its upper edge. A pad covers one or two base straps of its net, and a pad over an SRAM pair also covers up to two of the added straps.
+- The configuration now holds 880 points for `VDD` and 830 for `VSS`, written from the grid of the current flow, and none lies on an edge piece. Run 34's configuration held 753 and 768, some of them on the edge pieces and one at (0.436, 228.76) um on no `VDD` wire, so sign-off could not compute the `VDD` drop of run 34 (see below).
 
 The analysis holds every feed point at the ideal supply voltage.
 
@@ -161,7 +169,7 @@ The specification allows 3% of static drop per rail for the block, shared as 0.5
    * - partition
      - 0.246%
      - 0.248%
-     - sign-off, runs 30 and 33
+     - sign-off, run 39
    * - top
      - not computed
      - 1.379%
@@ -175,7 +183,7 @@ The specification allows 3% of static drop per rail for the block, shared as 0.5
      - at most 2.229%
      -
 
-The M6 figure is the worst strap of either net (a `VDD` strap of `u_partition_e0`), so on `VSS` the block uses at most 2.229% of its 3% so far. On the testbench's workload the block draws 338.5 mW at TT (sign-off, run 34), 328.1 mW of it in the eight partitions.
+The M6 figure is the worst strap of either net (a `VDD` strap of `u_partition_e0`), so on `VSS` the block uses at most 2.229% of its 3% so far. The top's figures are those of run 34's grid, without the added SRAM pair straps and with the old feed points. On the testbench's workload the block draws 338.5 mW at TT (sign-off, run 34), 328.1 mW of it in the eight partitions. The partition of run 38 draws 41.05 mW at TT on its own (sign-off, run 39).
 
 Clocks and modes
 ----------------
@@ -199,7 +207,7 @@ Clocks and modes
      - 10 ns
      - 30 ps, 8 ps
 
-The two clocks are asynchronous in every mode, and the chip needs no timing relation between them. Every crossing between them is inside the block and bounded there. Both clocks drive every register through the block's own trees (`core_clk` through a trunk up the spine's centre with a branch to each row's two partition pins, and a separate spine tree balanced to it), so the chip delivers each clock to one pin.
+The two clocks are asynchronous in every mode, and the chip needs no timing relation between them. Every crossing between them is inside the block and bounded there. Both clocks drive every register through the block's own trees (`core_clk` through a trunk up the spine's centre with a branch to each row's two partition pins, and a separate spine tree balanced to it), so the chip delivers each clock to one pin. From run 37 on, the trunk's nets to the partition pins are routed at double width and spacing.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,10 +518,40 @@ The chip's sequence:
 
 A core reset alone leaves the APB domain running, and an APB reset alone leaves lane traffic running. The outcome of an access that meets either reset is given in the document kearsarge-ccb interface (Where requests meet). In test mode the resets follow their pins directly, and register access is not supported.
 
+Partition sign-off
+------------------
+
+The whole sign-off run on the partition of run 38 gives SIGNOFF PASS with 28 checks passed (run 39).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 39
+     - limit
+   * - setup slack, worst over modes and corners
+     - +16.7 ps (func, SS)
+     - 0
+   * - hold slack, worst over modes and corners
+     - +4.7 ps (FF, both modes)
+     - 0
+   * - clock pin slew at TT
+     - 53.8 ps
+     - 60 ps
+   * - static IR drop, `VDD` and `VSS`
+     - 0.246% and 0.248%
+     - 0.5% each, the partition's share
+   * - power at TT on the testbench's workload
+     - 41.05 mW
+     -
+   * - die area
+     - 7,539.6 um2 (87.264 x 86.400 um)
+     - 7,540 um2
+
 What is not signed off
 ----------------------
 
-Neither level has passed sign-off. These items are open, each with its figure and run, as `signoff/pending` lists them:
+The top has not passed sign-off. These items are open, each with its figure and run, as `signoff/pending` lists them, grouped by check. Each was measured on the top of run 34 or before it, and the last column gives what the flow of run 41 changes against it. None of those changes has been judged by sign-off yet.
 
 .. list-table::
    :header-rows: 1
@@ -521,41 +559,46 @@ Neither level has passed sign-off. These items are open, each with its figure an
    * - item
      - figure
      - run
-   * - partition clock slew
-     - 9 of 4,562 clock pins at 76.9 ps against 60 ps at TT, on one leaf whose buffer stands across an SRAM from its registers
-     - 30, 33
+     - changed in the flow of run 41
    * - top hold at FF, func and shift
      - -6.8 ps at `u_fabric_bus.g_row[0].g_lane[7].tap_block[1]/SI` and -2.7 ps at `g_row[2].g_lane[5].tap_block[13]/SI` (the ECO keeps to Vt swaps)
      - 34
+     - scan inputs under 15 ps of hold at FF are buffered before routing
    * - flat timing across both levels
      - setup +19.8 ps at SS, hold -6.8 ps at FF at the same scan input, in both modes
      - 33, 34
+     - the same scan input buffering, on the partition of run 38
    * - port budgets
      - earliest lane input -15.7 ps against -12 ps, earliest fabric output -41.3 ps against -40 ps
      - 33, 34
+     - nothing aimed at it. The budgets were reset once and are not moved again
    * - top static IR drop
      - `VDD` not computed (a feed point lies on no `VDD` wire). `VSS` 1.379% against 2.5%
      - 34
+     - SRAM pair straps drawn, feed points written again on straps of 1 um and wider
    * - M6 drop between the top's stacks
      - 0.602% on the global-route grid, not yet measured on a routed top
      - before 34
+     - nothing aimed at it
    * - top slew
      - 175 pins over 320 ps at SS, worst 484.9 ps, on long two-pin spine nets
      - 34
+     - wires split at 100 um, slew and capacitance repaired with 20% of margin
    * - port buffer
      - `scan_out[16]` meets its last flop with no buffer between
      - 34
+     - `scan_out[16]` has its port buffer
    * - top DRC
      - 960 M7 shapes wider than 640 nm (likely the via-stack landings), 2 M4 spacing and 1 V4 spacing markers
      - 34
+     - stacks four cuts wide, and the partition's edge ring taken from its stream
    * - top LVS
      - 2 shorts, `VDD` to a lane port buffer's input net and `VSS` to `partition_block[1051]`
      - 34
+     - the partition's edge ring with its rails and cuts, and its pins drawn in full
    * - partition abstract
      - the top was built on partition views written before the partition's ECO, which differ in implant shapes only
      - 34
-   * - scan port budgets
-     - sign-off found no port budget in the configuration for `scan_in` and `scan_out` in func (the SDC gives them 40% of the period)
-     - 34
+     - the top is built on the final views of run 38
 
-Setup at SS is +80.6 ps at the top and +19.8 ps at the partition, and the latency (11 cycles, equal on all lanes) and throughput (0.346955 blocks per cycle per lane) targets are met in the testbench (run 34). SRAM-based timing figures rest on the macro's typical-only model, derated by 10%, and are estimates.
+The latency (11 cycles, equal on all lanes) and throughput (0.346955 blocks per cycle per lane) targets are met in the testbench (runs 34 and 39). Setup at SS is +80.6 ps at the top (run 34). SRAM-based timing figures rest on the macro's typical-only model, derated by 10%, and are estimates.
