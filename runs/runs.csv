@@ -33,3 +33,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 37,kearsarge_ccb,33a108a,global route,-22.3,-22.3,3.2,0,,4152,"trial on run 33 views with the new abstract: stacks four cuts wide (M7 landings 0.630 um at most), 56 SRAM pair M9 straps drawn after pdngen, wires split at 100 um with 20% slew margin, 899 scan inputs buffered to 15 ps of hold, NDR partition trunk; one setup miss on lane_phy_ready[16]; 27,266 spine cells"
 38,ccb_partition,ea3074a,final,21.1,0.0,4.7,0,0,3670,"rebuilt from the tree stage: 13 leaves split where sinks stood across an SRAM; detailed route 76 min, 0 violations after 17 passes; ECO: 1 Vt swap, 1 slew buffer, 2 nets rerouted with the rest held, 0 violations; pins drawn in full; abstract edge ring of 38,943 shapes"
 39,ccb_partition,46c0958,sign-off,16.7,0.0,4.7,0,0,3670,"whole signoff run on run 38: SIGNOFF PASS, 28 pass; clock slew 53.8 ps at TT (limit 60); IR 0.246% and 0.248%; mutants 96.7% and 95%; power 41.05 mW"
+42,ccb_partition,57b5463,release check,16.7,0.0,4.7,0,0,3670,"signoff --release on run 38: SIGNOFF PASS, 29 pass, nothing open; figures as run 39"
