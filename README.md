@@ -2,53 +2,62 @@
 
 kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a fronthaul switch chip, in ASAP7 at 1.0625 GHz (941 ps). Each CPRI option 10 lane (64b/66b) is block-locked, descrambled and aligned to its hyperframes, then re-timed onto the local block pace through a 128-entry elastic buffer that absorbs up to 100 ppm of rate offset by inserting and deleting filler blocks only. All 32 lanes leave on one pipelined fabric bus of 2,208 bits. The design is eight copies of one hardened lane partition (four lanes and four SRAMs each) around a spine that holds the APB4 slave, the time base and the fabric stations.
 
-![Top level after routing (run 31): partitions w0 to w3 and e0 to e3 (mirrored), spine with the north station (blue), row tap stations (green), register bus (purple) and south logic (orange)](doc/pictures/kearsarge_ccb_routed.png)
+![Top level after routing (run 34), drawn from its GDS: M2 to M7, the eight partitions in two columns and the spine between them](doc/pictures/kearsarge_ccb_layout.png)
 
 ## Status
 
-**Not signed off.** The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records. Later RTL changes need a reason from a report, a review or a failing test.
+**Not signed off.** The lane partition is signed off: its whole sign-off run on the rebuilt partition (run 39) gives SIGNOFF PASS. The top's whole sign-off run on run 34 failed in eight checks. Every miss has been traced and the flow changed for it, and the top was taken to global route with the fixes (run 37: no overflow, setup -22.3 ps on one port path, hold +3.2 ps). Its rebuild on the final partition views (run 41) was in detailed route when this README was written, so none of the fixes has been judged by sign-off at the top yet, and the top's rows in `signoff/pending` still give run 34's figures with what has changed since.
 
-Both levels were rebuilt from the committed flow into an empty build folder, with the same results as before. The partition (runs 32, 33) gives run 28's layout again, and its whole sign-off run (run 33) is OPEN: 26 checks pass, and only the clock slew stays open, where nine clock pins of one leaf reach 76.9 ps at TT against 60 ps because the leaf's buffer stands across an SRAM from its registers. An ECO that moved that buffer to its registers ran (run 32), but its reroute ran over the whole partition and ended with 412 spacing violations, so it was taken back out. The top (run 34) reaches GDS as in run 31, and its first whole sign-off run, in both modes, fails. Besides the partition's open item and the hold misses that the ECO of Vt swaps leaves (6.8 ps on a scan input), it found misses that no earlier run had looked for: two LVS shorts, a VDD drop that could not be computed because one power source lies on no VDD wire, 960 M7 shapes over the maximum width and three other DRC markers, 175 pins over the slew limit at SS on long spine nets, an unbuffered `scan_out[16]`, no port budgets for the scan ports, and the partition abstract's implant shapes, which differ from the final ones because the top was built on views written before the partition's ECO. Flat timing on the final views of both levels gives setup +19.8 ps and hold -6.8 ps at that scan input, and the port budget table, reset once before, now has two groups a few picoseconds under their early minimum (`doc/budgets.rst`). Every open item stands in `signoff/pending` with its figure.
+The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um (7,539.6 um2, goal at most 7,540) and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records.
 
-Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration: function figures (bench, mutants, coverage) from the whole sign-off runs 33 (partition, files of commit `d367ae8`) and 34 (top, commit `a813074`), layout figures from the runs named in their rows. This README was written at the commit that adds run 34's record.
+What changed since run 34, and what it closed:
+
+- Partition clock slew. A leaf of lane 1's gated fabric clock had its buffer across the lane's SRAM from nine of its ten registers. The clock tree script now gives every group of sinks across an SRAM its own copy of the leaf buffer (13 leaves in the rebuild, run 38). Sign-off reads 53.8 ps at TT against 60 (run 39).
+- ECO reroute. The ECO stage used to reroute every net for any change, and ended with 412 violations once (run 32). It now holds every untouched wire as fixed special wiring and routes only the nets it touched: 2 nets in about three minutes and 0 violations on the routed partition, with the other 25,876 wires unchanged (run 36), and the same in the partition's own ECO (run 38). On run 34's routed top, a full repair (259 cells) left 5 M2 shorts against held wires (run 40), so the top's ECO keeps to Vt swaps by default.
+- Partition edge. Signal pins are drawn in full, and the abstract's 0.5 um edge ring is taken from the stream with cuts and supply rails and no obstruction within 50 nm of a pin's ends. This removes the cause of run 34's two LVS shorts (a top M2 jog onto a partition rail the abstract did not show) and its M4 and V4 spacing markers at the edge.
+- Top power grid. The M6-to-M9 stacks are four cuts wide, so every M7 landing is 0.630 um at most (960 `M7.W.2` markers in run 34). The SRAM pair M9 straps, which pdngen never drew, are drawn after it (56 straps with 448 vias to M8), and the bump feed points lie only on straps 1 um wide or more (880 on VDD, 830 on VSS).
+- Top repair before routing. Wires are split at 100 um and slew and capacitance repaired with 20% of margin, because the global-route estimate read run 34's worst net at 274 ps where extraction read 485; scan inputs are buffered to 15 ps of hold, because the estimate was up to 28.6 ps optimistic there; `scan_out[16]` has its port buffer; and the partition clock trunk is routed at double width and spacing (run 37).
+- Scan port budgets in `func` are in the locked limits now, and the SDC gives the core scan ports 376.4 ps (40% of the period).
+- Bench. Three partition mutants that survived run 33 are caught now (slip counter bit 14, entry 31's start flag, the aligner's restart); three survivors are argued equivalent in `doc/plan.rst` (Verification), `reg_addr_port[4]` cannot be reached from the top bench, and the hyperframe wrap is caught only by the long run `+test=radio_frame`, which sign-off does not run (run 35).
+
+Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it, and every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, partition | 0 or better | +19.8 ps | sign-off, runs 30 and 33 |
-| hold at FF, partition | 0 or better | +4.4 ps | sign-off, runs 30 and 33 |
-| slew, capacitance, partition | Liberty and SDC limits | within | sign-off, runs 30 and 33 |
-| clock slew, partition | 60 ps at TT | 76.9 ps on 9 of 4,562 clock pins (miss) | sign-off, runs 30 and 33 |
-| DRC, LVS, routing, partition | no class beyond a stock block's | pass | sign-off, runs 30 and 33 |
-| static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, runs 30 and 33 |
-| setup and hold, top | 0 or better | setup +80.6 ps at SS (an output to `scan_out[5]`), hold -6.8 ps at FF in func and shift on a scan input (miss) | sign-off, run 34 |
-| slew, capacitance, top | Liberty and SDC limits | 175 pins over 320 ps at SS, worst 484.9 ps; `scan_out[16]` unbuffered (misses) | sign-off, run 34 |
-| DRC, LVS, top | no class beyond a stock block's | 960 M7 width, 2 M4 spacing, 1 V4 spacing markers; 2 shorts (misses) | sign-off, run 34 |
-| flat timing, func | 0 or better | setup +19.8 ps at SS, hold -6.8 ps at FF on a scan input of the fabric bus (miss), both levels final | `make flat-timing`, runs 33 and 34 |
-| flat timing, shift | 0 or better | setup +746.3 ps at SS, hold -6.8 ps at FF on the same scan input (miss), both levels final | `make flat-timing`, runs 33 and 34 |
-| port budgets after the reset | every group within | 7 of 9 groups within; every late figure within; earliest `lane_*` input -15.7 ps against -12, `fabric_*` output -41.3 ps against -40 (misses), both levels final | `doc/budgets.rst`, runs 33 and 34 |
-| SLVT share | at most 35% of cells | 0% at both levels | `make slvt-share-partition`, `make slvt-share-top`, runs 33 and 34 |
-| static IR drop, top | 2.5% | VSS 1.379%; VDD not computed, since one of its sources lies on no VDD wire (miss) | sign-off, run 34 |
-| M6 drop between the top's stacks | within the 3% total with both levels | 0.602%, 0.850% with the partition's; the top's own not yet known | `make m6-segments`, on the top's global-route grid |
-| latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm` |
-| throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload` |
-| partition size | about 24,500 cells, four SRAMs | 25,771 cells routed (20,854 at synthesis) | runs 28 and 32 |
-| spine size | about 16,000 cells | 14,108 at synthesis, 24,397 at global route with port buffers, 128 lockup latches, shift-hold buffers and repair | runs 03, 31, 34 |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% and 85% at the top, 90% and 90% at the partition | sign-off, runs 34 and 33 |
-| coverage | 90% of lines and branches | 99.1% and 97.8% | sign-off, run 34 |
-| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition; 17 chains, 41,977 flops at the top | `make scan-shift-partition` on run 28, `make scan-shift-top` on run 34 |
+| setup at SS, partition | 0 or better | +16.7 ps (worst over modes and corners) | sign-off, run 39 |
+| hold at FF, partition | 0 or better | +4.7 ps | sign-off, run 39 |
+| clock slew, partition | 60 ps at TT | 53.8 ps at worst | sign-off, run 39 |
+| slew, capacitance, DRC, LVS, routing, partition | Liberty and SDC limits, no class beyond a stock block's | pass | sign-off, run 39 |
+| static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, run 39 |
+| die area, partition | at most 7,540 um2 | 7,539.6 um2 | sign-off, run 39 |
+| setup and hold, top | 0 or better | run 34: setup +80.6 ps at SS, hold -6.8 ps at FF on a scan input (miss); run 37 at global route: setup -22.3 ps, hold +3.2 ps | sign-off, run 34; flow, run 37 |
+| slew, capacitance, top | Liberty and SDC limits | run 34: 175 pins over 320 ps at SS, `scan_out[16]` unbuffered (misses); fixed in the flow, not yet judged | sign-off, run 34 |
+| DRC, LVS, top | no class beyond a stock block's | run 34: 960 M7 width, 2 M4 and 1 V4 spacing markers, 2 shorts (misses); fixed in the flow, not yet judged | sign-off, run 34 |
+| static IR drop, top | 2.5% | run 34: VSS 1.379%, VDD not computed (miss); feed points and SRAM straps fixed, not yet judged | sign-off, run 34 |
+| M6 drop between the top's stacks | within the 3% total with both levels | 0.602%, 0.850% with the partition's (miss: the top's own drop not yet known) | `make m6-segments`, on the top's global-route grid |
+| flat timing, both levels | 0 or better | setup +19.8 ps at SS, hold -6.8 ps at FF on a scan input of the fabric bus (miss), runs 33 and 34; not yet run on runs 38 and 41 | `make flat-timing` |
+| port budgets | every group within | 7 of 9 groups within, `lane_*` inputs -15.7 ps against -12 and `fabric_*` outputs -41.3 ps against -40 at their earliest (misses), runs 33 and 34 | `doc/budgets.rst` |
+| die area, top | at most 113,311 um2 | 113,311 um2 | outline of RTL freeze |
+| latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm`, runs 35 and 39 |
+| throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload`, run 39 |
+| partition size | about 24,500 cells, four SRAMs | 25,639 cells placed (20,854 at synthesis) | run 39 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95% (run 39); top 100% and 85% (runs 34 and 35) | sign-off |
+| coverage | 90% of lines and branches | top 99.1% and 97.8% (run 35); partition 99.6% and 98.1% (run 39) | sign-off |
+| SLVT share | at most 35% of cells | 0% at the partition (run 38's build); 0% at the top (run 34) | `make slvt-share-partition`, `make slvt-share-top` |
+| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition (run 38's build); 17 chains, 41,977 flops at the top (run 34) | `make scan-shift-partition`, `make scan-shift-top` |
 
-SRAM-based figures rest on the macro's typical-only model and are estimates. The partition's clock tree puts its port registers within 23.3 ps of the mean arrival at SS in the flow (the plan allows 30 ps), and sign-off measured 29.4 ps in runs 30 and 33.
+SRAM-based figures rest on the macro's typical-only model and are estimates.
 
 Known weaknesses, beyond the pending rows:
 
-- The top's grid script is meant to halve the M9 pitch over the SRAM columns, but pdngen places those straps as 0.4 um slivers along the die's west and east edges (run 21). The M6 check measures what this costs.
-- The top's ECO stage keeps to Vt swaps by default (`TOP_ECO_MODE=vt`) and lists the hold endpoints it leaves. Its `hold` and `full` modes insert delay buffers and end in a detailed route over the whole top, whose existing wires the router may rip up; neither has run to its end, and on the partition such a route ended with 412 violations (run 32).
-- The top (runs 31 and 34) was built on partition views written before the partition's ECO stage, to start 45 minutes earlier; they match the final views in pins, M1 to M6 shapes and timing models but not in implant shapes, which sign-off's `macros` check finds, and `make top-gds` with the default views would rebuild the top from its floorplan.
-- The top's detailed route took hours in run 24. With a V1 cut every 0.432 um on the spine's rails and the covered abstract, the first pass took 30 minutes at nine threads (run 31).
-- The partition's ECO stage reroutes the whole block for any changed cell, and that reroute has stopped with DRT-1231 on untouched pins; it now retries after taking those nets out, and mends hold first by Vt swaps that need no reroute (run 28). Moving two clock leaf buffers (run 32) made it reroute the gated lane clocks' root nets against the rails and end with 412 spacing violations, so the clock slew of one leaf stays open.
-- Mutants that survive the bench have no sharper test yet: at the partition `lane_slip_count` bit 14 stuck at 0 (16,384 slips before it shows), `reg_addr_port[4]` stuck at 0, one elastic buffer entry's start flag stuck at 0, `!read_next` stuck at 1 in the rate compensation's send, and `aligned` stuck at 1 in the frame aligner's restart (run 33); at the top three control mutants survive (run 34), among them `u_sram.read_enable` stuck at 1 in the elastic buffer and a constant bit of the hyperframe count.
+- The top's ECO modes `hold` and `full` end in the held-wire reroute, which kept 5 M2 shorts between new buffers and held wires on run 34's routed top (run 40). The stage now releases the nets that a pass's violations name and routes again, but that version has not run at the top.
+- The global-route estimate reads slew low on long resistive wires (274 ps against 485 extracted on one net of run 34) although the layer resistance and capacitance agree with extraction within a few percent (run 37). The cause was not found; the flow splits wires at 100 um instead, which costs delay (one setup miss of 22 ps at global route in run 37).
+- Hold on the fabric bus taps' scan inputs read up to 28.6 ps better before routing than after; only the scan inputs under 15 ps are buffered before routing.
+- The top's stream holds every shape twice in 85 standard cells under the partition (the kit's GDS is merged again into cells the partition's GDS already brings), as the hand-off check reports. Run 34's sign-off found no marker that points to them, but they have not been looked at further.
+- The top SDC has no switch to drop `set_driving_cell` for timing views, so `make handoff` removes it with `sed`.
+- `reg_addr_port[4]` stuck at 0 survives at the partition: the top bench never drives that bit of the partition's register address. The hyperframe wrap mutant at the top is caught only by `+test=radio_frame` (about 4 minutes), which is started by hand.
 
-![Partition after routing (run 28): the four SRAMs in facing pairs at the north and south edges, lane pins on the west edge, fabric and bus pins on the east edge](doc/pictures/ccb_partition_routed.png)
+![Partition after routing (run 38): the four SRAMs in facing pairs at the north and south edges, lane pins on the west edge, fabric and bus pins on the east edge](doc/pictures/ccb_partition_routed.png)
 
 ## Layout of the repository
 
@@ -60,11 +69,11 @@ Known weaknesses, beyond the pending rows:
 | `model/` | the Python reference model; `model/make_cases.py` writes `tests/cases/` |
 | `tests/` | cases the project writes, the four-state check, deliberate faults for the own checks, make fragments of the own checks |
 | `sdc/` | constraints by level and mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/partition.mk` and `flow/top.mk` |
-| `scripts/` | own checks: floorplan rules, SLVT share, scan shift simulation, flat timing and the budget table, the M6 drop between the top's stacks |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, with `flow/partition.mk`, `flow/top.mk` and `flow/handoff.mk` |
+| `scripts/` | own checks: floorplan rules, SLVT share, scan shift simulation, flat timing and the budget table, the M6 drop between the top's stacks, the clock figures of the integration notes, the layer RC fit |
 | `signoff/` | sign-off configurations, the locked limits, and the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review, port budgets, pictures |
-| `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
+| `doc/` | specification (`plan.rst`), interface, integration notes, hand-off views, design review, port budgets, pictures |
+| `runs/` | the run table (`runs.csv`), sign-off figures (`signoff.csv`), and a record of each run that decided something |
 
 ## Tools
 
@@ -76,16 +85,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the reference model still writes the committed cases, runs the four-state reset check, runs `signoff` lock, design, bench, coverage and mutants at the top and lock, design and bench at the partition, takes the partition through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan rules, `signoff --early`), and runs `signoff --early` on the top's synthesized netlist. It ends with a count of passed and failed steps and takes about 30 minutes.
+It checks that the reference model still writes the committed cases, runs the four-state reset check, runs `signoff` lock, design, bench, coverage and mutants at the top and lock, design and bench at the partition, takes the partition through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan rules, `signoff --early`), and runs `signoff --early` on the top's synthesized netlist. It ends with a count of passed and failed steps and takes about 20 minutes.
 
 Other targets:
 
     make partition              # partition from RTL to GDS and its views
     make top-gds                # top from RTL to GDS (needs the partition's views)
+    make top-bumps              # bump feed points of the sign-off configuration, from the top's grid
     make signoff                # every level to GDS, signoff at each level, and the own checks (hours, outside CI)
+    make handoff                # hand-off views of both levels, each read back (doc/handoff.rst)
     make scan-shift-partition   # scan shift simulation; scan-shift-top likewise
     make flat-timing            # flat timing across both levels; budget-table writes doc/budgets.rst
     make m6-segments            # M6 drop between the top's via stacks, added to both levels' sign-off drops
+    make partition-eco-trial    # the ECO reroute tried on the routed partition (run 36)
     make cases                  # rewrite tests/cases from the model
 
 `build/` holds every output; make it a link to a folder outside the checkout if you like.
