@@ -6,7 +6,7 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 ## Status
 
-**Not signed off.** The lane partition is signed off: its whole sign-off run on the rebuilt partition (run 39) gives SIGNOFF PASS. The top's whole sign-off run on run 34 failed in eight checks. Every miss has been traced and the flow changed for it, and the top was taken to global route with the fixes (run 37: no overflow, setup -22.3 ps on one port path, hold +3.2 ps). Its rebuild on the final partition views (run 41) was in detailed route when this README was written, so none of the fixes has been judged by sign-off at the top yet, and the top's rows in `signoff/pending` still give run 34's figures with what has changed since.
+**Not signed off.** The lane partition is signed off: its whole sign-off run on the rebuilt partition (run 39) gives SIGNOFF PASS. The top's whole sign-off run on run 34 failed in eight checks. Every miss has been traced and the flow changed for it, and the top was taken to global route with the fixes (run 37: no overflow, setup -22.3 ps on one port path, hold +3.2 ps). Its rebuild on the final partition views (run 41) reached global route (no overflow, setup +7.7 ps, hold +3.8 ps, the partitions' clock pins within 0.6 ps of each other) and was still in detailed route, at 283 violations after 11 passes, when this work was landed. None of the fixes has therefore been judged by sign-off at the top, and the top's rows in `signoff/pending` still give run 34's figures with what has changed since.
 
 The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um (7,539.6 um2, goal at most 7,540) and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records.
 
@@ -20,7 +20,7 @@ What changed since run 34, and what it closed:
 - Scan port budgets in `func` are in the locked limits now, and the SDC gives the core scan ports 376.4 ps (40% of the period).
 - Bench. Three partition mutants that survived run 33 are caught now (slip counter bit 14, entry 31's start flag, the aligner's restart); three survivors are argued equivalent in `doc/plan.rst` (Verification), `reg_addr_port[4]` cannot be reached from the top bench, and the hyperframe wrap is caught only by the long run `+test=radio_frame`, which sign-off does not run (run 35).
 
-Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it, and every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`).
+Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it. Every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`), and the top's from runs 34, 37 and 41.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -53,6 +53,7 @@ Known weaknesses, beyond the pending rows:
 - The top's ECO modes `hold` and `full` end in the held-wire reroute, which kept 5 M2 shorts between new buffers and held wires on run 34's routed top (run 40). The stage now releases the nets that a pass's violations name and routes again, but that version has not run at the top.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 extracted on one net of run 34) although the layer resistance and capacitance agree with extraction within a few percent (run 37). The cause was not found; the flow splits wires at 100 um instead, which costs delay (one setup miss of 22 ps at global route in run 37).
 - Hold on the fabric bus taps' scan inputs read up to 28.6 ps better before routing than after; only the scan inputs under 15 ps are buffered before routing.
+- The top's detailed route converges more slowly than run 34's (283 violations after 11 passes, against 70), with most markers where the spine meets the fabric pins of `u_partition_e0` near the north station. The new abstract's edge ring (cuts, rails, 50 nm free beyond each pin end) is the likely cause and has not been studied yet.
 - The top's stream holds every shape twice in 85 standard cells under the partition (the kit's GDS is merged again into cells the partition's GDS already brings), as the hand-off check reports. Run 34's sign-off found no marker that points to them, but they have not been looked at further.
 - The top SDC has no switch to drop `set_driving_cell` for timing views, so `make handoff` removes it with `sed`.
 - `reg_addr_port[4]` stuck at 0 survives at the partition: the top bench never drives that bit of the partition's register address. The hyperframe wrap mutant at the top is caught only by `+test=radio_frame` (about 4 minutes), which is started by hand.
