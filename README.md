@@ -53,7 +53,7 @@ Known weaknesses, beyond the pending rows:
 - The top's ECO modes `hold` and `full` end in the held-wire reroute, which kept 5 M2 shorts between new buffers and held wires on run 34's routed top (run 40). The stage now releases the nets that a pass's violations name and routes again, but that version has not run at the top.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 extracted on one net of run 34) although the layer resistance and capacitance agree with extraction within a few percent (run 37). The cause was not found; the flow splits wires at 100 um instead, which costs delay (one setup miss of 22 ps at global route in run 37).
 - Hold on the fabric bus taps' scan inputs read up to 28.6 ps better before routing than after; only the scan inputs under 15 ps are buffered before routing.
-- The top's detailed route converges more slowly than run 34's (283 violations after 11 passes, against 70), with most markers where the spine meets the fabric pins of `u_partition_e0` near the north station. The new abstract's edge ring (cuts, rails, 50 nm free beyond each pin end) is the likely cause and has not been studied yet.
+- The top's detailed route converges more slowly than run 34's (283 violations after 11 passes, against 70), with most markers where the spine meets the fabric pins of `u_partition_e0` near the north station. The new abstract's edge ring (cuts, rails, 50 nm free beyond each pin end) may be the cause; this has not been studied yet.
 - The top's stream holds every shape twice in 85 standard cells under the partition (the kit's GDS is merged again into cells the partition's GDS already brings), as the hand-off check reports. Run 34's sign-off found no marker that points to them, but they have not been looked at further.
 - The top SDC has no switch to drop `set_driving_cell` for timing views, so `make handoff` removes it with `sed`.
 - `reg_addr_port[4]` stuck at 0 survives at the partition: the top bench never drives that bit of the partition's register address. The hyperframe wrap mutant at the top is caught only by `+test=radio_frame` (about 4 minutes), which is started by hand.
