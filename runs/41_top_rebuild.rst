@@ -35,8 +35,19 @@ The route's violations by pass, against run 34's::
     this run: 10097 3435 2562 794 605 510 488 418 412 341 283 ...
     run 34:    7853 2122 1476 277 199 138 126 108  92  70  48 42 42 0
 
-Most of the markers in the later passes lie in one place, x 190 to 210 um and y 340 to 350 um, where the spine
-meets the fabric pins of `u_partition_e0` near the north station (in pass 8, 63 and 50 of 412 on M3 there).
-The route had not ended when the session's work was landed (11 passes, about 2 h 40 min at ten threads beside
-other runs); it was stopped with the landing, so nothing of this run after global route has been judged. Its
-global-route database (`5_1_global_route.odb`) stands, and the route is the stage to run again.
+In pass 8, 63 and 50 of 412 markers lay on M3 at x 190 to 210 um and y 340 to 350 um, where the spine meets
+the fabric pins of `u_partition_e0` near the north station. That cluster cleared by pass 17 (41 markers).
+
+The run was left going after the landing and stopped at 11:47 UTC in its 55th pass, 4 h 40 min after it
+started, without writing a database. From pass 24 on, its count moved between 9 and 27 and never reached zero.
+The last full report (pass 54, `reports/5_2_route_drc.rpt-54.rpt`) has nine markers, all of one kind::
+
+    violation type: Rect Only   srcs: net:partition_clock_row0_clock  (151.87, 322.93) on Layer M5   (3 markers)
+    violation type: Rect Only   srcs: net:partition_clock_row0_clock  ( 93.55, 323.22) on Layer M5   (3 markers)
+    violation type: Rect Only   srcs: net:partition_clock_row1_clock  ( 94.27, 231.89) on Layer M5   (3 markers)
+
+Each is a via landing of a partition trunk net on M5, the layer with the technology LEF's rectangle-only rule.
+The trunk's non-default rule asked for double width (0.048 um on M5), a width that none of the M2 to M7 width
+tables list (M5: 0.024, 0.120, 0.216 um and up), and the landing of a default-size via on the wider wire leaves a
+notch. The rule now keeps the default width and only doubles the spacing (run 43); the detailed route is run
+again from a new clock tree.

@@ -34,4 +34,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 38,ccb_partition,ea3074a,final,21.1,0.0,4.7,0,0,3670,"rebuilt from the tree stage: 13 leaves split where sinks stood across an SRAM; detailed route 76 min, 0 violations after 17 passes; ECO: 1 Vt swap, 1 slew buffer, 2 nets rerouted with the rest held, 0 violations; pins drawn in full; abstract edge ring of 38,943 shapes"
 39,ccb_partition,46c0958,sign-off,16.7,0.0,4.7,0,0,3670,"whole signoff run on run 38: SIGNOFF PASS, 28 pass; clock slew 53.8 ps at TT (limit 60); IR 0.246% and 0.248%; mutants 96.7% and 95%; power 41.05 mW"
 42,ccb_partition,57b5463,release check,16.7,0.0,4.7,0,0,3670,"signoff --release on run 38: SIGNOFF PASS, 29 pass, nothing open; figures as run 39"
-41,kearsarge_ccb,f0f2ddb,global route,7.7,0.0,3.8,0,,4135,"rebuilt on the views of run 38: partition clock pins within 0.6 ps in the tree, 266 shift-hold and 957 scan-input hold buffers, no overflow; detailed route at 283 violations after 11 passes (markers gathered at the fabric pins of u_partition_e0), stopped with the landing"
+41,kearsarge_ccb,f0f2ddb,global route,7.7,0.0,3.8,0,,4135,"rebuilt on the views of run 38: partition clock pins within 0.6 ps in the tree, 266 shift-hold and 957 scan-input hold buffers, no overflow; detailed route stopped after 54 passes (4 h 40 min) at 9 M5 rectangle-only markers on the double-width partition trunk nets, no database written"

@@ -128,8 +128,10 @@ foreach half {north south} rows {{0 1} {2 3}} {
 
 # The row nets run 60 um each way along the spine's busiest rows, where neighbours' coupling took the north row's
 # pins to 101 ps of slew against 60 to 75 ps on the others (run 34), and its partitions' registers 8 ps late.
-# Every net of the partition trunk is routed at double width and spacing.
-create_ndr -name partition_clock -spacing {*2} -width {*2}
+# Every net of the partition trunk is routed at double spacing. The width stays the layer's default: double
+# width is in none of the M2 to M7 width tables, and its via landings on M5 broke the layer's rectangle-only rule
+# in nine places that the router could not clear in 40 passes (run 41).
+create_ndr -name partition_clock -spacing {*2}
 foreach inst [$block getInsts] {
   if {![string match partition_clock_* [$inst getName]]} continue
   assign_ndr -ndr partition_clock -net [[[$inst findITerm Y] getNet] getName]
