@@ -74,8 +74,13 @@ foreach iterm [$clock_net getITerms] {
 # PARTITION TRUNK
 # A trunk runs up the spine's centre from the clock pin to mid-height, and splits there
 # into a symmetric tree: one branch to the north pair of rows, one to the south pair, and
-# from each a branch to both rows. Every row's buffer drives its two partitions' clock
-# pins on the spine edges, so all eight pins see the same buffers and wire lengths.
+# from each a branch to both rows. Every row's buffer drives one buffer halfway to each of
+# its two partitions' clock pins on the spine edges, so all eight pins see the same buffers
+# and wire lengths.
+# The trunk's wire delay hardly changes from SS to FF, where the spine tree's buffers speed
+# up, so the balance made at SS left the partitions' registers 18.4 ps late at FF with
+# stages 60 um apart and no side buffers (run 43, first clock tree). Stages are 30 um apart
+# and each row has a buffer on each side, so that buffers carry most of the trunk's delay.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set branch_buffer BUFx12_ASAP7_75t_L
 set master_of [dict create trunk [[ord::get_db] findMaster $trunk_buffer] branch [[ord::get_db] findMaster $branch_buffer]]
@@ -108,7 +113,7 @@ proc clock_buffer {name kind x y input} {
 
 set middle_y [expr {([dict get $row_y 0] + [dict get $row_y 1] + [dict get $row_y 2] + [dict get $row_y 3]) / 4}]
 set net [clock_buffer partition_clock_root trunk $centre_x [expr {2 * $dbu}] $clock_net]
-set step [expr {60.0 * $dbu}]
+set step [expr {30.0 * $dbu}]
 set stages [expr {int(ceil($middle_y / $step)) - 1}]
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set net [clock_buffer partition_clock_trunk_$stage trunk $centre_x [expr {$middle_y * $stage / ($stages + 1)}] $net]
@@ -120,14 +125,17 @@ foreach half {north south} rows {{0 1} {2 3}} {
   set half_net [clock_buffer partition_clock_$half branch $centre_x $half_y $middle_net]
   foreach row $rows {
     set row_net [clock_buffer partition_clock_row$row branch $centre_x [dict get $row_y $row] $half_net]
-    foreach side {w e} {
-      [[$block findInst u_partition_$side$row] findITerm core_clk] connect $row_net
+    foreach side {w e} edge [list $spine_left $spine_right] {
+      set side_net [clock_buffer partition_clock_row${row}_$side branch [expr {($centre_x + $edge) / 2}] \
+        [dict get $row_y $row] $row_net]
+      [[$block findInst u_partition_$side$row] findITerm core_clk] connect $side_net
     }
   }
 }
 
-# The row nets run 60 um each way along the spine's busiest rows, where neighbours' coupling took the north row's
-# pins to 101 ps of slew against 60 to 75 ps on the others (run 34), and its partitions' registers 8 ps late.
+# The row nets ran 60 um each way along the spine's busiest rows (now two nets of 30 um), where neighbours'
+# coupling took the north row's pins to 101 ps of slew against 60 to 75 ps on the others (run 34), and its
+# partitions' registers 8 ps late.
 # Every net of the partition trunk is routed at double spacing. The width stays the layer's default: double
 # width is in none of the M2 to M7 width tables, and its via landings on M5 broke the layer's rectangle-only rule
 # in nine places that the router could not clear in 40 passes (run 41).
