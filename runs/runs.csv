@@ -35,4 +35,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 39,ccb_partition,46c0958,sign-off,16.7,0.0,4.7,0,0,3670,"whole signoff run on run 38: SIGNOFF PASS, 28 pass; clock slew 53.8 ps at TT (limit 60); IR 0.246% and 0.248%; mutants 96.7% and 95%; power 41.05 mW"
 42,ccb_partition,57b5463,release check,16.7,0.0,4.7,0,0,3670,"signoff --release on run 38: SIGNOFF PASS, 29 pass, nothing open; figures as run 39"
 41,kearsarge_ccb,f0f2ddb,global route,7.7,0.0,3.8,0,,4135,"rebuilt on the views of run 38: partition clock pins within 0.6 ps in the tree, 266 shift-hold and 957 scan-input hold buffers, no overflow; detailed route stopped after 54 passes (4 h 40 min) at 9 M5 rectangle-only markers on the double-width partition trunk nets, no database written"
+43,kearsarge_ccb,629527f,final,41.4,0.0,-0.7,0,0,4136,"rebuilt from the tree stage on run 41's scan database: trunk at double spacing, stages 30 um apart, a side buffer per row (partitions +19.5 ps against the spine at SS, +22.3 at FF); global route setup +33.8, hold +2.3, no overflow; detailed route 0 violations after 23 passes (3 h 25 min at 12 threads); Vt-swap ECO took hold from -8.6 to -0.7 ps at one north station endpoint"
 44,kearsarge_ccb,629527f,ECO trial,,,,,5,,"TOP_ECO_MODE=full on run 34's routed top: 259 cells, 439 nets rerouted; first pass 5 M2 shorts against held wires; second pass stopped with DRT-0218 on a released net (guides from a new global route not reaching its pin), also when every routed net was held; not kept"
+45,kearsarge_ccb,629527f,sign-off,13.9,0.0,-0.7,0,0,4136,"whole signoff run on run 43 with --record: SIGNOFF FAIL, 29 pass, only slack fails (hold -0.744 ps at FF, func and shift, one endpoint at the north station); lvs, drc, ir (VDD 1.29%, VSS 1.53%), electrical and macros pass; pending read before the hold rows were added"
