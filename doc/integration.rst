@@ -3,7 +3,7 @@ kearsarge-ccb integration notes
 
 kearsarge-ccb is placed in the chip as one hard block of 304.992 x 371.520 um in ASAP7. It takes 32 CPRI lanes from the PHYs on its west and east edges, hands them to the switch fabric on its north edge, and takes APB, frame timing, clocks, resets and scan on its south edge. Inside, eight copies of one lane partition stand in two columns around a spine. These notes give what the chip must provide and respect at the block's boundary.
 
-The partition is signed off (run 39, on the partition of run 38). The top is not, and the block is therefore not signed off (see the last two sections). Layout figures of the top are from run 34, the last top that went through sign-off (`build/kearsarge_ccb`), which was built on views of the partition written before its ECO stage (run 32) and streamed with the partition of run 33. The top is being built again on the partition of run 38 with the grid and flow changes described below (run 41). We measured the clock figures on the database of run 34 with the partition views of run 33 by `bash scripts/integration/run.sh`, one corner per session, which writes its results to `build/doc-work/clocks`. Every figure names its run, and the layout, clock, port and scan figures of run 34 are to be replaced by those of run 41 from the same scripts.
+The partition is signed off (run 39, on the partition of run 38). The top is not, and the block is therefore not signed off (see the last two sections). The current top is run 43 (`build/kearsarge_ccb`), built on the final views of the partition of run 38 with the grid and flow changes described below. Run 43 took run 41's database after its scan stage (same synthesis, floorplan, grid, placement and scan chains) and built the clock tree, routing, ECO and final stages again. We measured the clock figures on the routed database of run 43 with its extracted parasitics and the partition views of run 38 by `bash scripts/integration/run.sh`, one corner per session, which writes its results and the checksums of its inputs to the folder that `CLOCK_OUT` names (`build/doc-work/clocks` by default). Every figure names its run. A few figures still come from run 34, the earlier top, which was built on views of the partition written before its ECO stage (run 32) and streamed with the partition of run 33. They have no run 43 equivalent yet and say run 34 where they stand.
 
 Outline and pins
 ----------------
@@ -45,12 +45,12 @@ Every pin lies on the die boundary. The lane pins stand level with the partition
      - ports
      - edge
      - layer
-     - place (run 34)
+     - place (run 43)
    * - lanes 0 to 15
      - `lane_rx_block`, `lane_rx_valid`, `lane_slip`
      - west
      - M4
-     - y 7.3 to 365.9 um, lane 0 at the north, each lane's 68 pins together
+     - y 7.3 to 366.2 um, lane 0 at the north, each lane's 68 pins together
    * - lanes 16 to 31
      - the same
      - east
@@ -60,7 +60,7 @@ Every pin lies on the die boundary. The lane pins stand level with the partition
      - `lane_phy_ready`, `lane_phy_enable`
      - west (lanes 0 to 15), east (16 to 31)
      - M4
-     - y 19.0 to 366.3 um, level with the free M6 tracks over the lane's partition
+     - y 18.9 to 366.3 um, level with the free M6 tracks over the lane's partition
    * - fabric
      - `fabric_block`, `fabric_valid`, `fabric_start`, `fabric_filler`
      - north
@@ -82,7 +82,7 @@ Every pin lies on the die boundary. The lane pins stand level with the partition
      - M5
      - x 153.1 to 180.5 um
 
-Lane pins are 0.072 x 0.024 um and the north and south pins 0.032 x 0.128 um. The exact places are in the top's DEF. The floorplan script derives them from the fixed outline and the partition's pins, so a rebuild on the same partition abstract puts them in the same places.
+Lane pins are 0.072 x 0.024 um and the north and south pins 0.032 x 0.128 um. The exact places are in the top's DEF. The floorplan script derives them from the fixed outline and the partition's pins, so a rebuild on the same partition abstract puts them in the same places. Against run 34, which was built on an older abstract, 56 of the 64 `lane_phy_*` pins of run 43 stand up to 1.0 um away, and every other pin is where it was.
 
 Layers
 ~~~~~~
@@ -141,7 +141,7 @@ The supply nets are `VDD` and `VSS`, with no other domain. The top's DEF lists t
 
 M7 carries only the landings of the via stacks. A stack joins M9 to M6 at every crossing of an M9 strap with an M6 strap of the same net, over the partitions and in the spine. Each stack is at most four cuts wide, so that no M7 landing is wider than 0.630 um, under the 0.640 um that M7 allows. In run 34 the stacks were twelve cuts wide and their 1.542 um landings gave 960 M7 width markers. In run 37 every landing was 0.374 or 0.630 um wide.
 
-The added M9 straps halve the M9 pitch over each partition's two SRAM pairs, which draw about twice the partition's mean current density. Each lies a quarter pitch after a base strap of the other net. pdngen drew none of them in run 34, so the power grid stage now draws them after pdngen: seven per partition and 56 in all, with 448 vias to the partitions' M8 straps (runs 37 and 41). `check_power_grid` finds both nets connected. pdngen also leaves 0.4 um M9 pieces along the west and east die edges (centred at x = 0.28 to 4.76 um and 300.12 to 300.36 um in run 34). They remain in the grid but take no bump feed point.
+The added M9 straps halve the M9 pitch over each partition's two SRAM pairs, which draw about twice the partition's mean current density. Each lies a quarter pitch after a base strap of the other net. pdngen drew none of them in run 34, so the power grid stage now draws them after pdngen: seven per partition and 56 in all, with 448 vias to the partitions' M8 straps (runs 37 and 41, and run 43, which keeps run 41's grid). `check_power_grid` finds both nets connected, and sign-off's grid check passes on run 43. pdngen also leaves 0.4 um M9 pieces along the west and east die edges (centred at x = 0.28 to 4.76 um and 300.12 to 300.36 um in run 34). They remain in the grid but take no bump feed point.
 
 Bumps as assumed
 ~~~~~~~~~~~~~~~~
@@ -183,7 +183,7 @@ The specification allows 3% of static drop per rail for the block, shared as 0.5
      - at most 2.229%
      -
 
-The M6 figure is the worst strap of either net (a `VDD` strap of `u_partition_e0`), so on `VSS` the block uses at most 2.229% of its 3% so far. The top's figures are those of run 34's grid, without the added SRAM pair straps and with the old feed points. On the testbench's workload the block draws 338.5 mW at TT (sign-off, run 34), 328.1 mW of it in the eight partitions. The partition of run 38 draws 41.05 mW at TT on its own (sign-off, run 39).
+The M6 figure is the worst strap of either net (a `VDD` strap of `u_partition_e0`), so on `VSS` the block uses at most 2.229% of its 3% so far. The top's figures are those of run 34's grid, without the added SRAM pair straps and with the old feed points. On the top of run 43, sign-off's ir check passes on both rails against 2.5%, with `VDD` fed at its 880 points and `VSS` at its 830: the worst static drop is 1.29% on `VDD` and 1.53% on `VSS` (sign-off, run 45); the table above still gives run 34's figures. `make m6-segments` on run 43 reads 0.602% at worst on M6 between the top's stacks (a `VDD` strap of `u_partition_e0`) and 2.385% in all with both levels' own drops, within 3%. On the testbench's workload the block draws 338.5 mW at TT (sign-off, run 34), 328.1 mW of it in the eight partitions. The partition of run 38 draws 41.05 mW at TT on its own (sign-off, run 39).
 
 Clocks and modes
 ----------------
@@ -207,12 +207,12 @@ Clocks and modes
      - 10 ns
      - 30 ps, 8 ps
 
-The two clocks are asynchronous in every mode, and the chip needs no timing relation between them. Every crossing between them is inside the block and bounded there. Both clocks drive every register through the block's own trees (`core_clk` through a trunk up the spine's centre with a branch to each row's two partition pins, and a separate spine tree balanced to it), so the chip delivers each clock to one pin. From run 37 on, the trunk's nets to the partition pins are routed at double width and spacing.
+The two clocks are asynchronous in every mode, and the chip needs no timing relation between them. Every crossing between them is inside the block and bounded there. Both clocks drive every register through the block's own trees (`core_clk` through a trunk up the spine's centre with a branch to each row's two partition pins, and a separate spine tree balanced to it), so the chip delivers each clock to one pin. The trunk has a buffer every 30 um and splits at mid-height into a branch for each pair of rows, and each row's buffer drives a buffer halfway to each of its two partitions' pins. Its nets are routed at double spacing and the layer's default width (run 43). The rule of runs 37 and 41 also doubled the width, which broke M5's rectangle-only rule at the via landings in run 41. Trunk stages 60 um apart, with no buffer between a row's buffer and its pins, left the partitions' registers 18.4 ps late at FF against the balance made at SS in the first clock tree of run 43.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the latency from each clock pin to the clock pins of the registers in ps, with extracted parasitics and the 5% derates, midway between early and late. Partition registers are the arrival at each copy's clock pin in the top plus their latency from that pin in the partition's own views, with the pin driven at the mean slew that the top gives it (77.8 ps at SS, 64.6 ps at FF). Lockup latches count on their active (falling) edge.
+The table gives the latency from each clock pin to the clock pins of the registers in ps, with extracted parasitics and the 5% derates, midway between early and late. Partition registers are the arrival at each copy's clock pin in the top plus their latency from that pin in the partition's own views, with the pin driven at the mean slew that the top gives it (35.4 ps at SS, 27.7 ps at FF). The figures are from run 43 with the partition views of run 38. Lockup latches count on their active (falling) edge.
 
 .. list-table::
    :header-rows: 1
@@ -227,48 +227,48 @@ The table gives the latency from each clock pin to the clock pins of the registe
      - FF max
    * - `core_clk`, spine flops and lockup latches
      - 5,516
-     - 408.3
-     - 462.8
-     - 509.6
-     - 253.5
-     - 288.9
-     - 326.0
+     - 455.2
+     - 510.5
+     - 562.2
+     - 279.5
+     - 315.3
+     - 343.9
    * - `core_clk`, partition clock pins
      - 8
-     - 244.6
-     - 249.2
-     - 253.4
-     - 160.7
-     - 165.4
-     - 170.9
+     - 307.3
+     - 310.3
+     - 313.6
+     - 195.9
+     - 199.1
+     - 202.2
    * - `core_clk`, inside a partition from its pin
      - 4,566
-     - 207.5
-     - 223.3
-     - 268.3
-     - 125.2
-     - 135.8
-     - 167.9
+     - 198.6
+     - 212.7
+     - 249.7
+     - 119.7
+     - 129.9
+     - 158.6
    * - `core_clk`, every register of the block
      - 42,044
-     - 408.3
-     - 471.2
-     - 521.7
-     - 253.5
-     - 299.6
-     - 338.8
+     - 455.2
+     - 521.4
+     - 563.3
+     - 279.5
+     - 327.2
+     - 360.8
    * - `apb_clk`, every register
      - 93
-     - 84.6
-     - 86.5
-     - 87.8
-     - 48.1
-     - 50.3
-     - 51.8
+     - 85.6
+     - 88.5
+     - 90.0
+     - 48.4
+     - 51.3
+     - 52.5
 
-The skew over every `core_clk` register of the block is 113.4 ps at SS and 85.3 ps at FF, and over the `apb_clk` registers 3.2 ps and 3.7 ps (run 34, partition views of run 33). The 42,044 `core_clk` sinks are 5,388 spine flops, 128 lockup latches, 36,496 partition flops and 32 SRAMs. Sign-off on run 34 gives the same mean spine arrival (462.8 ps at SS, 352.5 ps at TT, 288.9 ps at FF for `core_clk`, 86.5, 63.4 and 50.3 ps for `apb_clk`) in both modes, and 45.5 ps of clock-pin slew at TT against 60 ps.
+The skew over every `core_clk` register of the block is 108.1 ps at SS and 81.3 ps at FF, and over the `apb_clk` registers 4.4 ps and 4.1 ps (run 43, partition views of run 38). The eight partition clock pins lie within 6.3 ps of each other at both corners, against 8.8 ps at SS in run 34, and their slew is 30.8 to 40.7 ps at SS (60.4 to 102.9 ps in run 34). The 42,044 `core_clk` sinks are 5,388 spine flops, 128 lockup latches, 36,496 partition flops and 32 SRAMs. Sign-off on run 34 gives the same mean spine arrival (462.8 ps at SS, 352.5 ps at TT, 288.9 ps at FF for `core_clk`, 86.5, 63.4 and 50.3 ps for `apb_clk`) in both modes, and 45.5 ps of clock-pin slew at TT against 60 ps.
 
-The port timing below counts from the mean spine arrival, 462.8 ps at SS and 288.9 ps at FF after the edge at the `core_clk` pin, and 86.5 ps and 50.3 ps for `apb_clk`. The chip's registers that launch into the block or capture from it should therefore be clocked that much after the block's clock pin, so that the chip can treat each clock pin as an early pin of that latency. The registers behind each port group stand this far from that mean (run 34, partition views of run 33):
+The port timing below counts from the mean spine arrival, 510.5 ps at SS and 315.3 ps at FF after the edge at the `core_clk` pin, and 88.5 ps and 51.3 ps for `apb_clk` (run 43). The chip's registers that launch into the block or capture from it should therefore be clocked that much after the block's clock pin, so that the chip can treat each clock pin as an early pin of that latency. The registers behind each port group stand this far from that mean (run 43, partition views of run 38):
 
 .. list-table::
    :header-rows: 1
@@ -279,30 +279,30 @@ The port timing below counts from the mean spine arrival, 462.8 ps at SS and 288
      - FF (ps)
    * - lane inputs
      - partition input registers, `u_phy_control.phy_ready`
-     - -32.1 to +16.6
-     - -26.1 to +16.8
+     - -34.8 to +16.4
+     - -26.1 to +14.6
    * - lane outputs
      - partition `lane_slip` registers, `u_phy_control.lane_phy_enable`
-     - -30.8 to +15.4
-     - -25.1 to +20.6
+     - -34.6 to +17.3
+     - -25.7 to +20.3
    * - fabric outputs
      - north station
-     - -23.2 to +30.8
-     - -18.5 to +24.3
+     - -24.2 to +38.6
+     - -17.1 to +28.6
    * - frame timing inputs
      - `u_time_base` port registers
-     - -23.3 to -12.3
-     - -19.8 to -8.3
+     - -21.2 to -13.7
+     - -15.2 to -11.3
    * - `scan_in[15:0]`, `scan_out[15:0]`
      - first and last flops of the chains
-     - -31.0 to +28.8
-     - -23.1 to +24.3
+     - -27.3 to +35.4
+     - -20.6 to +26.6
    * - APB
      - APB slave
-     - -1.9 to +1.3
-     - -2.2 to +1.5
+     - -2.9 to +1.5
+     - -2.9 to +1.2
 
-Sign-off's own check of port registers against the mean passes in run 34 at 32.1 ps (SS), 28.6 ps (TT) and 26.1 ps (FF) against 47.05 ps.
+Sign-off's own check of port registers against the mean passes in run 34 at 32.1 ps (SS), 28.6 ps (TT) and 26.1 ps (FF) against 47.05 ps. Its clocks check, which holds this check and the clock-pin slew, also passes on run 43 (sign-off, run 45); its figures for run 43 are not copied here.
 
 Modes
 ~~~~~
@@ -384,19 +384,19 @@ The constraints assume every input driven by `BUFx2_ASAP7_75t_L` and every outpu
      - at most 941 to the synchronizer, no hold
      - 4,000, 0 on their own clock
 
-At SS, for example, a lane input must reach its pin within 380 ps of the mean arrival, which is 842.8 ps after the edge at the `core_clk` pin, and must not change before that mean arrival (462.8 ps after the edge). From a fabric pin the chip has 470 ps, its own setup included, to a register clocked at the mean arrival. The block keeps the rest of each cycle, 531 ps on lane paths and 441 ps on fabric paths after the 30 ps uncertainty. `apb_pprot` and `apb_paddr[1:0]` are not read.
+At SS, for example, a lane input must reach its pin within 380 ps of the mean arrival, which is 890.5 ps after the edge at the `core_clk` pin in run 43, and must not change before that mean arrival (510.5 ps after the edge). From a fabric pin the chip has 470 ps, its own setup included, to a register clocked at the mean arrival. The block keeps the rest of each cycle, 531 ps on lane paths and 441 ps on fabric paths after the 30 ps uncertainty. `apb_pprot` and `apb_paddr[1:0]` are not read.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-One SDC and budget serve all eight partition copies. Each partition budget counts from the mean arrival at the partition's own registers, which the top's clock tree balances to the spine's mean with two balance buffers at the root. On the extracted run 34 the partitions' registers are 9.7 ps later on average than the spine's at SS and 12.3 ps at FF, so insertion delay cancels at both levels and only the skew of the port registers remains. The lane budgets derive from the top's as follows, and the other groups are registered at both ends of a spine wire:
+One SDC and budget serve all eight partition copies. Each partition budget counts from the mean arrival at the partition's own registers, which the top's clock tree balances to the spine's mean with balance buffers at the root (four in run 43, two in run 34). On the extracted run 43 the partitions' registers are 12.5 ps later on average than the spine's at SS and 13.7 ps at FF (9.7 ps and 12.3 ps in run 34), so insertion delay cancels at both levels and only the skew of the port registers remains. The lane budgets derive from the top's as follows, and the other groups are registered at both ends of a spine wire:
 
 - Lane inputs: the top gives the PHY 380 ps to its pin. The partition's late budget of 480 ps leaves the top 100 ps for the driving cell, the port buffer (26 to 29 ps) and the wire across the edge strip. Its early budget is -12 ps, because a lane input reaches the west partitions' pins before their mean arrival.
 - Lane outputs: the top gives the PHY 380 ps from its pin, and the partition's 460 ps leaves 80 ps for the wire and port buffer from the partition pin to the die edge.
 - Fabric, register bus and time bus: the partition's pins face the row stations in the spine, and each side gets about half the cycle (470 ps late). The early figures of the fabric outputs (-40 ps) and register bus outputs (-15 ps) allow for the stations being clocked up to about 31 ps after the partition's mean.
 - Scan: 660 ps in and 530 ps out, because the top's lockup latches pass scan data on the falling edge.
 
-The document Port budgets holds each group's budget against the worst flat figure over the eight copies. On the final views of both levels (runs 33 and 34) every late figure is within its budget, and two early figures are under their minimum: the lane inputs (-15.7 ps against -12 ps) and the fabric outputs (-41.3 ps against -40 ps).
+The document Port budgets holds each group's budget against the worst flat figure over the eight copies. On the final views of both levels (runs 38 and 43) 8 of the 9 groups are within their budget. Every late figure is within (the lane inputs at most 456.6 ps against 480 ps), and one early figure is under its minimum: the lane inputs reach -13.3 ps against -12 ps. The fabric outputs are now within at -29.5 ps against -40 ps. On runs 33 and 34 the lane inputs had reached -15.7 ps and the fabric outputs -41.3 ps.
 
 Scan
 ----
@@ -414,34 +414,34 @@ The block has 17 scan chains, all on the south edge. Chains 0 to 15 are on `core
      - output
    * - 0
      - `core_clk`
-     - 340
+     - 341
      - 2,284
-     - 2,624
-     - true
+     - 2,625
+     - inverted
    * - 1
      - `core_clk`
-     - 338
+     - 337
      - 2,284
-     - 2,622
-     - true
-   * - 2, 3
-     - `core_clk`
-     - 338
-     - 2,280
-     - 2,618
-     - true
-   * - 4
+     - 2,621
+     - inverted
+   * - 2
      - `core_clk`
      - 337
      - 2,280
      - 2,617
      - inverted
-   * - 5, 6, 7
+   * - 3 to 6
      - `core_clk`
-     - 334
+     - 336
      - 2,280
-     - 2,614
+     - 2,616
      - true
+   * - 7
+     - `core_clk`
+     - 335
+     - 2,280
+     - 2,615
+     - inverted
    * - 8
      - `core_clk`
      - 339
@@ -450,27 +450,21 @@ The block has 17 scan chains, all on the south edge. Chains 0 to 15 are on `core
      - inverted
    * - 9
      - `core_clk`
-     - 338
+     - 337
      - 2,284
-     - 2,622
-     - true
-   * - 10, 11, 12
+     - 2,621
+     - inverted
+   * - 10, 11
      - `core_clk`
-     - 338
+     - 337
      - 2,280
-     - 2,618
-     - true
-   * - 13
+     - 2,617
+     - inverted
+   * - 12 to 15
      - `core_clk`
      - 336
      - 2,280
      - 2,616
-     - true
-   * - 14, 15
-     - `core_clk`
-     - 334
-     - 2,280
-     - 2,614
      - true
    * - 16
      - `apb_clk`
@@ -479,13 +473,13 @@ The block has 17 scan chains, all on the south edge. Chains 0 to 15 are on `core
      - 93
      - inverted
 
-The lengths and polarities are those of run 34 (`build/kearsarge_ccb/reports/scan_chains.txt`, which also gives every flop's position and polarity). The partition's own chains hold 571 flops (chains 0 and 1) or 570. In all, 41,977 flops are on chains, which is every flop of both levels. `make scan-shift-top` on run 34 loaded, captured once and unloaded every chain in a simulation of the routed netlists, and all 17 passed.
+The lengths and polarities are those of runs 41 and 43, which share one scan stage (`reports/scan_chains.txt` in the top's build folder, which also gives every flop's position and polarity). The spine's flops are the same as in run 34 but shared out among the chains in another order, so that chain 0 is now longer by one flop and nine chains end inverted instead of three. The partition's own chains hold 571 flops (chains 0 and 1) or 570. In all, 41,977 flops are on chains, which is every flop of both levels. `make scan-shift-top` on run 43 loaded, captured once and unloaded every chain in a simulation of the routed netlists of the top and of the partition of run 38, and all 17 chains passed with the lengths and polarities above (41,977 flops). Run 41 wrote no routed database, so the simulation was not run on it. On run 34, with its own chains, all 17 had passed as well.
 
 Shift procedure:
 
 1. Hold `test_mode` at 1 for the whole test. The reset inputs then act directly, without their synchronizers and without the core reset's stretch.
 2. Run both clocks at 10 ns. Their phase against each other is free, because no chain crosses between them.
-3. With `scan_en` at 1, drive each `scan_in` bit within 4 ns after the clock edge and sample each `scan_out` at least 4 ns before the next edge, both counted from the mean clock arrival as in func (shift mode, 40% of the period). Load takes 2,624 cycles, the longest chain.
+3. With `scan_en` at 1, drive each `scan_in` bit within 4 ns after the clock edge and sample each `scan_out` at least 4 ns before the next edge, both counted from the mean clock arrival as in func (shift mode, 40% of the period). Load takes 2,625 cycles, the longest chain.
 4. Set `scan_en` to 0 for one capture cycle of both clocks, then set it to 1 and unload while the next pattern loads.
 
 Resets
@@ -551,7 +545,7 @@ The whole sign-off run on the partition of run 38 gives SIGNOFF PASS with 28 che
 What is not signed off
 ----------------------
 
-The top has not passed sign-off. These items are open, each with its figure and run, as `signoff/pending` lists them, grouped by check. Each was measured on the top of run 34 or before it, and the last column gives what the flow of run 41 changes against it. None of those changes has been judged by sign-off yet.
+The top has not passed sign-off. The whole sign-off run on the top of run 43 (run 45) passes 29 checks and fails only slack, on the hold path below: lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, grid, mutants, macros, crossings, lvs, power, parasitics, electrical, corners, placement, drc, ir, exceptions, clocks, constrained, sdc, routing, levels, goals and faults pass. These items are open, each with its figure and run, as `signoff/pending` lists them.
 
 .. list-table::
    :header-rows: 1
@@ -559,46 +553,20 @@ The top has not passed sign-off. These items are open, each with its figure and 
    * - item
      - figure
      - run
-     - changed in the flow of run 41
+     - cause and next step
    * - top hold at FF, func and shift
-     - -6.8 ps at `u_fabric_bus.g_row[0].g_lane[7].tap_block[1]/SI` and -2.7 ps at `g_row[2].g_lane[5].tap_block[13]/SI` (the ECO keeps to Vt swaps)
-     - 34
-     - scan inputs under 15 ps of hold at FF are buffered before routing
+     - -0.7 ps at `u_fabric_bus.g_station_north[19].station_block[48]$_DFF_P_/D`, launched by `u_fabric_bus.g_row[0].g_lane[7].tap_block[48]`, the only endpoint under 0 (1 of 13,861 in func)
+     - 43
+     - the row 0, lane 7 taps into the north station were -8.6 ps after routing, and the ECO swapped them to RVT. The delay buffer that the path still needs waits on the top's buffer ECO, whose reroute stops in its second pass (run 44)
    * - flat timing across both levels
-     - setup +19.8 ps at SS, hold -6.8 ps at FF at the same scan input, in both modes
-     - 33, 34
-     - the same scan input buffering, on the partition of run 38
+     - setup +23.8 ps at SS in func and +755.3 ps in shift, hold -0.7 ps at FF in both modes at the same endpoint, the only one under 0
+     - 38, 43
+     - the same path as the top's hold
    * - port budgets
-     - earliest lane input -15.7 ps against -12 ps, earliest fabric output -41.3 ps against -40 ps
-     - 33, 34
+     - earliest lane input -13.3 ps against -12 ps (-15.7 ps in runs 33 and 34)
+     - 38, 43
      - nothing aimed at it. The budgets were reset once and are not moved again
-   * - top static IR drop
-     - `VDD` not computed (a feed point lies on no `VDD` wire). `VSS` 1.379% against 2.5%
-     - 34
-     - SRAM pair straps drawn, feed points written again on straps of 1 um and wider
-   * - M6 drop between the top's stacks
-     - 0.602% on the global-route grid, not yet measured on a routed top
-     - before 34
-     - nothing aimed at it
-   * - top slew
-     - 175 pins over 320 ps at SS, worst 484.9 ps, on long two-pin spine nets
-     - 34
-     - wires split at 100 um, slew and capacitance repaired with 20% of margin
-   * - port buffer
-     - `scan_out[16]` meets its last flop with no buffer between
-     - 34
-     - `scan_out[16]` has its port buffer
-   * - top DRC
-     - 960 M7 shapes wider than 640 nm (likely the via-stack landings), 2 M4 spacing and 1 V4 spacing markers
-     - 34
-     - stacks four cuts wide, and the partition's edge ring taken from its stream
-   * - top LVS
-     - 2 shorts, `VDD` to a lane port buffer's input net and `VSS` to `partition_block[1051]`
-     - 34
-     - the partition's edge ring with its rails and cuts, and its pins drawn in full
-   * - partition abstract
-     - the top was built on partition views written before the partition's ECO, which differ in implant shapes only
-     - 34
-     - the top is built on the final views of run 38
 
-The latency (11 cycles, equal on all lanes) and throughput (0.346955 blocks per cycle per lane) targets are met in the testbench (runs 34 and 39). Setup at SS is +80.6 ps at the top (run 34). SRAM-based timing figures rest on the macro's typical-only model, derated by 10%, and are estimates.
+The other items that run 34 left open pass in the sign-off run on run 43. The hold misses at the scan inputs `u_fabric_bus.g_row[0].g_lane[7].tap_block[1]/SI` (-6.8 ps) and `g_row[2].g_lane[5].tap_block[13]/SI` (-2.7 ps) are gone, because scan inputs under 15 ps of hold at FF are buffered before routing. The electrical check passes, with the wires split at 100 um and slew and capacitance repaired with 20% of margin (run 34 had 175 pins over 320 ps at SS) and `scan_out[16]` given its port buffer. The drc check passes on the 236 of the die's 1,178 windows that the deck ran on, where run 34 had 960 M7 width markers on the via-stack landings and three M4 and V4 spacing markers. The lvs check passes, where run 34 had two shorts. The kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins, extracts no device and does not look inside the partitions. The macros check passes with the top built on the final views of run 38. The ir check passes on both rails against the top's 2.5%, with the SRAM pair straps drawn and the feed points on straps of 1 um and wider, where run 34 could not compute `VDD` because a feed point lay on no `VDD` wire. The worst drop is 1.29% on `VDD` and 1.53% on `VSS` (run 45), and `make m6-segments` on run 43 gives 2.385% in all with the M6 segments and both levels' own drops, within 3%.
+
+The latency (11 cycles, equal on all lanes) and throughput (0.346955 blocks per cycle per lane) targets are met in the testbench (runs 34 and 39), and the bench check passes in the sign-off run on run 43. Setup at SS is +41.4 ps at the top in the flow's final extraction of run 43 (+80.6 ps in sign-off on run 34), and the slack check passes every setup item on run 43. SRAM-based timing figures rest on the macro's typical-only model, derated by 10%, and are estimates.
