@@ -51,17 +51,13 @@ $(HANDOFF_DIR)/inputs.stamp: handoff-force
 	@bash flow/handoff/collect.sh $@ $(HANDOFF_PART_FILES) $(HANDOFF_TOP_FILES)
 
 # TOP TIMING MODELS AND ABSTRACT
-# write_timing_model would count a driving cell into every arc, so the model's SDC drops set_driving_cell. Each
-# corner has a session of its own, so that no model takes another corner's delays.
-$(HANDOFF_WORK)/kearsarge_ccb_view.sdc: $(HANDOFF_DIR)/inputs.stamp
-	sed -E '/^\s*set_driving_cell /d' $(HANDOFF_TOP)/kearsarge_ccb_func.sdc > $@
-	cp $(HANDOFF_TOP)/kearsarge_ccb_derates.sdc $(HANDOFF_TOP)/kearsarge_ccb_crossings.sdc $(HANDOFF_WORK)/
-	! grep -n set_driving_cell $@ $(HANDOFF_WORK)/kearsarge_ccb_derates.sdc $(HANDOFF_WORK)/kearsarge_ccb_crossings.sdc
-
-$(HANDOFF_TOP)/kearsarge_ccb_%.lib: $(HANDOFF_DIR)/inputs.stamp $(HANDOFF_WORK)/kearsarge_ccb_view.sdc flow/handoff/top_views.tcl \
+# write_timing_model would count a driving cell into every arc, so the models read the SDC with ::timing_view
+# set, which leaves set_driving_cell out. Each corner has a session of its own, so that no model takes another
+# corner's delays.
+$(HANDOFF_TOP)/kearsarge_ccb_%.lib: $(HANDOFF_DIR)/inputs.stamp flow/handoff/top_views.tcl \
   flow/common/settings.tcl flow/top/corners.tcl
 	rm -f $@
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) VIEW_SDC=$(HANDOFF_WORK)/kearsarge_ccb_view.sdc VIEW_ABSTRACT=$(HANDOFF_WORK)/kearsarge_ccb_drawn.lef \
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) VIEW_SDC=$(HANDOFF_TOP)/kearsarge_ccb_func.sdc VIEW_ABSTRACT=$(HANDOFF_WORK)/kearsarge_ccb_drawn.lef \
 	  TOP_DB=$(HANDOFF_WORK)/kearsarge_ccb.odb \
 	  TOP_SPEF=$(HANDOFF_TOP)/kearsarge_ccb.spef PARTITION_LIB=$(HANDOFF_PART)/ccb_partition_$*.lib \
 	  $(HANDOFF_OPENROAD) flow/handoff/top_views.tcl > $(HANDOFF_WORK)/kearsarge_ccb_$*.log 2>&1 \

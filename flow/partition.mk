@@ -113,14 +113,18 @@ $(PART_VIEWS)/ccb_partition.lef: $(PART_BUILD)/6_final.gds part-force
 	  done; cp $(PART_VIEWS)/ccb_partition.lef $(PART_VIEWS)/ccb_partition_slow.lib \
 	  $(PART_VIEWS)/ccb_partition_typical.lib $(PART_VIEWS)/ccb_partition_fast.lib $(PART_BUILD)/ ))
 
-# The ECO reroute, tried on the routed partition as it stands: one leaf buffer moves to its sinks, and only its
-# nets are routed again. It writes nothing into the build, and starts no stage.
+# The ECO reroute, tried on the routed partition as it stands: one leaf buffer moves to its sinks (or, with
+# PART_TRIAL_HOLD_BUFFERS, that many hold endpoints get a delay buffer), and only the touched nets are routed
+# again. It writes nothing into the build, and starts no stage.
 PART_TRIAL_DIR ?= $(PART_BUILD)/eco_trial
 PART_TRIAL_CELL ?= clkbuf_3_3__f_g_lane\[1\].fabric_port_clk
+PART_TRIAL_HOLD_BUFFERS ?=
+PART_TRIAL_RELEASE_MARGIN ?= 0
 partition-eco-trial:
 	test -f $(PART_BUILD)/5_4_route.odb || { echo "no routed partition in $(PART_BUILD)"; exit 1; }
 	mkdir -p $(PART_TRIAL_DIR)
-	$(PART_ENV) TRIAL_DIR=$(PART_TRIAL_DIR) TRIAL_CELL='$(PART_TRIAL_CELL)' $(OPENROAD_RUN) flow/partition/eco_trial.tcl \
+	$(PART_ENV) TRIAL_DIR=$(PART_TRIAL_DIR) TRIAL_CELL='$(PART_TRIAL_CELL)' TRIAL_HOLD_BUFFERS=$(PART_TRIAL_HOLD_BUFFERS) \
+	  TRIAL_RELEASE_MARGIN=$(PART_TRIAL_RELEASE_MARGIN) $(OPENROAD_RUN) flow/partition/eco_trial.tcl \
 	  2>&1 | tee $(PART_TRIAL_DIR)/trial.log | grep "^trial:\|^ECO"
 
 partition-synth: $(PART_BUILD)/1_synth.v

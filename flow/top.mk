@@ -4,7 +4,7 @@
 
 TOP_DIR := $(BUILD)/kearsarge_ccb
 TOP_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 10
+TOP_ROUTE_THREADS ?= 12
 PARTITION_VIEWS ?= $(BUILD)/ccb_partition
 PARTITION_LEF ?= $(PARTITION_VIEWS)/ccb_partition.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/ccb_partition_slow.lib
@@ -110,7 +110,7 @@ $(TOP_DIR)/4_2_cts.odb: $(TOP_DIR)/cts.stamp
 
 # GLOBAL ROUTE
 # The shift session lists the endpoints that shift leaves short of hold, and the stage buffers them first.
-$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_2_cts.odb $(TOP_LATE) flow/common/eco.tcl flow/top/shift_hold.tcl \
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_2_cts.odb $(TOP_LATE) flow/common/hold_buffers.tcl flow/top/shift_hold.tcl \
   flow/top/global_route.tcl FORCE
 	$(top_stamp)
 
@@ -135,7 +135,7 @@ $(TOP_DIR)/extract.stamp: $(TOP_DIR)/5_2_route.odb $(TOP_COMMON) flow/top/extrac
 $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/extract.stamp
 	$(call top_run,5_2_extract,flow/top/extract.tcl)
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.spef $(TOP_DIR)/5_2_route.odb $(TOP_LATE) flow/common/eco.tcl flow/common/eco_vt.tcl \
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.spef $(TOP_DIR)/5_2_route.odb $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/common/eco_vt.tcl \
   flow/common/checks.tcl flow/top/shift_hold.tcl flow/top/eco.tcl FORCE
 	$(top_stamp)
 

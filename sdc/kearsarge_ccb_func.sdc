@@ -16,7 +16,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without the driving cell, because write_timing_model would count it into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # CORE_CLK PORTS

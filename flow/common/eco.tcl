@@ -152,13 +152,68 @@ proc release_for_reroute {held names} {
   return [list $held $released]
 }
 
+# NEIGHBOURS OF CHANGED CELLS
+# Routed signal nets outside skip with a wire shape on M1 or M2, or a cut whose lower layer is M1 or M2, that
+# overlaps a changed cell's box grown by margin (um): the wires that a new pin's access has to cross.
+proc nets_near_cells {insts margin skip} {
+  set block [ord::get_db_block]
+  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] \
+      [expr {[$box yMax] + $grow}]]
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set near {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set found 0
+    $paths begin $wire
+    while {!$found && [$paths getNextPath $path]} {
+      while {!$found && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {$found} {
+      dict set near [$net getName] $net
+    }
+  }
+  return $near
+}
+
 # REROUTE OF THE TOUCHED NETS
 # Only the nets that the ECO touched are routed again, on guides of the incremental global route, with every
 # other wire held as it was. Held wires are fixed to the router, so a new pin hemmed in by them can keep
 # violations that no iteration clears (5 after 40 minutes on the top). Releasing every net within 1 um of a
 # changed cell took 6,279 nets into the route there, so only the held nets that a pass's violations name are
 # released for the next pass.
-proc eco_reroute {changed congestion_report drc_report} {
+# A second pass has not yet worked at the top: a net released after the first stopped the router with DRT-0218,
+# both with its saved guides (run 40) and with new ones from a global route (run 44). With a release margin
+# (um), the held nets whose M1 or M2 wires or V1 or V2 cuts come that near a changed cell are released before
+# the first pass instead. Their pins have not moved, so they keep the guides of the stage's first global route.
+proc eco_reroute {changed congestion_report drc_report {release_margin 0}} {
   set touched {}
   dict for {name inst} $changed {
     foreach iterm [$inst getITerms] {
@@ -176,6 +231,14 @@ proc eco_reroute {changed congestion_report drc_report} {
   }
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $congestion_report
+  if {$release_margin > 0} {
+    set near [nets_near_cells [dict values $changed] $release_margin $touched]
+    dict for {name net} $near {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched $name $net
+    }
+    puts "ECO nets released near changed cells: [dict size $near] within $release_margin um"
+  }
 
   # A pass ends after 12 iterations. Held nets that its violations name are then released, a global route of
   # every net not held gives new guides, and the route runs again, at most twice. The held nets are special
@@ -210,28 +273,4 @@ proc eco_reroute {changed congestion_report drc_report} {
   release_wires $held
   puts "router violations: $violations"
   return $violations
-}
-
-# SHIFT HOLD BUFFERS
-# Each endpoint in a shift-hold list (pin and slack in ps) gets delay buffers in front of it, one for every 10 ps
-# it lacks up to the margin. A buffer adds 12 to 15 ps at the fast corner.
-proc insert_shift_hold_buffers {list_file margin prefix} {
-  set index 0
-  set handle [open $list_file]
-  while {[gets $handle line] >= 0} {
-    lassign $line pin slack
-    set count [expr {int(ceil(($margin - $slack) / 10.0))}]
-    if {$count > 8} {
-      error "$pin lacks [expr {$margin - $slack}] ps of shift hold, more than delay buffers should mend"
-    }
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      set net [get_nets -of_objects [get_pins $pin]]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $net] -load_pins [list $pin] \
-        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
-      incr index
-    }
-  }
-  close $handle
-  puts "shift hold buffers ($prefix): $index"
-  return $index
 }

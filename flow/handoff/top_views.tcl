@@ -14,6 +14,7 @@ read_spef $::env(TOP_SPEF)
 # TIMING MODEL
 # The model keeps the scan arcs, because the chip level times shift through it as well.
 set ::clock_tree_built 1
+set ::timing_view 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 free_test_controls

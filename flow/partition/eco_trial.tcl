@@ -15,28 +15,53 @@ apply_dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 # TRIAL EDIT
-# The leaf buffer named in TRIAL_CELL moves to the centre of its sinks, as a clock ECO would move it, and the
-# stage's reroute runs on the routed partition. Nothing is written back to the build.
+# With TRIAL_HOLD_BUFFERS set to a count, that many of the worst hold endpoints at FF each get a delay buffer in
+# front of their pin, as the top's ECO gives them; otherwise the leaf buffer named in TRIAL_CELL moves to the
+# centre of its sinks, as a clock ECO would move it. TRIAL_RELEASE_MARGIN (um, default 0) is the reroute's
+# release margin. The stage's reroute then runs on the routed partition, and nothing is written back to the
+# build.
 set block [ord::get_db_block]
+set release_margin 0
+if {[info exists ::env(TRIAL_RELEASE_MARGIN)] && $::env(TRIAL_RELEASE_MARGIN) ne ""} {
+  set release_margin $::env(TRIAL_RELEASE_MARGIN)
+}
 global_route -start_incremental
-set before [eco_snapshot]
-set buffer [$block findInst $::env(TRIAL_CELL)]
-if {$buffer eq "NULL"} {
-  error "trial: no cell $::env(TRIAL_CELL)"
+if {[info exists ::env(TRIAL_HOLD_BUFFERS)] && $::env(TRIAL_HOLD_BUFFERS) ne ""} {
+  source $::env(ROOT)/flow/common/hold_buffers.tcl
+  estimate_parasitics -global_routing
+  set before [eco_snapshot]
+  set handle [open $trial_dir/hold_endpoints.txt w]
+  set listed 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -corner fast] {
+    set endpoint [get_property $path endpoint]
+    if {[catch {get_pins [get_full_name $endpoint]}]} continue
+    puts $handle [format "%s %.1f" [get_full_name $endpoint] 1.0]
+    if {[incr listed] >= $::env(TRIAL_HOLD_BUFFERS)} break
+  }
+  close $handle
+  insert_shift_hold_buffers $trial_dir/hold_endpoints.txt 2.0 trial_hold
+  global_connect
+  set changed [eco_legalize $before {}]
+} else {
+  set before [eco_snapshot]
+  set buffer [$block findInst $::env(TRIAL_CELL)]
+  if {$buffer eq "NULL"} {
+    error "trial: no cell $::env(TRIAL_CELL)"
+  }
+  set net [[$buffer findITerm Y] getNet]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  $buffer setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  set changed [eco_legalize $before [dict create [$buffer getName] $buffer]]
 }
-set net [[$buffer findITerm Y] getNet]
-set sum_x 0
-set sum_y 0
-set sinks 0
-foreach iterm [$net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  lassign [$iterm getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
-  incr sinks
-}
-$buffer setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-set changed [eco_legalize $before [dict create [$buffer getName] $buffer]]
 
 # WIRES BEFORE AND AFTER
 proc wire_figures {} {
@@ -62,7 +87,7 @@ proc wire_figures {} {
 set before_wires [wire_figures]
 puts "trial: [dict size $before_wires] routed nets before the reroute"
 set start [clock seconds]
-set violations [eco_reroute $changed $trial_dir/congestion.rpt $trial_dir/drc.rpt]
+set violations [eco_reroute $changed $trial_dir/congestion.rpt $trial_dir/drc.rpt $release_margin]
 set after_wires [wire_figures]
 set moved {}
 dict for {name figures} $before_wires {

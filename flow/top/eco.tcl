@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/common/checks.tcl
 source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/common/hold_buffers.tcl
 source $::env(ROOT)/flow/common/eco_vt.tcl
 source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
@@ -95,7 +96,9 @@ if {$mode eq "vt"} {
 
   # With nothing changed, the routed database is passed on as it stands.
   if {[dict size $changed] > 0} {
-    eco_reroute $changed $report_dir/5_3_eco_congestion.rpt $report_dir/5_3_eco_drc.rpt
+    # The first pass on run 34's top kept 5 M2 shorts between new buffers' pins and held wires (runs 40 and 44),
+    # so the held wires within 0.5 um of a changed cell are released into the first pass.
+    eco_reroute $changed $report_dir/5_3_eco_congestion.rpt $report_dir/5_3_eco_drc.rpt 0.5
     check_supply_pins
   }
 }

@@ -2,7 +2,7 @@ source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
 source $::env(ROOT)/flow/top/reports.tcl
-source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/common/hold_buffers.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
