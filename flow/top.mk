@@ -136,7 +136,7 @@ $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/extract.stamp
 	$(call top_run,5_2_extract,flow/top/extract.tcl)
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.spef $(TOP_DIR)/5_2_route.odb $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/common/eco_vt.tcl \
-  flow/common/checks.tcl flow/top/shift_hold.tcl flow/top/eco.tcl FORCE
+  flow/common/checks.tcl flow/top/shift_hold.tcl flow/top/early_inputs.tcl signoff/ccb_partition.budgets.toml flow/top/eco.tcl FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp

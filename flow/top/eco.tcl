@@ -3,6 +3,7 @@ source $::env(ROOT)/flow/common/checks.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/common/hold_buffers.tcl
 source $::env(ROOT)/flow/common/eco_vt.tcl
+source $::env(ROOT)/flow/top/early_inputs.tcl
 source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
 source $::env(ROOT)/flow/top/reports.tcl
@@ -32,11 +33,13 @@ proc repair_setup {margin} {
 # Swapped registers keep their footprint and wires, so the snapshot is taken after the swap; only what the repair
 # and the hold buffers change is legalized and routed again, with every other wire held (eco_reroute).
 # TOP_ECO_MODE chooses what follows the swaps:
-#   vt (default)    no new cell and no new wire: the endpoints still short of hold are listed instead;
+#   vt (default)    no new cell and no new wire: the endpoints still short of hold, and the partition inputs
+#                   short of their budget's earliest arrival, are listed instead;
 #   hold            no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
-#                   margin) and at the shift endpoints under 5 ps;
+#                   margin), at the shift endpoints under 5 ps and at the partition inputs within 5 ps of their
+#                   earliest arrival;
 #   full            repair of slew, setup and hold on the whole top, then delay buffers at the shift endpoints
-#                   under 5 ps of hold.
+#                   and partition inputs as in hold.
 # On run 34's routed top, full repair changed 259 cells and its held-wire route kept 5 shorts on M2 between new
 # and held wires after 20 iterations (run 40), so the default stays with the swaps, and the flow before routing
 # carries the margins that should leave nothing to repair.
@@ -75,6 +78,11 @@ foreach {file list} [list 5_3_func_hold.txt $worst 5_3_eco_ports.txt $ports] {
   close $handle
 }
 
+# EARLY PARTITION INPUTS
+# Partition inputs that come too early for their budget get delay buffers as well (flow/top/early_inputs.tcl).
+set budget_margin 5.0
+early_input_list $report_dir/5_3_early_inputs.txt $budget_margin
+
 if {$mode eq "vt"} {
   file copy -force $report_dir/5_3_func_hold.txt $report_dir/5_3_eco_left.txt
   file copy -force $report_dir/5_3_shift_hold.txt $report_dir/5_3_eco_left_shift.txt
@@ -91,6 +99,7 @@ if {$mode eq "vt"} {
   # SHIFT HOLD
   # The endpoints that the shift session found under 5 ps of hold get delay buffers in front of them.
   insert_shift_hold_buffers $report_dir/5_3_shift_hold.txt 5.0 eco_shift_hold
+  insert_shift_hold_buffers $report_dir/5_3_early_inputs.txt $budget_margin eco_early_input
   global_connect
   set changed [eco_legalize $before {}]
 

@@ -1,0 +1,73 @@
+# EARLY PARTITION INPUTS
+# Each partition input group has an earliest arrival in its budget (input_ns in the partition's budget file),
+# counted from the mean clock arrival at the partition's registers: the clock pin's arrival at FF plus the
+# insertion delay of the partition's fast Liberty. An input pin that comes earlier than its group's minimum plus
+# the margin is listed, pin and its lead over the minimum in ps, and gets delay buffers in front of it like a
+# hold endpoint. The lane_* inputs came 13.3 ps before the mean against a minimum of 12 in the flat timing run
+# of run 43.
+proc early_input_list {file margin} {
+  set groups {}
+  set handle [open $::env(ROOT)/signoff/ccb_partition.budgets.toml]
+  set record {}
+  foreach line [concat [split [read $handle] "\n"] {{[[timing.port]]}}] {
+    if {[string trim $line] eq {[[timing.port]]}} {
+      if {[dict exists $record name] && [dict exists $record input] && "func" in [dict get $record modes]} {
+        lappend groups [list [dict get $record name] [expr {[lindex [dict get $record input] 0] * 1000.0}]]
+      }
+      set record {modes {}}
+    } elseif {[regexp {^\s*name\s*=\s*"([^"]+)"} $line -> name]} {
+      dict set record name $name
+    } elseif {[regexp {^\s*modes\s*=\s*\[(.*)\]} $line -> modes]} {
+      dict set record modes [string map {\" "" , " "} $modes]
+    } elseif {[regexp {^\s*input_ns\s*=\s*\[\s*([-0-9.eE]+)\s*,\s*([-0-9.eE]+)\s*\]} $line -> low high]} {
+      dict set record input [list $low $high]
+    }
+  }
+  close $handle
+  if {![llength $groups]} {
+    error "early inputs: no func input group in the partition's budget file"
+  }
+
+  set out [open $file w]
+  set listed 0
+  set worst ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set vertex [lindex [[get_pins $name/core_clk] vertices] 0]
+    set mean [expr {[dict get [::clock_arrival::at_vertex $vertex rise] core_clk fast] * 1e12 + [partition_insertion_delay fast]}]
+    foreach pin [get_pins $name/*] {
+      set port [get_property $pin lib_pin_name]
+      if {[get_property $pin direction] ne "input" || $port in {core_clk scan_en test_mode}} continue
+      set minimum ""
+      foreach group $groups {
+        if {[string match [lindex $group 0] $port]} {
+          set minimum [lindex $group 1]
+          break
+        }
+      }
+      if {$minimum eq ""} continue
+      set arrival ""
+      foreach edge {rise fall} {
+        set time [get_property $pin arrival_min_$edge]
+        if {![string is double -strict $time] || abs($time) > 1e6} continue
+        if {$arrival eq "" || $time < $arrival} {
+          set arrival $time
+        }
+      }
+      if {$arrival eq ""} continue
+      set lead [expr {$arrival - $mean - $minimum}]
+      if {$worst eq "" || $lead < [lindex $worst 0]} {
+        set worst [list $lead [get_full_name $pin]]
+      }
+      if {$lead < $margin} {
+        puts $out [format "%s %.1f" [get_full_name $pin] $lead]
+        incr listed
+      }
+    }
+  }
+  close $out
+  puts [format "early inputs: %d partition pins within %.1f ps of their group's earliest arrival; worst %.1f ps at %s" \
+    $listed $margin {*}$worst]
+  return $listed
+}
