@@ -38,3 +38,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 43,kearsarge_ccb,629527f,final,41.4,0.0,-0.7,0,0,4136,"rebuilt from the tree stage on run 41's scan database: trunk at double spacing, stages 30 um apart, a side buffer per row (partitions +19.5 ps against the spine at SS, +22.3 at FF); global route setup +33.8, hold +2.3, no overflow; detailed route 0 violations after 23 passes (3 h 25 min at 12 threads); Vt-swap ECO took hold from -8.6 to -0.7 ps at one north station endpoint"
 44,kearsarge_ccb,629527f,ECO trial,,,,,5,,"TOP_ECO_MODE=full on run 34's routed top: 259 cells, 439 nets rerouted; first pass 5 M2 shorts against held wires; second pass stopped with DRT-0218 on a released net (guides from a new global route not reaching its pin), also when every routed net was held; not kept"
 45,kearsarge_ccb,629527f,sign-off,13.9,0.0,-0.7,0,0,4136,"whole signoff run on run 43 with --record: SIGNOFF FAIL, 29 pass, only slack fails (hold -0.744 ps at FF, func and shift, one endpoint at the north station); lvs, drc, ir (VDD 1.29%, VSS 1.53%), electrical and macros pass; pending read before the hold rows were added"
+46,ccb_partition,c38a27d,final,21.1,0.0,4.7,0,0,3670,"make partition from an empty build folder on a replaced machine, eight threads: 51 min in all (detailed route 41 min, 17 passes, 0 violations); every figure as run 38"
+48,ccb_partition,c38a27d,sign-off,16.7,0.0,4.7,0,0,3670,"whole signoff run on run 46 with --record at -j 3: SIGNOFF PASS, 28 pass, 29 min; figures equal run 39's (clock slew 53.8 ps, IR 0.248%, power 41.05 mW)"

@@ -27,8 +27,12 @@ if {[info exists ::env(TRIAL_RELEASE_MARGIN)] && $::env(TRIAL_RELEASE_MARGIN) ne
 }
 global_route -start_incremental
 if {[info exists ::env(TRIAL_HOLD_BUFFERS)] && $::env(TRIAL_HOLD_BUFFERS) ne ""} {
+  # The endpoints are read on the extracted route, as the top's ECO reads them: after estimate_parasitics
+  # -global_routing, insert_buffer stopped with a crash in the detailed placer (Opendp::pointOffMacro).
   source $::env(ROOT)/flow/common/hold_buffers.tcl
-  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_4_route.spef
+  }
   set before [eco_snapshot]
   set handle [open $trial_dir/hold_endpoints.txt w]
   set listed 0

@@ -33,17 +33,17 @@ proc repair_setup {margin} {
 # Swapped registers keep their footprint and wires, so the snapshot is taken after the swap; only what the repair
 # and the hold buffers change is legalized and routed again, with every other wire held (eco_reroute).
 # TOP_ECO_MODE chooses what follows the swaps:
-#   vt (default)    no new cell and no new wire: the endpoints still short of hold, and the partition inputs
-#                   short of their budget's earliest arrival, are listed instead;
-#   hold            no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
-#                   margin), at the shift endpoints under 5 ps and at the partition inputs within 5 ps of their
-#                   earliest arrival;
+#   vt              no new cell and no new wire: the endpoints still short of hold are listed instead;
+#   hold (default)  no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
+#                   margin) and at the shift endpoints under 5 ps;
 #   full            repair of slew, setup and hold on the whole top, then delay buffers at the shift endpoints
-#                   and partition inputs as in hold.
+#                   under 5 ps of hold.
+# In every mode the early partition inputs below take Vt swaps only.
 # On run 34's routed top, full repair changed 259 cells and its held-wire route kept 5 shorts on M2 between new
-# and held wires after 20 iterations (run 40), so the default stays with the swaps, and the flow before routing
-# carries the margins that should leave nothing to repair.
-set mode vt
+# and held wires after 20 iterations (run 40), and its second pass stopped with DRT-0218 (run 44). The reroute now
+# releases the held wires within 0.5 um of each changed cell into its first pass, which on the routed partition
+# routed 10 delay buffers with 250 nets and no violation (run 49), so the default is hold.
+set mode hold
 if {[info exists ::env(TOP_ECO_MODE)]} {
   set mode $::env(TOP_ECO_MODE)
 }
@@ -52,6 +52,13 @@ if {$mode ni {full hold vt}} {
 }
 puts "ECO mode: $mode"
 eco_hold_vt_swap 2.0 50.0
+
+# EARLY PARTITION INPUTS
+# Partition inputs that come within 3 ps of their budget's earliest arrival have their drivers swapped to RVT
+# (flow/top/early_inputs.tcl), with no new wire. Those still before it are listed in 5_3_early_inputs.txt.
+early_input_list $report_dir/5_3_early_inputs_before.txt 3.0
+early_input_vt_swap $report_dir/5_3_early_inputs_before.txt
+early_input_list $report_dir/5_3_early_inputs.txt 0.0
 
 # The func hold endpoints under the margin, one line each: pin and slack in ps. An output port cannot take a buffer
 # in front of its pin, so one under the margin is listed in 5_3_eco_ports.txt and left to sign-off.
@@ -78,11 +85,6 @@ foreach {file list} [list 5_3_func_hold.txt $worst 5_3_eco_ports.txt $ports] {
   close $handle
 }
 
-# EARLY PARTITION INPUTS
-# Partition inputs that come too early for their budget get delay buffers as well (flow/top/early_inputs.tcl).
-set budget_margin 5.0
-early_input_list $report_dir/5_3_early_inputs.txt $budget_margin
-
 if {$mode eq "vt"} {
   file copy -force $report_dir/5_3_func_hold.txt $report_dir/5_3_eco_left.txt
   file copy -force $report_dir/5_3_shift_hold.txt $report_dir/5_3_eco_left_shift.txt
@@ -99,7 +101,6 @@ if {$mode eq "vt"} {
   # SHIFT HOLD
   # The endpoints that the shift session found under 5 ps of hold get delay buffers in front of them.
   insert_shift_hold_buffers $report_dir/5_3_shift_hold.txt 5.0 eco_shift_hold
-  insert_shift_hold_buffers $report_dir/5_3_early_inputs.txt $budget_margin eco_early_input
   global_connect
   set changed [eco_legalize $before {}]
 
