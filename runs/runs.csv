@@ -40,3 +40,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 45,kearsarge_ccb,629527f,sign-off,13.9,0.0,-0.7,0,0,4136,"whole signoff run on run 43 with --record: SIGNOFF FAIL, 29 pass, only slack fails (hold -0.744 ps at FF, func and shift, one endpoint at the north station); lvs, drc, ir (VDD 1.29%, VSS 1.53%), electrical and macros pass; pending read before the hold rows were added"
 46,ccb_partition,c38a27d,final,21.1,0.0,4.7,0,0,3670,"make partition from an empty build folder on a replaced machine, eight threads: 51 min in all (detailed route 41 min, 17 passes, 0 violations); every figure as run 38"
 48,ccb_partition,c38a27d,sign-off,16.7,0.0,4.7,0,0,3670,"whole signoff run on run 46 with --record at -j 3: SIGNOFF PASS, 28 pass, 29 min; figures equal run 39's (clock slew 53.8 ps, IR 0.248%, power 41.05 mW)"
+49,ccb_partition,944f2a6,ECO trial,,,,,0,,"10 delay buffers on run 46's routed partition: with every untouched wire held, 1 M2 short left after pass 1 and DRT-0218 in pass 2 (as runs 40 and 44 at the top); with held wires within 0.5 um of a changed cell released into pass 1 (230 nets), 0 violations in 740 s; not kept"
