@@ -31,3 +31,9 @@ first pass leaves violations.
 An earlier start of the trial stopped with a crash in the detailed placer (`Opendp::pointOffMacro` under
 `insert_buffer`) when the session had run `estimate_parasitics -global_routing` before the first insertion; with
 the extracted SPEF read instead, as the top's ECO reads it, the insertion ran.
+
+A third variant kept the first global route's guides on the held nets, so that a net released after the first
+pass could be routed on them with no new global route. The router then read the guides of every held (special)
+net, found no wire of theirs to join, and stopped at once with DRT-0218 on many nets (`_08962_`,
+`fabric_block[128]` and more), before its first iteration. The held nets' guides are therefore cleared, as
+before, and the variant was not kept.
