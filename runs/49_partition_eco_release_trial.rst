@@ -37,3 +37,12 @@ pass could be routed on them with no new global route. The router then read the 
 net, found no wire of theirs to join, and stopped at once with DRT-0218 on many nets (`_08962_`,
 `fabric_block[128]` and more), before its first iteration. The held nets' guides are therefore cleared, as
 before, and the variant was not kept.
+
+A fourth variant took each held net's guides off and kept them with every flag (layer, via layer, box,
+congestion, jumper, tie to a pin), and gave a net released after the first pass its own guides back, with no
+new global route. The margin-0 case then stopped in its second pass exactly as with a new global route: pins
+`_33642_/C` and the ICG's `ENA` of `g_lane[3].rx_valid_port` not covered by its guides (DRT-0215), then
+DRT-0218. The guides are the same that served the first route, so the likely cause is the pins' access after the
+first pass: the new buffer's wire, routed in that pass, takes the access that the pins had inside their guides,
+and the router places their access points outside them. That was not examined further, and the variant was not
+kept; the second pass stays as it was, and the release margin keeps the first pass clean where tried.
