@@ -3,8 +3,7 @@
 The top's stream reads the kit's GDS and the partition's GDS into one layout, and reading a file merges its cells
 into cells of the same name. The partition's stream brings the kit cells that it uses, so every one of those
 held each shape twice in the top's stream (86 of the 91 cells under the partition in the hand-off check of
-run 34). With the partition's cells taken out of the kit's files
-here, each cell comes from one file only. The output is a run-time file in the build folder.
+run 34). With the partition's cells taken out of the kit's files here, each cell comes from one file only. The output is a run-time file in the build folder.
 
 Usage: python spine_cells.py OUTPUT PARTITION_GDS KIT_GDS...
 """
