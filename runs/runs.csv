@@ -41,3 +41,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 46,ccb_partition,c38a27d,final,21.1,0.0,4.7,0,0,3670,"make partition from an empty build folder on a replaced machine, eight threads: 51 min in all (detailed route 41 min, 17 passes, 0 violations); every figure as run 38"
 48,ccb_partition,c38a27d,sign-off,16.7,0.0,4.7,0,0,3670,"whole signoff run on run 46 with --record at -j 3: SIGNOFF PASS, 28 pass, 29 min; figures equal run 39's (clock slew 53.8 ps, IR 0.248%, power 41.05 mW)"
 49,ccb_partition,944f2a6,ECO trial,,,,,0,,"10 delay buffers on run 46's routed partition: with every untouched wire held, 1 M2 short left after pass 1 and DRT-0218 in pass 2 (as runs 40 and 44 at the top); with held wires within 0.5 um of a changed cell released into pass 1 (230 nets), 0 violations in 740 s; not kept"
+47,kearsarge_ccb,944f2a6,final,41.4,0.0,1.8,0,,4137,"make top from an empty build folder on run 46's views: every stage to detailed route repeats run 43 (route 1 h 50 min at twelve threads, 23 passes, 0 violations); ECO in hold mode: 48 Vt swaps, 982 port drivers of early partition inputs to RVT, 5 delay buffers at the north station, 10 nets rerouted with 121 released near the new cells, 0 violations in pass 1; flat timing setup +23.8, hold +1.8; every budget group within (lane_* early -11.4 against -12)"

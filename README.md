@@ -33,12 +33,12 @@ Figures come from the runs named in the table (`runs/runs.csv`), each of which n
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at SS, partition | 0 or better | +16.7 ps (worst over modes and corners) | sign-off, run 39 |
-| hold at FF, partition | 0 or better | +4.7 ps | sign-off, run 39 |
-| clock slew, partition | 60 ps at TT | 53.8 ps at worst | sign-off, run 39 |
-| slew, capacitance, DRC, LVS, routing, partition | Liberty and SDC limits, no class beyond a stock block's | pass | sign-off, run 39 |
-| static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, run 39 |
-| die area, partition | at most 7,540 um2 | 7,539.6 um2 | sign-off, run 39 |
+| setup at SS, partition | 0 or better | +16.7 ps (worst over modes and corners) | sign-off, runs 39 and 48 |
+| hold at FF, partition | 0 or better | +4.7 ps | sign-off, runs 39 and 48 |
+| clock slew, partition | 60 ps at TT | 53.8 ps at worst | sign-off, runs 39 and 48 |
+| slew, capacitance, DRC, LVS, routing, partition | Liberty and SDC limits, no class beyond a stock block's | pass | sign-off, runs 39 and 48 |
+| static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, runs 39 and 48 |
+| die area, partition | at most 7,540 um2 | 7,539.6 um2 | sign-off, runs 39 and 48 |
 | setup, top | 0 or better | +13.9 ps (worst over modes and corners) | sign-off, run 45 |
 | hold at FF, top | 0 or better | -0.7 ps at one endpoint of 13,861, func and shift (miss) | sign-off, run 45 |
 | slew, capacitance, top | Liberty and SDC limits | pass | sign-off, run 45 |
@@ -49,12 +49,12 @@ Figures come from the runs named in the table (`runs/runs.csv`), each of which n
 | port budgets | every group within | 8 of 9 groups within; `lane_*` inputs -13.3 ps against -12 at their earliest (miss) | `doc/budgets.rst`, runs 38 and 43 |
 | die area, top | at most 113,311 um2 | 113,311 um2 | outline of RTL freeze |
 | latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm`, runs 35 and 39 |
-| throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload`, run 39 |
-| partition size | about 24,500 cells, four SRAMs | 25,639 cells placed (20,854 at synthesis) | run 39 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95% (run 39); top 100% and 85% (runs 34 and 35; pass again in run 45) | sign-off |
-| coverage | 90% of lines and branches | top 99.1% and 97.8% (run 35; pass again in run 45); partition 99.6% and 98.1% (run 39) | sign-off |
-| SLVT share | at most 35% of cells | 0% at the partition (run 38's build); 0% at the top (run 43) | `make slvt-share-partition`, `make slvt-share-top` |
-| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition (run 38's build); 17 chains, 41,977 flops pass at the top (run 43) | `make scan-shift-partition`, `make scan-shift-top` |
+| throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload`, runs 39 and 48 |
+| partition size | about 24,500 cells, four SRAMs | 25,639 cells placed (20,854 at synthesis) | runs 39 and 48 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95% (runs 39 and 48); top 100% and 85% (runs 34 and 35; pass again in run 45) | sign-off |
+| coverage | 90% of lines and branches | top 99.1% and 97.8% (run 35; pass again in run 45); partition 99.6% and 98.1% (runs 39 and 48) | sign-off |
+| SLVT share | at most 35% of cells | 0% at the partition (runs 38 and 46); 0% at the top (run 43) | `make slvt-share-partition`, `make slvt-share-top` |
+| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition (runs 38 and 46); 17 chains, 41,977 flops pass at the top (run 43) | `make scan-shift-partition`, `make scan-shift-top` |
 
 SRAM-based figures rest on the macro's typical-only model and are estimates.
 
@@ -65,7 +65,6 @@ Known weaknesses, beyond the pending rows:
 - The top's detailed route takes 3 h 25 min at twelve threads (run 43, 23 passes), against 2 h 6 min at eight for run 34; most markers from pass 8 to 16 lay in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`. The same place holds the last hold miss.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 extracted on one net of run 34) although the layer resistance and capacitance agree with extraction within a few percent (run 37). The cause was not found; the flow splits wires at 100 um instead.
 - The top's stream holds every shape twice in 85 standard cells under the partition (the kit's GDS is merged again into cells the partition's GDS already brings), as the hand-off check reports. Sign-off's DRC and LVS pass on it (run 45), but it has not been looked at further.
-- The top SDC has no switch to drop `set_driving_cell` for timing views, so `make handoff` removes it with `sed`. The hand-off views have not been built from run 43.
 - `reg_addr_port[4]` stuck at 0 survives at the partition: the top bench never drives that bit of the partition's register address. The hyperframe wrap mutant at the top is caught only by `+test=radio_frame` (about 4 minutes), which is started by hand.
 
 ![Partition after routing (run 38): the four SRAMs in facing pairs at the north and south edges, lane pins on the west edge, fabric and bus pins on the east edge](doc/pictures/ccb_partition_routed.png)
