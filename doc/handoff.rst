@@ -53,7 +53,7 @@ Timing models
 
 Each model is written by `write_timing_model` in an OpenROAD session with one corner loaded, so that no model takes another corner's delays. The constraints are those of the func mode with scan enable and test mode left free, so that the model keeps the scan arcs for chip-level shift timing. Clocks are propagated, so every clock-to-output and setup figure includes the level's own clock insertion delay.
 
-The constraints carry no `set_driving_cell`, because `write_timing_model` would count the driving cell into every arc. The partition's SDC leaves it out when `::timing_view` is set. The top's SDC has no such switch, so the target writes a copy without that line for the model sessions and checks that none remains.
+The constraints carry no `set_driving_cell`, because `write_timing_model` would count the driving cell into every arc. Both levels' SDC leave it out when `::timing_view` is set, and the view sessions set it before they read the SDC.
 
 Note that the SRAM (`fakeregfile_128x64`) has a typical view only, which every corner uses with a 10% derate. Any figure of the models on a path that starts or ends at an SRAM rests on that view and is an estimate.
 
@@ -96,26 +96,26 @@ Every view is read once by the tool that uses it, and a check that can't read a 
 Results
 -------
 
-We ran `make handoff` and `make handoff-reject` on the partition of run 33 and the top of run 34, into an empty folder with two threads: both took 10 minutes 22 seconds together, about 2 minutes of it for each of the top's model sessions.
+`make handoff` and `make handoff-reject` ran on the partition of run 46 and the top of run 47, into an empty folder with two threads, beside the top's sign-off run: both took about 6 minutes together. Earlier, on the partition of run 33 and the top of run 34, they took 10 minutes 22 seconds.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - check
-     - result
+     - result (runs 46 and 47)
    * - partition abstract and models
-     - 87.264 x 86.400 um, 680 signal pins, 1,003 arc sets in each corner's model, 718 of 1,350 M6 tracks free (53.2%)
+     - 87.264 x 86.400 um, 680 signal pins, 1,003 arc sets in each corner's model, 734 of 1,350 M6 tracks free (54.4%)
    * - partition netlist
-     - 110,778 cells with taps and fillers, 4 SRAMs, 509 drivers without parasitics and none in part, func setup 19.8 ps and hold 30.2 ps at SS
+     - 110,904 cells with taps and fillers, 4 SRAMs, 491 drivers without parasitics and none in part, func setup 16.7 ps and hold 31.9 ps at SS
    * - partition GDS
-     - 91 cells, only `fakeregfile_128x64` empty
+     - 96 cells, only `fakeregfile_128x64` empty
    * - top abstract and models
      - 304.992 x 371.520 um, 4,593 signal pins, 6,855 arc sets in each corner's model
    * - top netlist
-     - 1,499,359 cells with taps and fillers, 8 partitions, 606 drivers without parasitics and none in part, func setup 80.2 ps and hold 12.0 ps at SS
+     - 1,491,060 cells with taps and fillers, 8 partitions, 616 drivers without parasitics and none in part, func setup 13.6 ps and hold 21.1 ps at SS
    * - top GDS
-     - 158 cells, only `fakeregfile_128x64` empty, the 91 cells under `ccb_partition` equal to the partition's GDS
+     - 157 cells, only `fakeregfile_128x64` empty, the 96 cells under `ccb_partition` equal to the partition's GDS
    * - truncated model
      - rejected: `[ERROR STA-0164] ... ccb_partition_typical.lib line 6225, syntax error`
 
@@ -124,5 +124,5 @@ The drivers without parasitics are those that the SPEF does not list at all. The
 What is not checked:
 
 - The GDS is read, not verified: DRC and LVS are sign-off's.
-- A shape can stand more than once in a cell of a stream. In the partition's stream 15 cells hold a shape twice: 14 kit cells as the kit draws them, and `ccb_partition` with 4 shapes on layer 50. In the top's stream 86 of the 91 cells under `ccb_partition` do, and the kit cells there hold every shape twice, most likely because the top's stream merges the kit's GDS again into cells that the partition's GDS already brings. The check compares shapes as sets, so it passes both streams and only reports the count.
+- A shape can stand more than once in a cell of a stream. In the partition's stream 16 cells hold a shape twice, kit cells as the kit draws them among them. The top's stream no longer reads the kit cells that the partition's stream brings from the kit's files as well (`flow/top/spine_cells.py`), so that the cells under `ccb_partition` that hold a shape more than once fell from 86 (run 34) to 25 (run 47); the nine beyond the partition's own 16 were not looked at, and are most likely via cells that both the top's DEF and the partition's stream define. The check compares shapes as sets, so it passes both streams and only reports the count.
 - Hold and slack at the fast corner are not read back from the netlist, because the flat timing run covers both corners.

@@ -61,6 +61,12 @@ proc eco_legalize {before moved} {
   return $changed
 }
 
+# With ::eco_hold_wires at 0, the untouched wires stay as they are, routed wires of their nets, for the router to
+# keep or move.
+if {![info exists ::eco_hold_wires]} {
+  set ::eco_hold_wires 1
+}
+
 # HELD WIRES
 # The detailed router routes every net it is given again, so a reroute after a small ECO moved wires far from it
 # and broke clean ones (412 violations on a partition). Each untouched routed net is therefore held for the
@@ -243,7 +249,12 @@ proc eco_reroute {changed congestion_report drc_report {release_margin 0}} {
   # A pass ends after 12 iterations. Held nets that its violations name are then released, a global route of
   # every net not held gives new guides, and the route runs again, at most twice. The held nets are special
   # then, so the global route leaves them out.
-  set held [hold_wires $touched]
+  if {$::eco_hold_wires} {
+    set held [hold_wires $touched]
+  } else {
+    set held {}
+    puts "ECO nets held: none, every other wire stays a routed wire of its net"
+  }
   for {set pass 1} {1} {incr pass} {
     clear_access_points
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1} message]

@@ -21,6 +21,9 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 # release margin. The stage's reroute then runs on the routed partition, and nothing is written back to the
 # build.
 set block [ord::get_db_block]
+if {[info exists ::env(TRIAL_HOLD_WIRES)] && $::env(TRIAL_HOLD_WIRES) ne ""} {
+  set ::eco_hold_wires $::env(TRIAL_HOLD_WIRES)
+}
 set release_margin 0
 if {[info exists ::env(TRIAL_RELEASE_MARGIN)] && $::env(TRIAL_RELEASE_MARGIN) ne ""} {
   set release_margin $::env(TRIAL_RELEASE_MARGIN)

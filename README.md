@@ -6,19 +6,25 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 ## Status
 
-**Not signed off.** The lane partition is signed off: its whole sign-off run on the rebuilt partition (run 39) gives SIGNOFF PASS, and SIGNOFF PASS under `--release` (run 42). The top, rebuilt on the partition's final views (run 43), is routed with no violation and its whole sign-off run (run 45) fails in one check only: hold at FF misses by 0.7 ps at one endpoint, in both modes. Every other check of the top passes, the LVS, DRC, static IR, slew and port buffer misses of run 34 among them. Release 1.0 is not cut.
+**Not signed off.** The lane partition is signed off: rebuilt from an empty build folder on a new machine (run 46), it repeats run 38 figure for figure, and its whole sign-off run gives SIGNOFF PASS (run 48, as runs 39 and 42). The top, rebuilt from an empty build folder as well (run 47), repeats run 43 up to detailed routing and now takes delay buffers after routing: its ECO closes hold (+1.8 ps at FF in the flow's final extraction, in sign-off and in the flat timing run), and the budget table has every group within. Its whole sign-off run (run 50) passes slack and 26 other checks, and fails `routing` and `drc` on spacing markers in one box of about 15 x 25 um at the north fabric station, where the ECO rerouted its nets beside held wires. Release 1.0 is not cut.
 
-Run 45's verdict is `SIGNOFF FAIL kearsarge_ccb (not signed off): 29 passed; failed: slack`. The run read `signoff/pending` when it started, before the two hold rows were written from the flow's final extraction; with the rows now in `signoff/pending`, the same results stand as open items, and no check of the top fails outside them.
+Run 50's verdict is `SIGNOFF FAIL kearsarge_ccb (not signed off): 28 passed; failed: routing, drc`. The `drc` markers (3 `M2.S.6`, 8 `M3.S.6`, 2 `M5.S.2`) stand in `signoff/pending`; the `routing` markers were read after the pending list was written and are not in it.
 
 The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um (7,539.6 um2, goal at most 7,540) and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records.
 
 What is open:
 
-- Hold at FF, -0.7 ps at `u_fabric_bus.g_station_north[19].station_block[48]/D`, launched by the row 0, lane 7 tap `tap_block[48]` (sign-off run 45, and the flat timing run). After routing, the taps into that station were 8.6 ps short; the ECO stage's Vt swaps (to RVT, the slowest flavour) mended all but this one. A delay buffer needs the top's buffer ECO, whose held-wire reroute still stops in its second pass (run 44), so the top's ECO keeps to Vt swaps.
-- Port budgets: `lane_*` inputs reach -13.3 ps at their earliest against a minimum of -12 (run 34: -15.7); every other group is within, `fabric_*` outputs now at -29.5 ps against -40 (`doc/budgets.rst`). The clock tree's balance stops short of its aim (the partitions' registers sit 19.5 ps after the spine's at SS and 22.3 ps at FF in its estimate), which costs the early lane figure; see the known weaknesses.
-- Release 1.0: it needs one `make signoff` from a clean checkout and `--release` at both levels, and neither has been run.
+- Top spacing at the north station. Sign-off's `routing` check finds 33 markers of the router's own rules (corner spacing on M2, M3 and M4, end-of-line keep-out on M4 and M5) and its `drc` check 13 of the deck's (`M2.S.6`, `M3.S.6` corner-to-corner, `M5.S.2`), all at x 193 to 208 um, y 340 to 366 um (run 50). Most lie between a net that the ECO rerouted and a held one; a few between two nets whose wires the ECO left as they were. The ECO's router reported none: it sees the held wires as special wiring, which it seems not to hold to those rules. Run 45, on run 43's top with Vt swaps only, passed both checks. Next: a reroute that holds the untouched wires as ordinary routed wires (tried on the partition, run 51), or a second round that reroutes the nets that the router's own check names.
+- Release 1.0: it needs one `make signoff` from a clean checkout and `--release` at both levels. On this machine a clean `make signoff` takes about 51 minutes for the partition, 2 h 20 min for the top to GDS, and 30 and 40 minutes for the two sign-off runs (runs 46 to 50).
 
-What changed since run 34, and what it closed:
+What this session's runs closed:
+
+- Top hold. The ECO's reroute now releases the held wires within 0.5 um of each new cell into its first pass, with the guides of the first global route. On the routed partition, ten delay buffers with every other wire held left one M2 short and then stopped in the second pass with DRT-0218, as the top had (runs 40 and 44); with the margin they routed clean in one pass (run 49). On the top, five delay buffers at the north station took hold from -0.7 ps to +1.8 ps, with 131 nets rerouted and no router violation (run 47), so the ECO runs in `hold` mode by default.
+- Port budgets. Partition inputs within 3 ps of their group's earliest arrival get their drivers (the lane inputs' port buffers) swapped to RVT, with no new wire: 982 drivers, and `lane_*` inputs now come at -11.4 ps at their earliest against -12 (run 43: -13.3). Every group is within (`doc/budgets.rst`).
+- Flat timing closed in both modes: setup +23.8 ps at SS, hold +1.8 ps at FF (runs 46 and 47).
+- The top's stream reads the kit cells that the partition uses from the partition's stream only, so the cells under `ccb_partition` that hold a shape twice fell from 86 to 25 (`make handoff`, run 47). The hand-off views of both levels are built from runs 46 and 47 and read back (`doc/handoff.rst`).
+
+What changed from run 34 to run 45, and what it closed:
 
 - Partition clock slew. A leaf of lane 1's gated fabric clock had its buffer across the lane's SRAM from nine of its ten registers. The clock tree script now gives every group of sinks across an SRAM its own copy of the leaf buffer (13 leaves in the rebuild, run 38). Sign-off reads 53.8 ps at TT against 60 (run 39).
 - ECO reroute. The ECO stage holds every untouched wire as fixed special wiring and routes only the nets it touched: 2 nets in about three minutes and 0 violations on the routed partition, with the other 25,876 wires unchanged (run 36), and the same in the partition's own ECO (run 38). At the top, a full repair on run 34 (259 cells) leaves 5 M2 shorts against held wires after the first pass, and the second pass stops with DRT-0218 (runs 40 and 44).
@@ -29,7 +35,7 @@ What changed since run 34, and what it closed:
 - Scan port budgets in `func` are in the locked limits now, and the SDC gives the core scan ports 376.4 ps (40% of the period).
 - Bench. Three partition mutants that survived run 33 are caught now (slip counter bit 14, entry 31's start flag, the aligner's restart); three survivors are argued equivalent in `doc/plan.rst` (Verification), `reg_addr_port[4]` cannot be reached from the top bench, and the hyperframe wrap is caught only by the long run `+test=radio_frame`, which sign-off does not run (run 35).
 
-Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it. Every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`), and the top's from runs 43 (commit `629527f`) and 45 (sign-off of run 43, configuration at the commit that adds this README).
+Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it. Every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`), repeated by runs 46 and 48 (commit `c38a27d`); the top's come from run 47 (commit `19b9dd9` to detailed route, `944f2a6` for the ECO, `9dbcdcc` for the stream) and its sign-off run 50 (configuration of commit `c89d0a0`), except where a row names run 43 or 45.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -39,33 +45,34 @@ Figures come from the runs named in the table (`runs/runs.csv`), each of which n
 | slew, capacitance, DRC, LVS, routing, partition | Liberty and SDC limits, no class beyond a stock block's | pass | sign-off, runs 39 and 48 |
 | static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, runs 39 and 48 |
 | die area, partition | at most 7,540 um2 | 7,539.6 um2 | sign-off, runs 39 and 48 |
-| setup, top | 0 or better | +13.9 ps (worst over modes and corners) | sign-off, run 45 |
-| hold at FF, top | 0 or better | -0.7 ps at one endpoint of 13,861, func and shift (miss) | sign-off, run 45 |
-| slew, capacitance, top | Liberty and SDC limits | pass | sign-off, run 45 |
-| DRC, LVS, top | no class beyond a stock block's | pass (router: 0 violations after 23 passes) | sign-off, run 45; route, run 43 |
-| static IR drop, top | 2.5% | 1.29% VDD, 1.53% VSS | sign-off, run 45 |
-| M6 drop between the top's stacks | within the 3% total with both levels | 0.602% worst M6 segment; 2.385% in all with both levels' own drops (within 3%) | `make m6-segments`, runs 43 and 45 |
-| flat timing, both levels | 0 or better | setup +23.8 ps at SS; hold -0.7 ps at FF in func and shift, the same endpoint as sign-off's (miss) | `make flat-timing`, runs 38 and 43 |
-| port budgets | every group within | 8 of 9 groups within; `lane_*` inputs -13.3 ps against -12 at their earliest (miss) | `doc/budgets.rst`, runs 38 and 43 |
+| setup, top | 0 or better | +13.6 ps (worst over modes and corners) | sign-off, run 50 |
+| hold at FF, top | 0 or better | +1.8 ps, func and shift (run 45: -0.7 ps) | sign-off, run 50 |
+| slew, capacitance, top | Liberty and SDC limits | pass | sign-off, run 50 |
+| DRC, LVS, routing, top | no class beyond a stock block's | LVS pass; DRC 13 markers in 3 rules, routing 33 markers in 7 rules, all in one box at the north station (miss; run 45 passed both) | sign-off, run 50 |
+| static IR drop, top | 2.5% | 1.29% VDD, 1.53% VSS | sign-off, run 50 |
+| M6 drop between the top's stacks | within the 3% total with both levels | 0.602% worst M6 segment; 2.385% in all with both levels' own drops (within 3%) | `make m6-segments`, runs 47, 48 and 50 |
+| flat timing, both levels | 0 or better | setup +23.8 ps at SS; hold +1.8 ps at FF in func and shift | `make flat-timing`, runs 46 and 47 |
+| port budgets | every group within | 9 of 9 groups within; `lane_*` inputs -11.4 ps against -12 at their earliest | `doc/budgets.rst`, runs 46 and 47 |
 | die area, top | at most 113,311 um2 | 113,311 um2 | outline of RTL freeze |
 | latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm`, runs 35 and 39 |
 | throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload`, runs 39 and 48 |
 | partition size | about 24,500 cells, four SRAMs | 25,639 cells placed (20,854 at synthesis) | runs 39 and 48 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95% (runs 39 and 48); top 100% and 85% (runs 34 and 35; pass again in run 45) | sign-off |
-| coverage | 90% of lines and branches | top 99.1% and 97.8% (run 35; pass again in run 45); partition 99.6% and 98.1% (runs 39 and 48) | sign-off |
-| SLVT share | at most 35% of cells | 0% at the partition (runs 38 and 46); 0% at the top (run 43) | `make slvt-share-partition`, `make slvt-share-top` |
-| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition (runs 38 and 46); 17 chains, 41,977 flops pass at the top (run 43) | `make scan-shift-partition`, `make scan-shift-top` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95% (runs 39 and 48); top 100% and 85% (runs 34, 35, 45 and 50) | sign-off |
+| coverage | 90% of lines and branches | top 99.1% and 97.8% (runs 35, 45 and 50); partition 99.6% and 98.1% (runs 39 and 48) | sign-off |
+| SLVT share | at most 35% of cells | 0% at the partition (runs 38 and 46); 0% at the top (runs 43 and 47) | `make slvt-share-partition`, `make slvt-share-top` |
+| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition (runs 38 and 46); 17 chains, 41,977 flops pass at the top (runs 43 and 47) | `make scan-shift-partition`, `make scan-shift-top` |
 
 SRAM-based figures rest on the macro's typical-only model and are estimates.
 
 Known weaknesses, beyond the pending rows:
 
-- The top's ECO modes `hold` and `full` end in the held-wire reroute, which keeps M2 shorts between new buffers and held wires after its first pass on run 34's routed top, and whose second pass stops with DRT-0218 on a released net (runs 40 and 44). Until that is solved the top cannot take a delay buffer after routing, which is what its last hold miss needs.
-- The clock tree's balance sizes its buffer chain from the first buffer's step (32.5 ps), though the later buffers each move less, so it stopped 19.5 ps short at SS where it aims at half a buffer (run 43).
-- The top's detailed route takes 3 h 25 min at twelve threads (run 43, 23 passes), against 2 h 6 min at eight for run 34; most markers from pass 8 to 16 lay in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`. The same place holds the last hold miss.
+- The ECO's held-wire reroute stops in a second pass with DRT-0218 whenever its first pass leaves a violation (run 49); the release margin keeps the first pass clean where it has been tried (the partition with ten buffers, the top with five), not in general. The router does not hold rerouted wires to its corner and end-of-line rules against held wires, which it sees as special wiring (run 50).
+- The clock tree's balance sizes its buffer chain from the first buffer's step (32.5 ps), though the later buffers each move less, so it stopped 19.5 ps short at SS where it aims at half a buffer (runs 43 and 47). The early lane budget is met by slower port drivers instead, with 0.6 ps to spare.
+- The top's detailed route takes 23 passes (1 h 50 min at twelve threads on a machine with little else to do, run 47; 3 h 25 min beside other runs, run 43); most markers from pass 8 to 16 lay in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`. The same place held the last hold miss and holds the spacing markers of run 50.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 extracted on one net of run 34) although the layer resistance and capacitance agree with extraction within a few percent (run 37). The cause was not found; the flow splits wires at 100 um instead.
-- The top's stream holds every shape twice in 85 standard cells under the partition (the kit's GDS is merged again into cells the partition's GDS already brings), as the hand-off check reports. Sign-off's DRC and LVS pass on it (run 45), but it has not been looked at further.
-- `reg_addr_port[4]` stuck at 0 survives at the partition: the top bench never drives that bit of the partition's register address. The hyperframe wrap mutant at the top is caught only by `+test=radio_frame` (about 4 minutes), which is started by hand.
+- In the top's stream 25 cells under the partition hold a shape more than once, against 16 in the partition's own stream (most likely via cells that the top's DEF and the partition's stream both define); not looked at further (`doc/handoff.rst`).
+- The top's sign-off mutants leave the three control survivors of run 34 (85% against 70%, run 50): the SRAM read enable stuck at 1 and the aligner's `sparse_count` term are argued equivalent in `doc/plan.rst` (Verification), and the hyperframe wrap constant is caught only by the long run `+test=radio_frame`.
+- `reg_addr_port[4]` stuck at 0 survives at the partition: the top bench never drives that bit of the partition's register address. `+test=radio_frame` (about 4 minutes) is started by hand, not by sign-off.
 
 ![Partition after routing (run 38): the four SRAMs in facing pairs at the north and south edges, lane pins on the west edge, fabric and bus pins on the east edge](doc/pictures/ccb_partition_routed.png)
 
