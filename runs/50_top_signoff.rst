@@ -37,4 +37,4 @@ route and Vt swaps only, passed both checks; whether its drawn windows and tiles
 The ECO's router reported no violation: it sees the held wires as special wiring, and it seems not to hold new
 wires to corner and end-of-line rules against such wiring.
 
-The `drc` rows went into `signoff/pending` after this run; the `routing` rows were not added.
+The `drc` and `routing` rows went into `signoff/pending` after this run.

@@ -8,7 +8,7 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 **Not signed off.** The lane partition is signed off: rebuilt from an empty build folder on a new machine (run 46), it repeats run 38 figure for figure, and its whole sign-off run gives SIGNOFF PASS (run 48, as runs 39 and 42). The top, rebuilt from an empty build folder as well (run 47), repeats run 43 up to detailed routing and now takes delay buffers after routing: its ECO closes hold (+1.8 ps at FF in the flow's final extraction, in sign-off and in the flat timing run), and the budget table has every group within. Its whole sign-off run (run 50) passes slack and 26 other checks, and fails `routing` and `drc` on spacing markers in one box of about 15 x 25 um at the north fabric station, where the ECO rerouted its nets beside held wires. Release 1.0 is not cut.
 
-Run 50's verdict is `SIGNOFF FAIL kearsarge_ccb (not signed off): 28 passed; failed: routing, drc`. The `drc` markers (3 `M2.S.6`, 8 `M3.S.6`, 2 `M5.S.2`) stand in `signoff/pending`; the `routing` markers were read after the pending list was written and are not in it.
+Run 50's verdict is `SIGNOFF FAIL kearsarge_ccb (not signed off): 28 passed; failed: routing, drc`. The `drc` markers (3 `M2.S.6`, 8 `M3.S.6`, 2 `M5.S.2`) and the `routing` markers stand in `signoff/pending`, written after the run; a run with that list has not been made.
 
 The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um (7,539.6 um2, goal at most 7,540) and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records.
 
