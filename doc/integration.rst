@@ -557,7 +557,7 @@ The top has not passed sign-off. The whole sign-off run on the top of run 47 (ru
    * - top spacing at the north station
      - `drc`: 3 `M2.S.6` and 8 `M3.S.6` corner-to-corner markers and 2 `M5.S.2`; `routing`: 33 markers of the router's corner spacing (M2 to M4) and end-of-line rules (M4, M5); all at x 193 to 208 um, y 340 to 366 um
      - 50
-     - the box where the ECO put its five delay buffers and rerouted 131 nets beside held wires, which the router sees as special wiring and does not hold new wires to those rules against; the same box held most of the detailed route's markers from pass 8 to 16. The ECO now leaves the nets within reach of the rerouted nets' guides as routed wires (run 52)
+     - the box where the ECO put its five delay buffers and rerouted 131 nets beside held wires, which the router sees as special wiring and does not hold new wires to those rules against; the same box held most of the detailed route's markers from pass 8 to 16. Leaving the nets near the rerouted ones as routed wires stopped the router with DRT-1231 (run 52); not solved
 
 The hold miss of run 45 (-0.7 ps at `u_fabric_bus.g_station_north[19].station_block[48]/D`) is closed by five delay buffers after routing (+1.8 ps in sign-off and in the flat timing run, runs 47 and 50), and the early `lane_*` budget (-13.3 ps against -12 in run 43) by RVT port drivers (-11.4 ps, run 47).
 

@@ -16,5 +16,5 @@ held-wire reroute at three threads (run 49), and the count fell slowly. The run 
 third iteration to free the cores for the top; it wrote nothing. At the top, 12 times the partition's nets,
 such a reroute would not end within the stage's time.
 
-The ECO stage therefore keeps the held wires and leaves as routed wires only the nets within reach of the
-rerouted nets' guides (run 52).
+The ECO stage therefore keeps the held wires. Leaving only the nets within reach of the rerouted nets' guides
+as routed wires was tried at the top next (run 52).

@@ -44,3 +44,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 47,kearsarge_ccb,944f2a6,final,41.4,0.0,1.8,0,,4137,"make top from an empty build folder on run 46's views: every stage to detailed route repeats run 43 (route 1 h 50 min at twelve threads, 23 passes, 0 violations); ECO in hold mode: 48 Vt swaps, 982 port drivers of early partition inputs to RVT, 5 delay buffers at the north station, 10 nets rerouted with 121 released near the new cells, 0 violations in pass 1; flat timing setup +23.8, hold +1.8; every budget group within (lane_* early -11.4 against -12)"
 50,kearsarge_ccb,c89d0a0,sign-off,13.6,0.0,1.8,0,13,4137,"whole signoff run on run 47 with --record: SIGNOFF FAIL, 28 pass, 37 min; slack passes (hold +1.8 ps at FF); drc fails on 13 markers (M2.S.6, M3.S.6, M5.S.2) and routing on 33 (corner spacing, end-of-line) in one box at the north station, where the ECO rerouted; lvs, ir (1.29%, 1.53%), electrical, macros pass"
 51,ccb_partition,aa248f5,ECO trial,,,,,,,"run 49's trial with no wire held (TRIAL_HOLD_WIRES=0), twelve threads: 279 then 238 violations, each iteration sweeping the whole partition in about three minutes; stopped by hand in the third iteration"
+52,kearsarge_ccb,269131d,ECO trial,,,,,,,"run 47's ECO again on a copy, with 3,110 nets within 0.2 um of the rerouted nets' guides left as routed wires: 807, then 333 violations (3.5 min an iteration), then DRT-1231 on an untouched scan enable pin; a first start stopped on five fabric outputs left routed (DRT-0206); not kept"

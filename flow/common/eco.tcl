@@ -73,7 +73,7 @@ if {![info exists ::eco_hold_wires]} {
 # reroute: its wire is detached, its global-route guides dropped, and its shapes stand in as special wiring,
 # which the router keeps as fixed shapes and does not route. Afterwards the special shapes go and the wire is
 # attached again as it was.
-proc hold_wires {touched} {
+proc hold_wires {touched {keep {}}} {
   set block [ord::get_db_block]
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
@@ -81,7 +81,7 @@ proc hold_wires {touched} {
   set held {}
   set shapes 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [dict exists $keep [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
@@ -209,6 +209,63 @@ proc nets_near_cells {insts margin skip} {
   return $near
 }
 
+# NETS IN THE REROUTE'S REACH
+# Routed signal nets outside skip with a wire shape or cut that overlaps a guide of one of the given nets, grown by
+# margin (um). The guides are binned on a 5 um grid, so that each shape is held only against the guides near it.
+# Nets on a port are left out: left routed, five fabric outputs stopped the router's connectivity check after its
+# first iteration ("1 pin not visited", run 52), so they stay held.
+proc nets_near_guides {nets margin skip} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round($margin * $dbu)}]
+  set bin [expr {5 * $dbu}]
+  set bins {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set x0 [expr {[$box xMin] - $grow}]
+      set y0 [expr {[$box yMin] - $grow}]
+      set x1 [expr {[$box xMax] + $grow}]
+      set y1 [expr {[$box yMax] + $grow}]
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          dict lappend bins $i,$j [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set near {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set found 0
+    $paths begin $wire
+    while {!$found && [$paths getNextPath $path]} {
+      while {!$found && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set key [expr {(([$shape xMin] + [$shape xMax]) / 2) / $bin}],[expr {(([$shape yMin] + [$shape yMax]) / 2) / $bin}]
+        if {![dict exists $bins $key]} continue
+        foreach box [dict get $bins $key] {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set found 1
+            break
+          }
+        }
+      }
+    }
+    if {$found} {
+      dict set near [$net getName] $net
+    }
+  }
+  return $near
+}
+
 # REROUTE OF THE TOUCHED NETS
 # Only the nets that the ECO touched are routed again, on guides of the incremental global route, with every
 # other wire held as it was. Held wires are fixed to the router, so a new pin hemmed in by them can keep
@@ -219,7 +276,10 @@ proc nets_near_cells {insts margin skip} {
 # both with its saved guides (run 40) and with new ones from a global route (run 44). With a release margin
 # (um), the held nets whose M1 or M2 wires or V1 or V2 cuts come that near a changed cell are released before
 # the first pass instead. Their pins have not moved, so they keep the guides of the stage's first global route.
-proc eco_reroute {changed congestion_report drc_report {release_margin 0}} {
+# With a reach margin (um), the nets whose wires lie within that margin of a rerouted net's guides are not held
+# but stay routed wires of their own nets, which the router holds to every rule: against held (special) wiring it
+# left corner-spacing and end-of-line markers that only sign-off found (run 50).
+proc eco_reroute {changed congestion_report drc_report {release_margin 0} {reach_margin 0}} {
   set touched {}
   dict for {name inst} $changed {
     foreach iterm [$inst getITerms] {
@@ -249,8 +309,13 @@ proc eco_reroute {changed congestion_report drc_report {release_margin 0}} {
   # A pass ends after 12 iterations. Held nets that its violations name are then released, a global route of
   # every net not held gives new guides, and the route runs again, at most twice. The held nets are special
   # then, so the global route leaves them out.
+  set keep {}
+  if {$reach_margin > 0} {
+    set keep [nets_near_guides [dict values $touched] $reach_margin $touched]
+    puts "ECO nets left routed within the reroute's reach: [dict size $keep] within $reach_margin um of its guides"
+  }
   if {$::eco_hold_wires} {
-    set held [hold_wires $touched]
+    set held [hold_wires $touched $keep]
   } else {
     set held {}
     puts "ECO nets held: none, every other wire stays a routed wire of its net"

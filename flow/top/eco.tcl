@@ -107,7 +107,9 @@ if {$mode eq "vt"} {
   # With nothing changed, the routed database is passed on as it stands.
   if {[dict size $changed] > 0} {
     # The first pass on run 34's top kept 5 M2 shorts between new buffers' pins and held wires (runs 40 and 44),
-    # so the held wires within 0.5 um of a changed cell are released into the first pass.
+    # so the held wires within 0.5 um of a changed cell are released into the first pass. Leaving the wires within
+    # 0.2 um of the rerouted nets' guides as routed wires (reach margin) stopped the router in its third iteration
+    # with DRT-1231 on an untouched scan enable net (run 52), so no reach margin is given.
     eco_reroute $changed $report_dir/5_3_eco_congestion.rpt $report_dir/5_3_eco_drc.rpt 0.5
     check_supply_pins
   }
