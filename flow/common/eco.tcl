@@ -158,24 +158,18 @@ proc release_for_reroute {held names} {
   return [list $held $released]
 }
 
-# NEIGHBOURS OF CHANGED CELLS
-# Routed signal nets outside skip with a wire shape on M1 or M2, or a cut whose lower layer is M1 or M2, that
-# overlaps a changed cell's box grown by margin (um): the wires that a new pin's access has to cross.
-proc nets_near_cells {insts margin skip} {
+# NETS WITH A SHAPE IN GIVEN BOXES
+# Routed signal nets outside skip (and, with skip_ports, off every port) that have a wire shape or cut overlapping
+# one of the boxes that the command prefix candidates returns for that shape.
+proc nets_overlapping {candidates skip {skip_ports 0}} {
   set block [ord::get_db_block]
-  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] \
-      [expr {[$box yMax] + $grow}]]
-  }
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   set near {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+    if {$skip_ports && [llength [$net getBTerms]] > 0} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set found 0
@@ -183,17 +177,7 @@ proc nets_near_cells {insts margin skip} {
     while {!$found && [$paths getNextPath $path]} {
       while {!$found && [$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer ni {M1 M2}} continue
-        foreach box $boxes {
+        foreach box [{*}$candidates $shape] {
           lassign $box x0 y0 x1 y1
           if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
             set found 1
@@ -209,17 +193,43 @@ proc nets_near_cells {insts margin skip} {
   return $near
 }
 
+# NEIGHBOURS OF CHANGED CELLS
+# Routed signal nets outside skip with a wire shape on M1 or M2, or a cut whose lower layer is M1 or M2, that
+# overlaps a changed cell's box grown by margin (um): the wires that a new pin's access has to cross.
+proc nets_near_cells {insts margin skip} {
+  set grow [expr {round($margin * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set ::eco_cell_boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend ::eco_cell_boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+  }
+  return [nets_overlapping cell_boxes_at $skip]
+}
+
+proc cell_boxes_at {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    set layer [[$via getBottomLayer] getName]
+  } else {
+    set layer [[$shape getTechLayer] getName]
+  }
+  expr {$layer in {M1 M2} ? $::eco_cell_boxes : {}}
+}
+
 # NETS IN THE REROUTE'S REACH
 # Routed signal nets outside skip with a wire shape or cut that overlaps a guide of one of the given nets, grown by
 # margin (um). The guides are binned on a 5 um grid, so that each shape is held only against the guides near it.
 # Nets on a port are left out: left routed, five fabric outputs stopped the router's connectivity check after its
 # first iteration ("1 pin not visited", run 52), so they stay held.
 proc nets_near_guides {nets margin skip} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grow [expr {round($margin * $dbu)}]
-  set bin [expr {5 * $dbu}]
-  set bins {}
+  set ::eco_bin [expr {5 * $dbu}]
+  set ::eco_guide_bins {}
   foreach net $nets {
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -227,43 +237,19 @@ proc nets_near_guides {nets margin skip} {
       set y0 [expr {[$box yMin] - $grow}]
       set x1 [expr {[$box xMax] + $grow}]
       set y1 [expr {[$box yMax] + $grow}]
-      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-          dict lappend bins $i,$j [list $x0 $y0 $x1 $y1]
+      for {set i [expr {$x0 / $::eco_bin}]} {$i <= $x1 / $::eco_bin} {incr i} {
+        for {set j [expr {$y0 / $::eco_bin}]} {$j <= $y1 / $::eco_bin} {incr j} {
+          dict lappend ::eco_guide_bins $i,$j [list $x0 $y0 $x1 $y1]
         }
       }
     }
   }
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set near {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $skip [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getBTerms]] > 0} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set found 0
-    $paths begin $wire
-    while {!$found && [$paths getNextPath $path]} {
-      while {!$found && [$paths getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set key [expr {(([$shape xMin] + [$shape xMax]) / 2) / $bin}],[expr {(([$shape yMin] + [$shape yMax]) / 2) / $bin}]
-        if {![dict exists $bins $key]} continue
-        foreach box [dict get $bins $key] {
-          lassign $box x0 y0 x1 y1
-          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-            set found 1
-            break
-          }
-        }
-      }
-    }
-    if {$found} {
-      dict set near [$net getName] $net
-    }
-  }
-  return $near
+  return [nets_overlapping guide_boxes_at $skip 1]
+}
+
+proc guide_boxes_at {shape} {
+  set key [expr {(([$shape xMin] + [$shape xMax]) / 2) / $::eco_bin}],[expr {(([$shape yMin] + [$shape yMax]) / 2) / $::eco_bin}]
+  expr {[dict exists $::eco_guide_bins $key] ? [dict get $::eco_guide_bins $key] : {}}
 }
 
 # REROUTE OF THE TOUCHED NETS
