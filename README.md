@@ -17,7 +17,7 @@ What is open:
 - Top spacing at the north station. Sign-off's `routing` check finds 33 markers of the router's own rules (corner spacing on M2, M3 and M4, end-of-line keep-out on M4 and M5) and its `drc` check 13 of the deck's (`M2.S.6`, `M3.S.6` corner-to-corner, `M5.S.2`), all at x 193 to 208 um, y 340 to 366 um (run 50). Most lie between a net that the ECO rerouted and a held one; a few between two nets whose wires the ECO left as they were. The ECO's router reported none: it sees the held wires as special wiring, which it seems not to hold to those rules. Run 45, on run 43's top with Vt swaps only, passed both checks. Holding no wire at all sweeps the whole design in every iteration (run 51, on the partition), and leaving the 3,110 nets near the rerouted ones as routed wires stopped the router in its third iteration with DRT-1231 on an untouched pin (run 52). Next: release the nets that DRT-1231 names and route again, or reroute only the nets that the router's own check names after the held-wire pass.
 - Release 1.0: it needs one `make signoff` from a clean checkout and `--release` at both levels. On this machine a clean `make signoff` takes about 51 minutes for the partition, 2 h 20 min for the top to GDS, and 30 and 40 minutes for the two sign-off runs (runs 46 to 50).
 
-What this session's runs closed:
+What runs 46 to 52 closed:
 
 - Top hold. The ECO's reroute now releases the held wires within 0.5 um of each new cell into its first pass, with the guides of the first global route. On the routed partition, ten delay buffers with every other wire held left one M2 short and then stopped in the second pass with DRT-0218, as the top had (runs 40 and 44); with the margin they routed clean in one pass (run 49). On the top, five delay buffers at the north station took hold from -0.7 ps to +1.8 ps, with 131 nets rerouted and no router violation (run 47), so the ECO runs in `hold` mode by default.
 - Port budgets. Partition inputs within 3 ps of their group's earliest arrival get their drivers (the lane inputs' port buffers) swapped to RVT, with no new wire: 982 drivers, and `lane_*` inputs now come at -11.4 ps at their earliest against -12 (run 43: -13.3). Every group is within (`doc/budgets.rst`).
