@@ -38,3 +38,8 @@ The ECO's router reported no violation: it sees the held wires as special wiring
 wires to corner and end-of-line rules against such wiring.
 
 The `drc` and `routing` rows went into `signoff/pending` after this run.
+
+A second draw of the deck's windows, `signoff run ... --only drc --seed 2` with its own output folder (37
+minutes at three cores), found the same markers in the same box (9 `M3.S.6` here) and 2 `M4.S.2` at
+(207.40, 340.72) um, where the router's own check had its end-of-line markers; none outside the box.
+`M4.S.2` is in `signoff/pending` as well.
