@@ -26,3 +26,44 @@ proc eco_hold_vt_swap {hold_margin setup_reserve} {
   puts "hold by Vt: [dict size $swapped] registers swapped"
   return $swapped
 }
+
+# HOLD BY THRESHOLD VOLTAGE ON THE DATA PATH
+# A hold miss left after the register swaps is mended by giving the combinational cells on its data path the RVT cell
+# of the same footprint, where the cell's output keeps the setup reserve. On run 47's routed top the last six func
+# endpoints under 2 ps of hold (worst -0.7 ps, from the lane 7 taps of row 0 into north station 19) each had one
+# INVx1 between the two registers; their swaps give +2.1 ps with no new cell and no new wire, where five delay
+# buffers needed a reroute beside held wires that sign-off found spacing markers in (run 50). The cells are
+# gathered from every path first and swapped afterwards, since a swap under a live path's points stopped
+# OpenROAD with signal 11. Returns the swapped instances.
+proc eco_hold_path_vt_swap {hold_margin setup_reserve} {
+  set outputs {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_margin] {
+    set slack [get_property $path slack]
+    set end [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name $pin]
+      if {![dict exists $outputs $name]} {
+        dict set outputs $name [list $slack $end]
+      }
+    }
+  }
+  set swapped {}
+  dict for {name item} $outputs {
+    lassign $item slack end
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[dict exists $swapped [$inst getName]] || [[$inst getMaster] isSequential]} continue
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R target]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_reserve} continue
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    dict set swapped [$inst getName] $inst
+    puts [format "hold by Vt on the path: %s %s to %s (hold %.1f ps at %s, setup slack %.1f ps)" \
+      [$inst getName] $master $target $slack $end $setup]
+  }
+  puts "hold by Vt on the path: [dict size $swapped] cells swapped"
+  return $swapped
+}

@@ -30,8 +30,10 @@ proc repair_setup {margin} {
 }
 
 # HOLD BY THRESHOLD VOLTAGE, THEN REPAIR ON EXTRACTED PARASITICS
-# Swapped registers keep their footprint and wires, so the snapshot is taken after the swap; only what the repair
-# and the hold buffers change is legalized and routed again, with every other wire held (eco_reroute).
+# Launching registers, then the combinational cells on the data paths still under 2 ps of hold, take the RVT cell
+# of their footprint (flow/common/eco_vt.tcl). Swapped cells keep their footprint and wires, so the snapshot is
+# taken after the swaps; only what the repair and the hold buffers change is legalized and routed again, with
+# every other wire held (eco_reroute).
 # TOP_ECO_MODE chooses what follows the swaps:
 #   vt              no new cell and no new wire: the endpoints still short of hold are listed instead;
 #   hold (default)  no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
@@ -52,6 +54,7 @@ if {$mode ni {full hold vt}} {
 }
 puts "ECO mode: $mode"
 eco_hold_vt_swap 2.0 50.0
+eco_hold_path_vt_swap 2.0 50.0
 
 # EARLY PARTITION INPUTS
 # Partition inputs that come within 3 ps of their budget's earliest arrival have their drivers swapped to RVT
