@@ -18,7 +18,7 @@ help:
 	@echo "cases               rewrite tests/cases from the reference model"
 	@echo "function-top        signoff lock, design, bench and mutants at the top"
 	@echo "partition-place     partition to placement; top-place likewise"
-	@echo "signoff             every level from a clean checkout to GDS and the whole sign-off"
+	@echo "signoff             every level from a clean checkout to GDS, the whole sign-off and the hand-off views"
 	@echo "handoff             hand-off views of both levels from their final databases, each read back"
 
 # REFERENCE MODEL CASES
@@ -51,14 +51,21 @@ ci:
 	bash scripts/run_steps.sh ci $(CI_STEPS)
 
 # FULL SIGN-OFF
-# Every level to GDS, the sign-off command at each level, then the project's own checks.
-SIGNOFF_STEPS := partition top signoff-partition signoff-top m6-segments scan-shift-partition scan-shift-top flat-timing budget-table xcheck slvt-share-partition slvt-share-top
+# Every level to GDS, the sign-off command at each level, the project's own checks, then the hand-off views.
+# Steps joined by '+' run side by side (scripts/run_steps.sh): the partition's sign-off and checks while the top is
+# built, the top's own checks while its sign-off runs, so that a clean run takes about four hours rather than five
+# on 15 cores. SIGNOFF_FLAGS=--release makes both sign-off runs release runs.
+SIGNOFF_PARTITION_CORES ?= 3
+SIGNOFF_TOP_CORES ?= 10
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+xcheck \
+  signoff-top+scan-shift-top+flat-timing+slvt-share-top m6-segments+budget-table+handoff
 
 signoff-partition:
-	signoff run signoff/ccb_partition.toml
+	signoff run signoff/ccb_partition.toml -j $(SIGNOFF_PARTITION_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/kearsarge_ccb.toml
+	signoff run signoff/kearsarge_ccb.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 slvt-share-partition:
 	$(MAKE) slvt-share ODB=$(BUILD)/ccb_partition/6_final.odb
