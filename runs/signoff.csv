@@ -21,16 +21,16 @@ kearsarge_ccb,bench_latency_cycles,11
 kearsarge_ccb,bench_latency_spread_cycles,0
 kearsarge_ccb,bench_workload_from_ns,3263.4
 kearsarge_ccb,bench_workload_to_ns,53291.7
-kearsarge_ccb,cell_area_um2,4136.75
+kearsarge_ccb,cell_area_um2,4136.39
 kearsarge_ccb,core_area_um2,113146
 kearsarge_ccb,die_area_um2,113311
 kearsarge_ccb,excepted_endpoints,344
 kearsarge_ccb,exceptions,18
-kearsarge_ccb,hold_slack_ns,0.001817
+kearsarge_ccb,hold_slack_ns,0.002136
 kearsarge_ccb,max_delays_ns,0.941
 kearsarge_ccb,period_ns,0.941
-kearsarge_ccb,power_mw,339.00
-kearsarge_ccb,setup_slack_ns,0.013631
+kearsarge_ccb,power_mw,338.996
+kearsarge_ccb,setup_slack_ns,0.013935
 kearsarge_ccb,synth_cells,15056
 kearsarge_ccb,timed_endpoints,32380
-kearsarge_ccb,wire_length_um,778924
+kearsarge_ccb,wire_length_um,778864
