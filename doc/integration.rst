@@ -3,7 +3,7 @@ kearsarge-ccb integration notes
 
 kearsarge-ccb is placed in the chip as one hard block of 304.992 x 371.520 um in ASAP7. It takes 32 CPRI lanes from the PHYs on its west and east edges, hands them to the switch fabric on its north edge, and takes APB, frame timing, clocks, resets and scan on its south edge. Inside, eight copies of one lane partition stand in two columns around a spine. These notes give what the chip must provide and respect at the block's boundary.
 
-The partition is signed off (run 39, on the partition of run 38). The top is not, and the block is therefore not signed off (see the last two sections). The current top is run 47, which rebuilt run 43 from an empty build folder on the partition of run 46 (the same as run 38 in every figure) and repeats it up to detailed routing; its ECO adds five delay buffers and RVT port drivers (below). Run 43 was built on the final views of the partition of run 38 with the grid and flow changes described below, Run 47's detailed route is the same as run 43's, so the clock and grid figures measured on run 43 stand for it; they were not measured again. Run 43 took run 41's database after its scan stage (same synthesis, floorplan, grid, placement and scan chains) and built the clock tree, routing, ECO and final stages again. We measured the clock figures on the routed database of run 43 with its extracted parasitics and the partition views of run 38 by `bash scripts/integration/run.sh`, one corner per session, which writes its results and the checksums of its inputs to the folder that `CLOCK_OUT` names (`build/doc-work/clocks` by default). Every figure names its run. A few figures still come from run 34, the earlier top, which was built on views of the partition written before its ECO stage (run 32) and streamed with the partition of run 33. They have no run 43 equivalent yet and say run 34 where they stand.
+The partition is signed off (runs 39 and 48, on the partitions of runs 38 and 46), and so is the top (run 54, on the top of run 53); see the last section. The current top is run 53: run 47's detailed route, which rebuilt run 43 from an empty build folder on the partition of run 46 (the same as run 38 in every figure) and repeats it up to detailed routing, with an ECO of Vt swaps only (registers, six data-path inverters and RVT port drivers; below). Run 43 was built on the final views of the partition of run 38 with the grid and flow changes described below, Run 47's detailed route is the same as run 43's, so the clock and grid figures measured on run 43 stand for it; they were not measured again. Run 43 took run 41's database after its scan stage (same synthesis, floorplan, grid, placement and scan chains) and built the clock tree, routing, ECO and final stages again. We measured the clock figures on the routed database of run 43 with its extracted parasitics and the partition views of run 38 by `bash scripts/integration/run.sh`, one corner per session, which writes its results and the checksums of its inputs to the folder that `CLOCK_OUT` names (`build/doc-work/clocks` by default). Every figure names its run. A few figures still come from run 34, the earlier top, which was built on views of the partition written before its ECO stage (run 32) and streamed with the partition of run 33. They have no run 43 equivalent yet and say run 34 where they stand.
 
 Outline and pins
 ----------------
@@ -545,22 +545,10 @@ The whole sign-off run on the partition of run 38 gives SIGNOFF PASS with 28 che
 What is not signed off
 ----------------------
 
-The top has not passed sign-off. The whole sign-off run on the top of run 47 (run 50) passes 28 checks and fails `routing` and `drc`, on spacing markers in one box at the north fabric station: lock, size, structure, design, equiv, bench, grid, gatesim, coverage, rtl, lvs, placement, crossings, macros, mutants, power, electrical, parasitics, corners, slack, ir, clocks, exceptions, constrained, sdc, levels, goals and faults pass. These items are open, each with its figure and run, as `signoff/pending` lists them.
+Nothing, as of sign-off runs 48 (partition of run 46) and 54 (top of run 53): both give SIGNOFF PASS, and `signoff/pending` is empty. The whole top run passes all 30 of its checks that apply: lock, size, structure, design, equiv, placement, bench, rtl, coverage, gatesim, grid, mutants, power, lvs, macros, parasitics, electrical, slack, corners, ir, crossings, drc, exceptions, constrained, sdc, clocks, routing, levels, goals and faults. Release 1.0, one `make signoff` from a clean checkout with `--release` at both levels, is not cut at the commit of this page.
 
-.. list-table::
-   :header-rows: 1
+The sign-off run on run 47's top (run 50) had failed `routing` and `drc` on 46 spacing markers in one box at the north fabric station, where that ECO had routed five delay buffers beside held wires. Run 53's ECO closes the same hold miss (-0.7 ps at `u_fabric_bus.g_station_north[19].station_block[48]/D` in run 45) with no new cell: the inverter on each of the last six hold paths takes the RVT cell of its footprint, and hold is +2.1 ps at FF in sign-off and in the flat timing run (runs 53 and 54). The early `lane_*` budget (-13.3 ps against -12 in run 43) is met by RVT port drivers (-11.4 ps, runs 47 and 53).
 
-   * - item
-     - figure
-     - run
-     - cause and next step
-   * - top spacing at the north station
-     - `drc`: 3 `M2.S.6` and 8 `M3.S.6` corner-to-corner markers and 2 `M5.S.2`; `routing`: 33 markers of the router's corner spacing (M2 to M4) and end-of-line rules (M4, M5); all at x 193 to 208 um, y 340 to 366 um
-     - 50
-     - the box where the ECO put its five delay buffers and rerouted 131 nets beside held wires, which the router sees as special wiring and does not hold new wires to those rules against; the same box held most of the detailed route's markers from pass 8 to 16. Leaving the nets near the rerouted ones as routed wires stopped the router with DRT-1231 (run 52); not solved
+The other items that run 34 left open pass in the sign-off runs on runs 43, 47 and 53. The hold misses at the scan inputs `u_fabric_bus.g_row[0].g_lane[7].tap_block[1]/SI` (-6.8 ps) and `g_row[2].g_lane[5].tap_block[13]/SI` (-2.7 ps) are gone, because scan inputs under 15 ps of hold at FF are buffered before routing. The electrical check passes, with the wires split at 100 um and slew and capacitance repaired with 20% of margin (run 34 had 175 pins over 320 ps at SS) and `scan_out[16]` given its port buffer. The drc check passed in run 45 on the 236 of the die's 1,178 windows that the deck ran on, where run 34 had 960 M7 width markers on the via-stack landings and three M4 and V4 spacing markers. The lvs check passes, where run 34 had two shorts. The kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins, extracts no device and does not look inside the partitions. The macros check passes with the top built on the final views of run 38. The ir check passes on both rails against the top's 2.5%, with the SRAM pair straps drawn and the feed points on straps of 1 um and wider, where run 34 could not compute `VDD` because a feed point lay on no `VDD` wire. The worst drop is 1.29% on `VDD` and 1.53% on `VSS` (run 45), and `make m6-segments` on run 43 gives 2.385% in all with the M6 segments and both levels' own drops, within 3%.
 
-The hold miss of run 45 (-0.7 ps at `u_fabric_bus.g_station_north[19].station_block[48]/D`) is closed by five delay buffers after routing (+1.8 ps in sign-off and in the flat timing run, runs 47 and 50), and the early `lane_*` budget (-13.3 ps against -12 in run 43) by RVT port drivers (-11.4 ps, run 47).
-
-The other items that run 34 left open pass in the sign-off runs on runs 43 and 47. The hold misses at the scan inputs `u_fabric_bus.g_row[0].g_lane[7].tap_block[1]/SI` (-6.8 ps) and `g_row[2].g_lane[5].tap_block[13]/SI` (-2.7 ps) are gone, because scan inputs under 15 ps of hold at FF are buffered before routing. The electrical check passes, with the wires split at 100 um and slew and capacitance repaired with 20% of margin (run 34 had 175 pins over 320 ps at SS) and `scan_out[16]` given its port buffer. The drc check passed in run 45 on the 236 of the die's 1,178 windows that the deck ran on, where run 34 had 960 M7 width markers on the via-stack landings and three M4 and V4 spacing markers. The lvs check passes, where run 34 had two shorts. The kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins, extracts no device and does not look inside the partitions. The macros check passes with the top built on the final views of run 38. The ir check passes on both rails against the top's 2.5%, with the SRAM pair straps drawn and the feed points on straps of 1 um and wider, where run 34 could not compute `VDD` because a feed point lay on no `VDD` wire. The worst drop is 1.29% on `VDD` and 1.53% on `VSS` (run 45), and `make m6-segments` on run 43 gives 2.385% in all with the M6 segments and both levels' own drops, within 3%.
-
-The latency (11 cycles, equal on all lanes) and throughput (0.346955 blocks per cycle per lane) targets are met in the testbench (runs 34 and 39), and the bench check passes in the sign-off runs on runs 43 and 47. Setup at SS is +41.4 ps at the top in the flow's final extraction of runs 43 and 47, and the slack check passes every item on run 47 (run 50), setup +13.6 ps and hold +1.8 ps at worst. SRAM-based timing figures rest on the macro's typical-only model, derated by 10%, and are estimates.
+The latency (11 cycles, equal on all lanes) and throughput (0.346955 blocks per cycle per lane) targets are met in the testbench (runs 34 and 39), and the bench check passes in the sign-off runs on runs 43, 47 and 53. Setup at SS is +41.4 ps at the top in the flow's final extraction of runs 43, 47 and 53, and the slack check passes every item on run 53 (run 54), setup +13.9 ps and hold +2.1 ps at worst. SRAM-based timing figures rest on the macro's typical-only model, derated by 10%, and are estimates.

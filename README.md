@@ -6,18 +6,21 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 ## Status
 
-**Not signed off.** The lane partition is signed off: rebuilt from an empty build folder on a new machine (run 46), it repeats run 38 figure for figure, and its whole sign-off run gives SIGNOFF PASS (run 48, as runs 39 and 42). The top, rebuilt from an empty build folder as well (run 47), repeats run 43 up to detailed routing and now takes delay buffers after routing: its ECO closes hold (+1.8 ps at FF in the flow's final extraction, in sign-off and in the flat timing run), and the budget table has every group within. Its whole sign-off run (run 50) passes slack and 26 other checks, and fails `routing` and `drc` on spacing markers in one box of about 15 x 25 um at the north fabric station, where the ECO rerouted its nets beside held wires. Release 1.0 is not cut.
+**Both levels pass sign-off; release 1.0 is not cut yet.** The lane partition gives SIGNOFF PASS (run 48 on run 46, as runs 39 and 42), and so does the top (run 54 on run 53): 30 checks, with `signoff/pending` empty. Flat timing is closed in both modes at SS and FF, every port budget group is within, and the own checks pass (runs 53 and 54). Release 1.0 needs one `make signoff` from a clean checkout with `--release` at both levels; that run is not finished at this commit, and the README names it when it is.
 
-Run 50's verdict is `SIGNOFF FAIL kearsarge_ccb (not signed off): 28 passed; failed: routing, drc`. The `drc` markers (3 `M2.S.6`, 8 `M3.S.6`, 2 `M5.S.2`) and the `routing` markers stand in `signoff/pending`, written after the run; a run with that list has not been made.
+Run 54's verdict is `SIGNOFF PASS kearsarge_ccb: 30 passed; not applicable: frozen, antenna, rebuilt, record`. Run 48's is `SIGNOFF PASS ccb_partition` with 28 checks.
 
 The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um (7,539.6 um2, goal at most 7,540) and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records.
 
 What is open:
 
-- Top spacing at the north station. Sign-off's `routing` check finds 33 markers of the router's own rules (corner spacing on M2, M3 and M4, end-of-line keep-out on M4 and M5) and its `drc` check 13 of the deck's (`M2.S.6`, `M3.S.6` corner-to-corner, `M5.S.2`), all at x 193 to 208 um, y 340 to 366 um (run 50). Most lie between a net that the ECO rerouted and a held one; a few between two nets whose wires the ECO left as they were. The ECO's router reported none: it sees the held wires as special wiring, which it seems not to hold to those rules. Run 45, on run 43's top with Vt swaps only, passed both checks. Holding no wire at all sweeps the whole design in every iteration (run 51, on the partition), and leaving the 3,110 nets near the rerouted ones as routed wires stopped the router in its third iteration with DRT-1231 on an untouched pin (run 52). Next: release the nets that DRT-1231 names and route again, or reroute only the nets that the router's own check names after the held-wire pass.
-- Release 1.0: it needs one `make signoff` from a clean checkout and `--release` at both levels. On this machine a clean `make signoff` takes about 51 minutes for the partition, 2 h 20 min for the top to GDS, and 30 and 40 minutes for the two sign-off runs (runs 46 to 50).
+- Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. `make signoff` now runs the partition's sign-off beside the top's build and the top's own checks beside its sign-off, about four hours on this machine (partition 51 minutes, top to GDS 2 h 20 min, top sign-off 40 to 47 minutes).
 
-What runs 46 to 52 closed:
+What runs 53 and 54 closed:
+
+- Top spacing at the north station. Run 47's five delay buffers were routed beside held wires, and sign-off run 50 found 13 `drc` and 33 `routing` markers in that box. Each of the last six hold paths there has one inverter between the lane 7 tap register of row 0 and the north station register, so the ECO now also swaps the combinational cells on the data paths still under 2 ps of hold to the RVT cell of their footprint (six INVx1), and adds no cell and no wire: hold +2.1 ps at FF with the detailed route as it stands (run 53). Sign-off passes `drc` and `routing` with every other check (run 54).
+
+What runs 46 to 52 closed (run 47's delay buffers are gone again since run 53):
 
 - Top hold. The ECO's reroute now releases the held wires within 0.5 um of each new cell into its first pass, with the guides of the first global route. On the routed partition, ten delay buffers with every other wire held left one M2 short and then stopped in the second pass with DRT-0218, as the top had (runs 40 and 44); with the margin they routed clean in one pass (run 49). On the top, five delay buffers at the north station took hold from -0.7 ps to +1.8 ps, with 131 nets rerouted and no router violation (run 47), so the ECO runs in `hold` mode by default.
 - Port budgets. Partition inputs within 3 ps of their group's earliest arrival get their drivers (the lane inputs' port buffers) swapped to RVT, with no new wire: 982 drivers, and `lane_*` inputs now come at -11.4 ps at their earliest against -12 (run 43: -13.3). Every group is within (`doc/budgets.rst`).
@@ -35,7 +38,7 @@ What changed from run 34 to run 45, and what it closed:
 - Scan port budgets in `func` are in the locked limits now, and the SDC gives the core scan ports 376.4 ps (40% of the period).
 - Bench. Three partition mutants that survived run 33 are caught now (slip counter bit 14, entry 31's start flag, the aligner's restart); three survivors are argued equivalent in `doc/plan.rst` (Verification), `reg_addr_port[4]` cannot be reached from the top bench, and the hyperframe wrap is caught only by the long run `+test=radio_frame`, which sign-off does not run (run 35).
 
-Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it. Every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`), repeated by runs 46 and 48 (commit `c38a27d`); the top's come from run 47 (commit `19b9dd9` to detailed route, `944f2a6` for the ECO, `9dbcdcc` for the stream) and its sign-off run 50 (configuration of commit `c89d0a0`), except where a row names run 43 or 45.
+Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it. Every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`), repeated by runs 46 and 48 (commit `c38a27d`); the top's come from run 53 (run 47's detailed route, commit `19b9dd9`, with the ECO and stream of commit `3924a21`) and its sign-off run 54 (configuration of commit `3924a21`), except where a row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -45,30 +48,30 @@ Figures come from the runs named in the table (`runs/runs.csv`), each of which n
 | slew, capacitance, DRC, LVS, routing, partition | Liberty and SDC limits, no class beyond a stock block's | pass | sign-off, runs 39 and 48 |
 | static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, runs 39 and 48 |
 | die area, partition | at most 7,540 um2 | 7,539.6 um2 | sign-off, runs 39 and 48 |
-| setup, top | 0 or better | +13.6 ps (worst over modes and corners) | sign-off, run 50 |
-| hold at FF, top | 0 or better | +1.8 ps, func and shift (run 45: -0.7 ps) | sign-off, run 50 |
-| slew, capacitance, top | Liberty and SDC limits | pass | sign-off, run 50 |
-| DRC, LVS, routing, top | no class beyond a stock block's | LVS pass; DRC 13 markers in 3 rules, routing 33 markers in 7 rules, all in one box at the north station (miss; run 45 passed both) | sign-off, run 50 |
-| static IR drop, top | 2.5% | 1.29% VDD, 1.53% VSS | sign-off, run 50 |
-| M6 drop between the top's stacks | within the 3% total with both levels | 0.602% worst M6 segment; 2.385% in all with both levels' own drops (within 3%) | `make m6-segments`, runs 47, 48 and 50 |
-| flat timing, both levels | 0 or better | setup +23.8 ps at SS; hold +1.8 ps at FF in func and shift | `make flat-timing`, runs 46 and 47 |
-| port budgets | every group within | 9 of 9 groups within; `lane_*` inputs -11.4 ps against -12 at their earliest | `doc/budgets.rst`, runs 46 and 47 |
+| setup, top | 0 or better | +13.9 ps (worst over modes and corners) | sign-off, run 54 |
+| hold at FF, top | 0 or better | +2.1 ps, func and shift (run 45: -0.7 ps) | sign-off, run 54 |
+| slew, capacitance, top | Liberty and SDC limits | pass | sign-off, run 54 |
+| DRC, LVS, routing, top | no class beyond a stock block's | pass (run 50, with run 47's delay buffers: 13 DRC and 33 routing markers at the north station) | sign-off, run 54 |
+| static IR drop, top | 2.5% | 1.29% VDD, 1.53% VSS | sign-off, run 54 |
+| M6 drop between the top's stacks | within the 3% total with both levels | 0.602% worst M6 segment; 2.385% in all with both levels' own drops (within 3%) | `make m6-segments`, runs 48, 53 and 54 |
+| flat timing, both levels | 0 or better | setup +23.8 ps at SS; hold +2.1 ps at FF in func and shift | `make flat-timing`, runs 46 and 53 |
+| port budgets | every group within | 9 of 9 groups within; `lane_*` inputs -11.4 ps against -12 at their earliest | `doc/budgets.rst`, runs 46 and 53 |
 | die area, top | at most 113,311 um2 | 113,311 um2 | outline of RTL freeze |
 | latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload`, `+test=ppm`, runs 35 and 39 |
 | throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload`, runs 39 and 48 |
 | partition size | about 24,500 cells, four SRAMs | 25,639 cells placed (20,854 at synthesis) | runs 39 and 48 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95% (runs 39 and 48); top 100% and 85% (runs 34, 35, 45 and 50) | sign-off |
-| coverage | 90% of lines and branches | top 99.1% and 97.8% (runs 35, 45 and 50); partition 99.6% and 98.1% (runs 39 and 48) | sign-off |
-| SLVT share | at most 35% of cells | 0% at the partition (runs 38 and 46); 0% at the top (runs 43 and 47) | `make slvt-share-partition`, `make slvt-share-top` |
-| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition (runs 38 and 46); 17 chains, 41,977 flops pass at the top (runs 43 and 47) | `make scan-shift-partition`, `make scan-shift-top` |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95% (runs 39 and 48); top 100% and 85% (runs 34, 35, 45, 50 and 54) | sign-off |
+| coverage | 90% of lines and branches | top 99.1% and 97.8% (runs 35, 45, 50 and 54); partition 99.6% and 98.1% (runs 39 and 48) | sign-off |
+| SLVT share | at most 35% of cells | 0% at the partition (runs 38 and 46); 0% at the top (runs 43, 47 and 53) | `make slvt-share-partition`, `make slvt-share-top` |
+| scan shift | every chain loads, captures and unloads | 8 chains, 4,562 flops pass at the partition (runs 38 and 46); 17 chains, 41,977 flops pass at the top (runs 43, 47 and 53) | `make scan-shift-partition`, `make scan-shift-top` |
 
 SRAM-based figures rest on the macro's typical-only model and are estimates.
 
-Known weaknesses, beyond the pending rows:
+Known weaknesses (the pending list is empty):
 
-- The ECO's held-wire reroute stops in a second pass with DRT-0218 whenever its first pass leaves a violation (run 49); the release margin keeps the first pass clean where it has been tried (the partition with ten buffers, the top with five), not in general. The router does not hold rerouted wires to its corner and end-of-line rules against held wires, which it sees as special wiring (run 50).
+- The ECO's held-wire reroute stops in a second pass with DRT-0218 whenever its first pass leaves a violation (run 49), and the router does not hold rerouted wires to its corner and end-of-line rules against held wires, which it sees as special wiring (run 50). The top's ECO now needs no reroute (run 53), but a later ECO that adds cells at the top would meet both again; the partition's own ECO reroutes two nets and passes sign-off (runs 38 and 46).
 - The clock tree's balance sizes its buffer chain from the first buffer's step (32.5 ps), though the later buffers each move less, so it stopped 19.5 ps short at SS where it aims at half a buffer (runs 43 and 47). The early lane budget is met by slower port drivers instead, with 0.6 ps to spare.
-- The top's detailed route takes 23 passes (1 h 50 min at twelve threads on a machine with little else to do, run 47; 3 h 25 min beside other runs, run 43); most markers from pass 8 to 16 lay in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`. The same place held the last hold miss and holds the spacing markers of run 50.
+- The top's detailed route takes 23 passes (1 h 50 min at twelve threads on a machine with little else to do, run 47; 3 h 25 min beside other runs, run 43); most markers from pass 8 to 16 lay in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`. The same place held the last hold miss and the spacing markers of run 50.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 extracted on one net of run 34) although the layer resistance and capacitance agree with extraction within a few percent (run 37). The cause was not found; the flow splits wires at 100 um instead.
 - In the top's stream 25 cells under the partition hold a shape more than once, against 16 in the partition's own stream (most likely via cells that the top's DEF and the partition's stream both define); not looked at further (`doc/handoff.rst`).
 - The top's sign-off mutants leave the three control survivors of run 34 (85% against 70%, run 50): the SRAM read enable stuck at 1 and the aligner's `sparse_count` term are argued equivalent in `doc/plan.rst` (Verification), and the hyperframe wrap constant is caught only by the long run `+test=radio_frame`.
