@@ -96,14 +96,14 @@ Every view is read once by the tool that uses it, and a check that can't read a 
 Results
 -------
 
-`make handoff` and `make handoff-reject` ran on the partition of run 46 and the top of run 47, into an empty folder with two threads, beside the top's sign-off run: both took about 6 minutes together. Earlier, on the partition of run 33 and the top of run 34, they took 10 minutes 22 seconds.
+`make handoff` ran as the last step of the release run (run 55, commit `481e649`), on the partition of run 46 and the top of run 53 as that run rebuilt them, into an empty folder with two threads: 325 seconds. `make handoff-reject` last ran on the partition of run 46 and the top of run 47; the two runs together took about 6 minutes. Earlier, on the partition of run 33 and the top of run 34, they took 10 minutes 22 seconds.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - check
-     - result (runs 46 and 47)
+     - result (run 55; the truncated model's row from runs 46 and 47)
    * - partition abstract and models
      - 87.264 x 86.400 um, 680 signal pins, 1,003 arc sets in each corner's model, 734 of 1,350 M6 tracks free (54.4%)
    * - partition netlist
@@ -113,7 +113,7 @@ Results
    * - top abstract and models
      - 304.992 x 371.520 um, 4,593 signal pins, 6,855 arc sets in each corner's model
    * - top netlist
-     - 1,491,060 cells with taps and fillers, 8 partitions, 616 drivers without parasitics and none in part, func setup 13.6 ps and hold 21.1 ps at SS
+     - 1,491,068 cells with taps and fillers, 8 partitions, 616 drivers without parasitics and none in part, func setup 13.9 ps and hold 21.2 ps at SS
    * - top GDS
      - 157 cells, only `fakeregfile_128x64` empty, the 96 cells under `ccb_partition` equal to the partition's GDS
    * - truncated model
@@ -124,5 +124,5 @@ The drivers without parasitics are those that the SPEF does not list at all. The
 What is not checked:
 
 - The GDS is read, not verified: DRC and LVS are sign-off's.
-- A shape can stand more than once in a cell of a stream. In the partition's stream 16 cells hold a shape twice, kit cells as the kit draws them among them. The top's stream no longer reads the kit cells that the partition's stream brings from the kit's files as well (`flow/top/spine_cells.py`), so that the cells under `ccb_partition` that hold a shape more than once fell from 86 (run 34) to 25 (run 47); the nine beyond the partition's own 16 were not looked at, and are most likely via cells that both the top's DEF and the partition's stream define. The check compares shapes as sets, so it passes both streams and only reports the count.
+- A shape can stand more than once in a cell of a stream. In the partition's stream 16 cells hold a shape twice, kit cells as the kit draws them among them. The top's stream no longer reads the kit cells that the partition's stream brings from the kit's files as well (`flow/top/spine_cells.py`), so that the cells under `ccb_partition` that hold a shape more than once fell from 86 (run 34) to 25 (runs 47 and 55); the nine beyond the partition's own 16 were not looked at, and are most likely via cells that both the top's DEF and the partition's stream define. The check compares shapes as sets, so it passes both streams and only reports the count.
 - Hold and slack at the fast corner are not read back from the netlist, because the flat timing run covers both corners.

@@ -545,7 +545,7 @@ The whole sign-off run on the partition of run 38 gives SIGNOFF PASS with 28 che
 What is not signed off
 ----------------------
 
-Nothing, as of sign-off runs 48 (partition of run 46) and 54 (top of run 53): both give SIGNOFF PASS, and `signoff/pending` is empty. The whole top run passes all 30 of its checks that apply: lock, size, structure, design, equiv, placement, bench, rtl, coverage, gatesim, grid, mutants, power, lvs, macros, parasitics, electrical, slack, corners, ir, crossings, drc, exceptions, constrained, sdc, clocks, routing, levels, goals and faults. Release 1.0, one `make signoff` from a clean checkout with `--release` at both levels, is not cut at the commit of this page.
+Nothing, as of sign-off runs 48 (partition of run 46) and 54 (top of run 53): both give SIGNOFF PASS, and `signoff/pending` is empty. The whole top run passes all 30 of its checks that apply: lock, size, structure, design, equiv, placement, bench, rtl, coverage, gatesim, grid, mutants, power, lvs, macros, parasitics, electrical, slack, corners, ir, crossings, drc, exceptions, constrained, sdc, clocks, routing, levels, goals and faults. Release 1.0 is commit `481e649`: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it gives SIGNOFF PASS with `--release` at both levels and rebuilds the databases of runs 46 and 53 with the same checksums (run 55).
 
 The sign-off run on run 47's top (run 50) had failed `routing` and `drc` on 46 spacing markers in one box at the north fabric station, where that ECO had routed five delay buffers beside held wires. Run 53's ECO closes the same hold miss (-0.7 ps at `u_fabric_bus.g_station_north[19].station_block[48]/D` in run 45) with no new cell: the inverter on each of the last six hold paths takes the RVT cell of its footprint, and hold is +2.1 ps at FF in sign-off and in the flat timing run (runs 53 and 54). The early `lane_*` budget (-13.3 ps against -12 in run 43) is met by RVT port drivers (-11.4 ps, runs 47 and 53).
 

@@ -2,19 +2,17 @@
 
 kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a fronthaul switch chip, in ASAP7 at 1.0625 GHz (941 ps). Each CPRI option 10 lane (64b/66b) is block-locked, descrambled and aligned to its hyperframes, then re-timed onto the local block pace through a 128-entry elastic buffer that absorbs up to 100 ppm of rate offset by inserting and deleting filler blocks only. All 32 lanes leave on one pipelined fabric bus of 2,208 bits. The design is eight copies of one hardened lane partition (four lanes and four SRAMs each) around a spine that holds the APB4 slave, the time base and the fabric stations.
 
-![Top level after routing (run 47), drawn from its GDS: M2 to M7, the eight partitions in two columns and the spine between them](doc/pictures/kearsarge_ccb_layout.png)
+![Top level after routing (run 53), drawn from its GDS: M2 to M7, the eight partitions in two columns and the spine between them](doc/pictures/kearsarge_ccb_layout.png)
 
 ## Status
 
-**Both levels pass sign-off; release 1.0 is not cut yet.** The lane partition gives SIGNOFF PASS (run 48 on run 46, as runs 39 and 42), and so does the top (run 54 on run 53): 30 checks, with `signoff/pending` empty. Flat timing is closed in both modes at SS and FF, every port budget group is within, and the own checks pass (runs 53 and 54). Release 1.0 needs one `make signoff` from a clean checkout with `--release` at both levels; that run is not finished at this commit, and the README names it when it is.
+**Signed off. Release 1.0 is commit `481e649`.** One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit built both levels, and `signoff run --release` gives SIGNOFF PASS at both: `ccb_partition` with 29 checks and `kearsarge_ccb` with 31, `record` included, with `signoff/pending` empty (run 55, `runs/55_release.rst`). Flat timing is closed in both modes at SS and FF, every port budget group is within, the own checks pass, and the hand-off views are built and read back in the same run.
 
-Run 54's verdict is `SIGNOFF PASS kearsarge_ccb: 30 passed; not applicable: frozen, antenna, rebuilt, record`. Run 48's is `SIGNOFF PASS ccb_partition` with 28 checks.
+The release build has the checksums of the working builds: the partition's final database, LEF and Liberty views those of run 46, the top's routed database, final netlist and DEF those of run 53. Its sign-off runs give the figures of runs 48 and 54 (`record` holds them within 2%, and setup, hold, power and wire length are equal), so the figures below, measured on runs 46, 48, 53 and 54, are the release's.
 
 The RTL is frozen (its last change is commit `8c894af`), with the partition outline at 87.264 x 86.400 um (7,539.6 um2, goal at most 7,540) and the die at 304.992 x 371.520 um (113,311 um2), as `doc/plan.rst` (Floorplan) records.
 
-What is open:
-
-- Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. `make signoff` now runs the partition's sign-off beside the top's build and the top's own checks beside its sign-off, about four hours on this machine (partition 51 minutes, top to GDS 2 h 20 min, top sign-off 40 to 47 minutes).
+What is open: nothing in the sign-off list. The known weaknesses below stay.
 
 What runs 53 and 54 closed:
 
@@ -38,7 +36,7 @@ What changed from run 34 to run 45, and what it closed:
 - Scan port budgets in `func` are in the locked limits now, and the SDC gives the core scan ports 376.4 ps (40% of the period).
 - Bench. Three partition mutants that survived run 33 are caught now (slip counter bit 14, entry 31's start flag, the aligner's restart); three survivors are argued equivalent in `doc/plan.rst` (Verification), `reg_addr_port[4]` cannot be reached from the top bench, and the hyperframe wrap is caught only by the long run `+test=radio_frame`, which sign-off does not run (run 35).
 
-Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it. Every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`), repeated by runs 46 and 48 (commit `c38a27d`); the top's come from run 53 (run 47's detailed route, commit `19b9dd9`, with the ECO and stream of commit `3924a21`) and its sign-off run 54 (configuration of commit `3924a21`), except where a row names another run.
+Figures come from the runs named in the table (`runs/runs.csv`), each of which names the commit of its flow and configuration. This README was written at the commit that adds it; release 1.0 is commit `481e649` (run 55). Every partition figure comes from runs 38, 39 and 42 (flow and configuration of commits `ea3074a` to `57b5463`), repeated by runs 46 and 48 (commit `c38a27d`); the top's come from run 53 (run 47's detailed route, commit `19b9dd9`, with the ECO and stream of commit `3924a21`) and its sign-off run 54 (configuration of commit `3924a21`), except where a row names another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -71,7 +69,7 @@ Known weaknesses (the pending list is empty):
 
 - The ECO's held-wire reroute stops in a second pass with DRT-0218 whenever its first pass leaves a violation (run 49), and the router does not hold rerouted wires to its corner and end-of-line rules against held wires, which it sees as special wiring (run 50). The top's ECO now needs no reroute (run 53), but a later ECO that adds cells at the top would meet both again; the partition's own ECO reroutes two nets and passes sign-off (runs 38 and 46).
 - The clock tree's balance sizes its buffer chain from the first buffer's step (32.5 ps), though the later buffers each move less, so it stopped 19.5 ps short at SS where it aims at half a buffer (runs 43 and 47). The early lane budget is met by slower port drivers instead, with 0.6 ps to spare.
-- The top's detailed route takes 23 passes (1 h 50 min at twelve threads on a machine with little else to do, run 47; 3 h 25 min beside other runs, run 43); most markers from pass 8 to 16 lay in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`. The same place held the last hold miss and the spacing markers of run 50.
+- The top's detailed route takes 23 passes (1 h 50 min at twelve threads on a machine with little else to do, runs 47 and 55; 3 h 25 min beside other runs, run 43); most markers from pass 8 to 16 lay in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`. The same place held the last hold miss and the spacing markers of run 50.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 extracted on one net of run 34) although the layer resistance and capacitance agree with extraction within a few percent (run 37). The cause was not found; the flow splits wires at 100 um instead.
 - In the top's stream 25 cells under the partition hold a shape more than once, against 16 in the partition's own stream (most likely via cells that the top's DEF and the partition's stream both define); not looked at further (`doc/handoff.rst`).
 - The top's sign-off mutants leave the three control survivors of run 34 (85% against 70%, run 50): the SRAM read enable stuck at 1 and the aligner's `sparse_count` term are argued equivalent in `doc/plan.rst` (Verification), and the hyperframe wrap constant is caught only by the long run `+test=radio_frame`.
@@ -112,7 +110,8 @@ Other targets:
     make partition              # partition from RTL to GDS and its views
     make top-gds                # top from RTL to GDS (needs the partition's views)
     make top-bumps              # bump feed points of the sign-off configuration, from the top's grid
-    make signoff                # every level to GDS, signoff at each level, and the own checks (hours, outside CI)
+    make signoff                # every level to GDS, signoff at each level, the own checks and the hand-off views
+                                # (about four hours, outside CI); SIGNOFF_FLAGS=--release for release runs
     make handoff                # hand-off views of both levels, each read back (doc/handoff.rst)
     make scan-shift-partition   # scan shift simulation; scan-shift-top likewise
     make flat-timing            # flat timing across both levels; budget-table writes doc/budgets.rst
