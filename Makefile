@@ -58,7 +58,7 @@ ci:
 SIGNOFF_PARTITION_CORES ?= 3
 SIGNOFF_TOP_CORES ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+xcheck \
+SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+xcheck+radio-frame \
   signoff-top+scan-shift-top+flat-timing+slvt-share-top m6-segments+budget-table+handoff
 
 signoff-partition:

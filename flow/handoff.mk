@@ -58,7 +58,7 @@ $(HANDOFF_TOP)/kearsarge_ccb_%.lib: $(HANDOFF_DIR)/inputs.stamp flow/handoff/top
   flow/common/settings.tcl flow/top/corners.tcl
 	rm -f $@
 	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) VIEW_SDC=$(HANDOFF_TOP)/kearsarge_ccb_func.sdc VIEW_ABSTRACT=$(HANDOFF_WORK)/kearsarge_ccb_drawn.lef \
-	  TOP_DB=$(HANDOFF_WORK)/kearsarge_ccb.odb \
+	  VIEW_STRAPS=$(HANDOFF_WORK)/kearsarge_ccb_straps.txt TOP_DB=$(HANDOFF_WORK)/kearsarge_ccb.odb \
 	  TOP_SPEF=$(HANDOFF_TOP)/kearsarge_ccb.spef PARTITION_LIB=$(HANDOFF_PART)/ccb_partition_$*.lib \
 	  $(HANDOFF_OPENROAD) flow/handoff/top_views.tcl > $(HANDOFF_WORK)/kearsarge_ccb_$*.log 2>&1 \
 	  || { grep -E "^Error|ERROR" $(HANDOFF_WORK)/kearsarge_ccb_$*.log | tail -5; exit 1; }
@@ -67,10 +67,12 @@ $(HANDOFF_TOP)/kearsarge_ccb_%.lib: $(HANDOFF_DIR)/inputs.stamp flow/handoff/top
 	test -s $@
 
 # The chip level reaches the pins from outside, so only a ring of 0.5 um keeps its shapes. M8 and M9 carry the
-# supply straps, which stay as drawn.
+# supply straps, which stay as drawn, and the M9 straps become the VDD and VSS pins.
+# The drawn edge pins on M1, M2 and M6 are dropped, because a chip-level tool could feed the grid there instead of on M9.
 $(HANDOFF_TOP)/kearsarge_ccb.lef: $(HANDOFF_TOP)/kearsarge_ccb_slow.lib flow/handoff/cover_lef.py
 	grep "^abstract" $(HANDOFF_WORK)/kearsarge_ccb_slow.log
-	$(PYTHON) flow/handoff/cover_lef.py --lef $(HANDOFF_WORK)/kearsarge_ccb_drawn.lef --output $@ --margin 0.5 --keep M8 M9
+	$(PYTHON) flow/handoff/cover_lef.py --lef $(HANDOFF_WORK)/kearsarge_ccb_drawn.lef --output $@ --margin 0.5 --keep M8 M9 \
+	  --supply-straps $(HANDOFF_WORK)/kearsarge_ccb_straps.txt
 
 # READ-BACK
 # Each view is read once by the tool that uses it: abstract and models into a fresh OpenROAD session, the
@@ -86,9 +88,12 @@ endef
 $(HANDOFF_WORK)/ccb_partition_views.passed: $(HANDOFF_DIR)/inputs.stamp flow/handoff/check_views.tcl
 	$(call handoff_read_back,DESIGN=ccb_partition VIEW_DIR=$(HANDOFF_PART) M6_FREE_SHARE=0.3333,flow/handoff/check_views.tcl)
 
+# The bump feed points of the sign-off configuration must land on the abstract's M9 supply pins.
+HANDOFF_SUPPLY := SUPPLY_DB=$(HANDOFF_WORK)/kearsarge_ccb.odb FEED_CONFIG=signoff/kearsarge_ccb.toml
+
 $(HANDOFF_WORK)/kearsarge_ccb_views.passed: $(HANDOFF_TOP)/kearsarge_ccb.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/kearsarge_ccb_$(corner).lib) \
-  flow/handoff/check_views.tcl
-	$(call handoff_read_back,DESIGN=kearsarge_ccb VIEW_DIR=$(HANDOFF_TOP),flow/handoff/check_views.tcl)
+  flow/handoff/check_views.tcl signoff/kearsarge_ccb.toml
+	$(call handoff_read_back,DESIGN=kearsarge_ccb VIEW_DIR=$(HANDOFF_TOP) $(HANDOFF_SUPPLY),flow/handoff/check_views.tcl)
 
 $(HANDOFF_WORK)/ccb_partition_netlist.passed: $(HANDOFF_DIR)/inputs.stamp flow/handoff/check_netlist.tcl
 	$(call handoff_read_back,DESIGN=ccb_partition VIEW_DIR=$(HANDOFF_PART) MACROS="fakeregfile_128x64 4",flow/handoff/check_netlist.tcl)
@@ -102,7 +107,8 @@ $(HANDOFF_WORK)/ccb_partition_gds.passed: $(HANDOFF_DIR)/inputs.stamp flow/hando
 	cat $(@:.passed=.log)
 	touch $@
 
-# The top's stream must hold the partition's own GDS in each of its eight placements.
+# The top's stream must hold the partition's own GDS in each of its eight placements. A cell name that the top's
+# DEF and the partition's stream both define is merged into one cell, which then no longer equals the partition's.
 $(HANDOFF_WORK)/kearsarge_ccb_gds.passed: $(HANDOFF_DIR)/inputs.stamp $(HANDOFF_TOP)/kearsarge_ccb.lef flow/handoff/check_gds.py
 	$(PYTHON_EXE) flow/handoff/check_gds.py --gds $(HANDOFF_TOP)/kearsarge_ccb.gds --lef $(HANDOFF_TOP)/kearsarge_ccb.lef \
 	  --top kearsarge_ccb --empty fakeregfile_128x64 --block ccb_partition $(HANDOFF_PART)/ccb_partition.gds 8 \
@@ -110,14 +116,32 @@ $(HANDOFF_WORK)/kearsarge_ccb_gds.passed: $(HANDOFF_DIR)/inputs.stamp $(HANDOFF_
 	cat $(@:.passed=.log)
 	touch $@
 
+# The GDS check must fail on a top stream written with the reader's own VIA_ prefix, whose DEF via cells share
+# names with the partition's.
+.PHONY: handoff-gds-reject
+handoff-gds-reject: $(HANDOFF_DIR)/inputs.stamp $(HANDOFF_TOP)/kearsarge_ccb.lef
+	rm -rf $(HANDOFF_WORK)/reject_gds
+	mkdir -p $(HANDOFF_WORK)/reject_gds
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=kearsarge_ccb -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files='$(TOP_DIR)/spine_cells.gds $(HANDOFF_PART)/ccb_partition.gds' -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(HANDOFF_WORK)/reject_gds/kearsarge_ccb.gds -rd tech_file=$(TOP_DIR)/6_final.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(HANDOFF_WORK)/reject_gds/stream.log 2>&1
+	! $(PYTHON_EXE) flow/handoff/check_gds.py --gds $(HANDOFF_WORK)/reject_gds/kearsarge_ccb.gds --lef $(HANDOFF_TOP)/kearsarge_ccb.lef \
+	  --top kearsarge_ccb --empty fakeregfile_128x64 --block ccb_partition $(HANDOFF_PART)/ccb_partition.gds 8 \
+	  > $(HANDOFF_WORK)/reject_gds/check.log 2>&1
+	grep "cells below ccb_partition differ" $(HANDOFF_WORK)/reject_gds/check.log
+	! grep "kearsarge_ccb passes" $(HANDOFF_WORK)/reject_gds/check.log
+	@echo "handoff gds reject: the stream with shared via cell names failed the GDS check"
+
 HANDOFF_CHECKS := $(foreach level,ccb_partition kearsarge_ccb,$(foreach view,views netlist gds,$(HANDOFF_WORK)/$(level)_$(view).passed))
 
 handoff: $(HANDOFF_CHECKS)
 	@echo "handoff: views of both levels written to $(HANDOFF_DIR) and read back"
 
 # REJECT
-# The read-back must fail on a partition model cut off halfway through.
-handoff-reject: $(HANDOFF_DIR)/inputs.stamp
+# The read-back must fail on a partition model cut off halfway through, and on a top abstract without its M9
+# supply pins.
+handoff-reject: $(HANDOFF_DIR)/inputs.stamp $(HANDOFF_TOP)/kearsarge_ccb.lef
 	rm -rf $(HANDOFF_WORK)/reject
 	mkdir -p $(HANDOFF_WORK)/reject
 	cp $(HANDOFF_PART)/ccb_partition.lef $(HANDOFF_PART)/ccb_partition_slow.lib $(HANDOFF_PART)/ccb_partition_fast.lib $(HANDOFF_WORK)/reject/
@@ -128,3 +152,11 @@ handoff-reject: $(HANDOFF_DIR)/inputs.stamp
 	grep "syntax error" $(HANDOFF_WORK)/reject/views.log
 	! grep "models pass" $(HANDOFF_WORK)/reject/views.log
 	@echo "handoff reject: the truncated model failed the read-back"
+	awk '/^ *PORT *$$/ { port = $$0; getline; if ($$0 ~ /^ *LAYER M9 ;/) { skip = 1; next } print port } \
+	  skip && /^ *END *$$/ { skip = 0; next } !skip' $(HANDOFF_TOP)/kearsarge_ccb.lef > $(HANDOFF_WORK)/reject/kearsarge_ccb.lef
+	! grep -q "LAYER M9" $(HANDOFF_WORK)/reject/kearsarge_ccb.lef
+	! DESIGN=kearsarge_ccb VIEW_DIR=$(HANDOFF_WORK)/reject $(HANDOFF_SUPPLY) \
+	  $(HANDOFF_OPENROAD) flow/handoff/check_views.tcl > $(HANDOFF_WORK)/reject/supply_pins.log 2>&1
+	grep -E "M9 straps of (VDD|VSS) are no pin shape" $(HANDOFF_WORK)/reject/supply_pins.log
+	! grep "feed points on pins" $(HANDOFF_WORK)/reject/supply_pins.log
+	@echo "handoff reject: the abstract without M9 supply pins failed the read-back"

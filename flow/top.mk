@@ -157,14 +157,17 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp
 # The partition's own GDS stands in for its abstract. Cells are kept as instances.
 # The kit cells that the partition's stream brings are left out of the kit's files (flow/top/spine_cells.py), so
 # that no cell is read twice.
-$(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(PARTITION_GDS) flow/top/spine_cells.py FORCE
+# The via cells that the reader makes from the top's DEF are named VIA_kearsarge_ccb_*. With the reader's own
+# VIA_ prefix, nine of them took the names of the partition's via cells, and the merge added their shapes to those.
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(PARTITION_GDS) flow/top/spine_cells.py flow/top/stream_technology.py FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp
 	$(PYTHON_EXE) flow/top/spine_cells.py $(TOP_DIR)/spine_cells.gds $(PARTITION_GDS) $(TOP_GDS_LIBS)
+	$(PYTHON_EXE) flow/top/stream_technology.py $(TOP_DIR)/6_final.lyt $(TOP_DIR)/6_final_stream.lyt VIA_kearsarge_ccb_
 	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=kearsarge_ccb -rd in_def=$(TOP_DIR)/6_final.def \
 	  -rd in_files='$(TOP_DIR)/spine_cells.gds $(PARTITION_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(TOP_DIR)/6_final.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/6_final_gds.log 2>&1
+	  -rd tech_file=$(TOP_DIR)/6_final_stream.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/6_final_gds.log 2>&1
 
 # PICTURES
 top-pictures: $(TOP_DIR)/6_final.odb

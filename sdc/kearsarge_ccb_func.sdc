@@ -75,7 +75,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_scan_output
 
 # RESET INPUTS
 # Each reset is asynchronous and enters through its own synchronizer, so only the
-# wire to the first stage is bounded, to one core period.
+# wire to the first stage is bounded, to one core period. No clocked check reaches
+# the two first stages, and check_setup lists them as unconstrained endpoints.
 set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer takes an early or late edge one cycle apart either way, so hold is not checked.
 set_false_path -hold -from [get_ports core_rst_n]

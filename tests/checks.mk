@@ -1,8 +1,17 @@
 # OWN CHECKS
-.PHONY: xcheck slvt-share
+.PHONY: xcheck slvt-share radio-frame radio-frame-reject
 
 xcheck:
 	bash tests/xcheck/run.sh
+
+# The bench's long run, in which the hyperframe counter wraps (about 3.7 million cycles). It must fail on RTL whose
+# counter wraps one hyperframe early.
+radio-frame:
+	bash tests/radio_frame/run.sh
+
+radio-frame-reject:
+	! bash tests/radio_frame/run.sh tests/faults/radio_frame_wrap.patch
+	grep "expected hyperframe 149" build/checks/radio_frame_reject/run.log | head -3
 
 # Takes a placed or routed database (ODB=...) or a netlist (NETLIST=... NETLIST_TOP=...).
 slvt-share:

@@ -109,6 +109,8 @@ $(FLAT_DIR)/%/summary.txt: $(FLAT_DIR)/inputs.stamp $(FLAT_VIEWS) $(FLAT_SCRIPTS
 	  || { grep -E "^Error" $(@D)/session.log | tail -5; echo "flat timing: session $* did not finish"; exit 1; }
 	test -s $@
 
+FLAT_UNBOUNDED := ^unconstrained endpoint .* unbounded$$
+
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
 	@status=0; \
 	for session in $(FLAT_SESSIONS); do \
@@ -116,6 +118,9 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.t
 	    | sed "s/^/$$session: /"; \
 	  if awk '/^(setup|hold) WNS/ && $$3 < 0 { found = 1 } END { exit !found }' $(FLAT_DIR)/$$session/summary.txt; then \
 	    echo "flat timing: $$session misses"; status=1; \
+	  fi; \
+	  if grep -qE '$(FLAT_UNBOUNDED)' $(FLAT_DIR)/$$session/summary.txt; then \
+	    echo "flat timing: $$session has an endpoint that no check reaches"; status=1; \
 	  fi; \
 	done; \
 	if [ "$(FLAT_INPUTS)" != final ]; then echo "flat timing: not run on the final views of both levels"; fi; \
@@ -138,7 +143,8 @@ flat-excerpts: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary
 
 # REJECTS
 # Each check must fail on a bad input: the lane budget cut to 100 ps in the budget file and the SDC, a summary
-# with a line it can't read, and a session without its top parasitics.
+# with a line it can't read, a session without its top parasitics, and a func session whose SDC has lost the
+# reset inputs' path delays, which leaves the synchronizers' first stages without any check.
 flat-reject: $(FLAT_DIR)/func_slow/summary.txt $(FLAT_DIR)/func_fast/summary.txt $(FLAT_GROUPS)
 	rm -rf $(FLAT_DIR)/reject
 	mkdir -p $(FLAT_DIR)/reject/func_slow
@@ -159,4 +165,13 @@ flat-reject: $(FLAT_DIR)/func_slow/summary.txt $(FLAT_DIR)/func_fast/summary.txt
 	  PARTITION_SPEF=$(FLAT_PARTITION_SPEF_slow) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_DIR)/reject/none.spef \
 	  sta -no_init -no_splash -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/reject/session.txt 2>&1
 	grep "none.spef is missing" $(FLAT_DIR)/reject/session.txt
-	@echo "flat reject: all three bad inputs failed"
+	cp -r sdc $(FLAT_DIR)/reject/sdc
+	sed -i '/^set_max_delay .* -from \[get_ports [a-z]*_rst_n\]$$/d' $(FLAT_DIR)/reject/sdc/kearsarge_ccb_func.sdc
+	! grep -q "^set_max_delay .*_rst_n" $(FLAT_DIR)/reject/sdc/kearsarge_ccb_func.sdc
+	env ROOT=$(ROOT) PLATFORM=$(PLATFORM) FLAT_MODE=func FLAT_CORNER=slow FLAT_PARTITION_FROM=$(FLAT_PARTITION_FROM) \
+	  FLAT_TOP_FROM=$(FLAT_TOP_FROM) FLAT_OUT=$(FLAT_DIR)/reject/unbounded FLAT_PORT_GROUPS=$(FLAT_GROUPS) \
+	  FLAT_SDC=$(FLAT_DIR)/reject/sdc/kearsarge_ccb_func.sdc PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	  PARTITION_SPEF=$(FLAT_PARTITION_SPEF_slow) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/reject/unbounded.txt 2>&1
+	grep -E '$(FLAT_UNBOUNDED)' $(FLAT_DIR)/reject/unbounded/summary.txt
+	@echo "flat reject: all four bad inputs failed"

@@ -26,7 +26,9 @@ def top_cell(layout, path, name):
 
 
 # A cell's own shapes by layer, its instances by child, and its outline, for every cell below it. Shapes are
-# compared as sets, and a cell that holds one shape more than once is counted apart.
+# kept with their counts, because a stream merge adds a second definition of a cell name to the first, and a cell
+# that two inputs define alike would otherwise look unchanged. A cell that holds one shape more than once is also
+# counted apart.
 def structure(layout, cell):
     found = {}
     repeated = 0
@@ -35,11 +37,11 @@ def structure(layout, cell):
         shapes = {}
         twice = False
         for layer in layout.layer_indexes():
-            drawn = [shape.to_s() for shape in child.shapes(layer).each()]
+            drawn = sorted(shape.to_s() for shape in child.shapes(layer).each())
             if drawn:
                 info = layout.get_info(layer)
-                shapes[(info.layer, info.datatype)] = frozenset(drawn)
-                twice = twice or len(drawn) > len(shapes[(info.layer, info.datatype)])
+                shapes[(info.layer, info.datatype)] = tuple(drawn)
+                twice = twice or len(drawn) > len(set(drawn))
         repeated += twice
         instances = {}
         for instance in child.each_inst():
@@ -80,7 +82,10 @@ def check(args):
         found, repeated = structure(layout, merged)
         differ = sorted(cell for cell in set(expected) | set(found) if expected.get(cell) != found.get(cell))
         if differ:
-            raise GdsError(f"{args.gds}: {len(differ)} cells below {name} differ from {block_gds}, first {differ[0]}")
+            first = differ[0]
+            here, there = (sum(map(len, cells[first][0].values())) if first in cells else 0 for cells in (found, expected))
+            raise GdsError(f"{args.gds}: {len(differ)} cells below {name} differ from {block_gds}, first {first} "
+                           f"with {here} shapes here and {there} there")
         print(f"gds: {placed} placements of {name}, whose {len(found)} cells equal those of {block_gds}")
         print(f"gds: cells below {name} that hold a shape more than once: {repeated} here, {block_repeated} in {block_gds}")
 

@@ -26,4 +26,26 @@ puts "timing model: kearsarge_ccb_$corner.lib written"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 $::env(VIEW_ABSTRACT)
   puts "abstract: [file tail $::env(VIEW_ABSTRACT)] written"
+
+  # SUPPLY STRAPS
+  # write_abstract_lef draws the M9 straps as obstructions. The chip level feeds the grid from its bumps on M9,
+  # so cover_lef.py turns the straps listed here into the pins of their nets.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set handle [open $::env(VIEW_STRAPS) w]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set count 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $m9} continue
+        puts $handle [format "%s M9 %.3f %.3f %.3f %.3f" [$net getName] [expr {double([$wire xMin]) / $dbu}] \
+          [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire xMax]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
+        incr count
+      }
+    }
+    puts "abstract: [$net getName] has $count M9 straps"
+  }
+  close $handle
 }

@@ -87,6 +87,9 @@ def read_summary(folder):
             summary[match[1]] = match[2]
         elif match := re.match(r"(unconstrained endpoints|unclocked registers|unannotated nets) (\d+)$", line):
             summary[match[1]] = int(match[2])
+        elif match := re.match(r"unconstrained endpoint (\S+) (unbounded|bounded by a path delay from (\S+), "
+                               r"slack (-?[\d.]+) ps)$", line):
+            summary.setdefault("endpoints", []).append((match[1], match[3], match[4]))
         elif match := re.match(r"boundary (into|out_of) (setup|hold) (none|(-?[\d.]+) ps from (\S+) to (\S+))$", line):
             summary[f"boundary {match[1]} {match[2]}"] = match[3]
         else:
@@ -94,6 +97,9 @@ def read_summary(folder):
     missing = [key for key in SUMMARY_KEYS if key not in summary]
     if missing:
         raise TableError(f"{path}: no {', '.join(missing)}")
+    named = len(summary.get("endpoints", []))
+    if named != summary["unconstrained endpoints"]:
+        raise TableError(f"{path}: {summary['unconstrained endpoints']} unconstrained endpoints, {named} named")
     return summary
 
 
@@ -269,6 +275,24 @@ def write_document(path, groups, sessions, slow, misses):
                      str(summary["unconstrained endpoints"])])
     lines += list_table(["mode", "corner", "setup WNS (ps)", "setup TNS (ps)", "hold WNS (ps)",
                          "hold TNS (ps)", "unconstrained endpoints"], rows)
+
+    # ENDPOINTS WITHOUT A CLOCKED CHECK
+    endpoints = {}
+    for summary in sessions.values():
+        for name, start, slack in summary.get("endpoints", []):
+            entry = endpoints.setdefault((name, summary["mode"]), {"from": start or "none"})
+            entry[summary["corner"]] = f"{slack} ps" if start else "unbounded"
+    if endpoints:
+        text = ("OpenSTA lists an endpoint as unconstrained when no clocked check reaches it, even where a path delay "
+                "bounds it. These are the endpoints listed, with the path delay that times them.")
+        if all("_reset_sync.first_stage" in name for name, _ in endpoints):
+            text += (" The reset inputs are asynchronous, so in func the first stage of each reset synchronizer is "
+                     "timed only by its port's `set_max_delay` of one core period (the top's SDC, Reset inputs). In "
+                     "shift both resets have input delays and are timed as ordinary inputs.")
+        lines += [text, ""]
+        lines += list_table(["endpoint", "mode", "path delay from", "slack at slow", "slack at fast"],
+                            [[f"`{name}`", mode, f"`{entry['from']}`", entry.get("slow", "-"), entry.get("fast", "-")]
+                             for (name, mode), entry in endpoints.items()])
     Path(path).write_text("\n".join(lines).rstrip() + "\n")
 
 

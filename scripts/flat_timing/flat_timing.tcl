@@ -13,7 +13,7 @@ set partition_netlist $::env(PARTITION_NETLIST)
 set partition_spef $::env(PARTITION_SPEF)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
-set sdc_file $::env(ROOT)/sdc/kearsarge_ccb_$mode.sdc
+set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$::env(ROOT)/sdc/kearsarge_ccb_$mode.sdc"}]
 set group_file $::env(FLAT_PORT_GROUPS)
 foreach file [list $partition_netlist $partition_spef $top_netlist $top_spef $sdc_file $group_file] {
   if {![file readable $file]} {
@@ -157,6 +157,43 @@ set unconstrained 0
 regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
 set unclocked 0
 regexp {There are (\d+) unclocked register} $text -> unclocked
+
+# UNCONSTRAINED ENDPOINTS
+# check_setup also lists an endpoint whose only check is a path delay from an unclocked port, such as a reset
+# synchronizer's first stage under set_max_delay. Each is named with its bound, and one without a bound fails.
+set endpoints {}
+set listing 0
+foreach line [split $text "\n"] {
+  if {[regexp {unconstrained endpoints} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    lappend endpoints $name
+  } else {
+    set listing 0
+  }
+}
+if {[llength $endpoints] != $unconstrained} {
+  error "flat timing: check_setup counts $unconstrained unconstrained endpoints and names [llength $endpoints]"
+}
+set endpoint_lines {}
+foreach name $endpoints {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set object [get_pins -quiet $pattern]
+  if {$object eq ""} {
+    set object [get_ports -quiet $pattern]
+  }
+  if {$object eq ""} {
+    error "flat timing: unconstrained endpoint $name not found"
+  }
+  set paths [find_timing_paths -to $object -path_delay max]
+  if {[llength $paths] == 0} {
+    lappend endpoint_lines "unconstrained endpoint $name unbounded"
+    continue
+  }
+  set path [lindex $paths 0]
+  lappend endpoint_lines [format "unconstrained endpoint %s bounded by a path delay from %s, slack %.1f ps" $name \
+    [get_full_name [get_property $path startpoint]] [sta::time_sta_ui [$path slack]]]
+}
 
 # PARTITION BOUNDARY
 set partition_inputs {}
@@ -333,6 +370,9 @@ puts $handle [format "setup TNS %.1f ps" $setup_tns]
 puts $handle [format "hold WNS %.1f ps" $hold_wns]
 puts $handle [format "hold TNS %.1f ps" $hold_tns]
 puts $handle "unconstrained endpoints $unconstrained"
+foreach line $endpoint_lines {
+  puts $handle $line
+}
 puts $handle "unclocked registers $unclocked"
 puts $handle "unannotated nets $unannotated"
 dict for {name checks} $boundary {
