@@ -34,9 +34,9 @@ Views
    * - file
      - content
    * - `kearsarge_ccb.gds`
-     - the top's stream with the partition GDS merged
+     - the top's stream with the partition GDS merged, its own via cells named `VIA_kearsarge_ccb_*`
    * - `kearsarge_ccb.lef`
-     - abstract: M1 to M7 covered 0.5 um in from the outline, the edge ring, M8 and M9 as drawn
+     - abstract: M1 to M7 covered 0.5 um in from the outline, the edge ring and M8 as drawn, the M9 straps as the `VDD` and `VSS` pins
    * - `kearsarge_ccb_slow.lib`, `_typical.lib`, `_fast.lib`
      - timing models at SS, TT and FF, the partitions timed by their own model of the same corner
    * - `kearsarge_ccb.v`
@@ -45,6 +45,8 @@ Views
      - extracted parasitics of the top's own nets
    * - `kearsarge_ccb_func.sdc`, `kearsarge_ccb_shift.sdc`
      - the top's constraints of both modes, with `kearsarge_ccb_derates.sdc` and `kearsarge_ccb_crossings.sdc`, which both source from their own folder
+
+Every cell name in the top's stream has one definition. KLayout's DEF reader names the via cells that it makes from a DEF `VIA_` and the via's name, for the partition's DEF and the top's alike, and a stream merge adds a cell's shapes to any cell of the same name that it already holds. The top's stream therefore names its own via cells `VIA_kearsarge_ccb_*` (`flow/top/stream_technology.py`), so that none of them can merge with one of the partition's, and a chip-level merge binds each name to one definition.
 
 The partition's views are copies of what its views stage writes into `build/ccb_partition/views`, and the target refuses views older than the partition's stream. ASAP7 has one set of extraction rules, so the three SPEF files of that stage differ only in their date line, which the target checks before it hands over one of them.
 
@@ -60,21 +62,25 @@ Note that the SRAM (`fakeregfile_128x64`) has a typical view only, which every c
 Abstracts
 ---------
 
-The partition's abstract is written by its own views stage. The top routes over the partitions in the reserved M6 bands, so the abstract must show them free: the read-back finds 718 of the 1,350 M6 tracks across the partition (53.2%) with no M6 shape on them, against the third that the specification reserves.
+The partition's abstract is written by its own views stage. The top routes over the partitions in the reserved M6 bands, so the abstract must show them free: the read-back finds 734 of the 1,350 M6 tracks across the partition (54.4%) with no M6 shape on them, against the third that the specification reserves. The supply pins are the partition's M6 straps, which the top's via stacks land on: 16 straps of `VDD` and 16 of `VSS`, each 0.288 um wide and the full 87.264 um long, 5.4 um apart, with `VSS` 0.384 um below `VDD` in each pair. The M1 and M2 rail ends at the west and east edges are pins as well (318 of each layer on `VDD`, 320 on `VSS`), where the top's rails abut them.
 
-The top's abstract is written as drawn and then covered on M1 to M7 by `flow/handoff/cover_lef.py`. In the edge ring of 0.5 um, where the chip level reaches the pins, the shapes stay as drawn, less those that overlap a signal pin on its own layer, so that every pin stays open. M8 and M9 keep their shapes as drawn.
+The top's abstract is written as drawn and then covered on M1 to M7 by `flow/handoff/cover_lef.py`. In the edge ring of 0.5 um, where the chip level reaches the pins, the shapes stay as drawn, less those that overlap a signal pin on its own layer, so that every pin stays open. M8 stays as drawn, as obstructions.
 
-Note that `write_abstract_lef` writes no cut shapes, and of the supply nets only the ends that touch the outline (M1 and M2 rails, M6 straps) as pins of `VDD` and `VSS`. The M8 and M9 straps are therefore obstructions in the abstract, not supply pins.
+The chip feeds the block from its bumps on M9, so the top's supply pins are its M9 straps: every M9 wire of `VDD` and `VSS` in the top's database is a pin shape of its net, and M9 holds no obstruction. That gives 84 shapes on `VDD` (30 base straps 1.6 um wide, 28 SRAM pair straps 1.2 um wide, and 26 pieces 0.4 um wide along the west and east edges, which take no bump) and 59 on `VSS` (31 base straps and 28 SRAM pair straps). `write_abstract_lef` gives the supply nets only as the rail and strap ends that touch the outline (M1, M2 and M6), and those 5,412 shapes are left out of the pins, because a chip-level router would otherwise connect the block there. Each of them lies inside an obstruction of the covered abstract.
+
+The view check reads the top's database beside the abstract and fails unless every M9 strap of each supply net is a pin shape of that net, every supply pin shape lies on its own net's metal, no obstruction covers a supply pin, and each bump feed point of the sign-off configuration (880 on `VDD`, 830 on `VSS`) lies on a pin shape of its net. `make handoff-reject` removes the M9 pins from a copy of the abstract, which must fail it.
 
 Flat timing reports
 -------------------
 
-The flat timing reports go with the views. For func and shift at SS and FF, `make flat-timing` writes the worst setup and hold path per clock, at the SRAM pins and per port group, each with the partition instances that it passes through (`worst_paths.txt` and `worst_paths.rpt` in each session's folder). `make flat-excerpts`, given the runs that built the two databases, turns them into `runs/flat_timing_excerpts.rst`. On runs 33 and 34 the flat run misses hold at FF in both modes: by 6.8 ps at a scan input of the fabric bus, and by 0.2 ps from a fabric output of `u_partition_e1` to its row tap.
+The flat timing reports go with the views. For func and shift at SS and FF, `make flat-timing` writes the worst setup and hold path per clock, at the SRAM pins and per port group, each with the partition instances that it passes through (`worst_paths.txt` and `worst_paths.rpt` in each session's folder). `make flat-excerpts`, given the runs that built the two databases, turns them into `runs/flat_timing_excerpts.rst`.
+
+On the release build (run 55) the flat run meets setup and hold in both modes at both corners. The worst setup slack is +23.8 ps (func, SS) and the worst hold slack +2.1 ps (FF, both modes). The document Port budgets (Flat timing) gives the figures of every session.
 
 Read-back
 ---------
 
-Every view is read once by the tool that uses it, and a check that can't read a view or finds it wrong exits non-zero. `make handoff-reject` cuts the partition's typical model off halfway and runs the view check on it, which must fail.
+Every view is read once by the tool that uses it, and a check that can't read a view or finds it wrong exits non-zero. `make handoff-reject` cuts the partition's typical model off halfway and takes the M9 pins out of a copy of the top's abstract, and the view check must fail on each. `make handoff-gds-reject` streams the top with the via cell names of the stock flow, and the GDS check must fail on it.
 
 .. list-table::
    :header-rows: 1
@@ -85,18 +91,18 @@ Every view is read once by the tool that uses it, and a check that can't read a 
      - check
    * - abstract and models
      - OpenROAD, `flow/handoff/check_views.tcl`
-     - the macro and its outline are read, every signal pin has a shape, each corner's model holds exactly the abstract's signal pins and an arc to every output, and at the partition at least a third of the M6 tracks are free
+     - the macro and its outline are read, every signal pin has a shape, each corner's model holds exactly the abstract's signal pins and an arc to every output, at the partition at least a third of the M6 tracks are free, and at the top the M9 supply pins match the database's straps and hold every bump feed point
    * - netlist, SPEF and SDC
      - OpenROAD, `flow/handoff/check_netlist.tcl`
      - the netlist links against the kit's Liberty and, at the top, the partition's hand-off abstract and slow model, every cell but taps and fillers has a model, the hard macros are counted, the SPEF annotates no driver in part, both modes' SDC read without an unknown object, and func slack is reported at SS
    * - GDS
      - KLayout, `flow/handoff/check_gds.py`
-     - the one top cell lies inside the abstract's outline, no cell is empty but the SRAM's, and at the top the eight placements of `ccb_partition` hold cells equal, shape for shape, to the partition's GDS
+     - the one top cell lies inside the abstract's outline, no cell is empty but the SRAM's, and at the top the eight placements of `ccb_partition` hold cells equal, shape for shape, to the partition's GDS, with each shape counted as often as it stands
 
 Results
 -------
 
-`make handoff` ran as the last step of the release run (run 55, commit `481e649`), on the partition of run 46 and the top of run 53 as that run rebuilt them, into an empty folder with two threads: 325 seconds. `make handoff-reject` last ran on the partition of run 46 and the top of run 47; the two runs together took about 6 minutes. Earlier, on the partition of run 33 and the top of run 34, they took 10 minutes 22 seconds.
+`make handoff` ran as the last step of the release run (run 55, commit `481e649`) on the partition and top that the run rebuilt, into an empty folder with two threads, and took 325 seconds. `make handoff-reject` was last run on the partition of run 46, which has the checksums of the release partition, and the top of run 47.
 
 .. list-table::
    :header-rows: 1
@@ -124,5 +130,5 @@ The drivers without parasitics are those that the SPEF does not list at all. The
 What is not checked:
 
 - The GDS is read, not verified: DRC and LVS are sign-off's.
-- A shape can stand more than once in a cell of a stream. In the partition's stream 16 cells hold a shape twice, kit cells as the kit draws them among them. The top's stream no longer reads the kit cells that the partition's stream brings from the kit's files as well (`flow/top/spine_cells.py`), so that the cells under `ccb_partition` that hold a shape more than once fell from 86 (run 34) to 25 (runs 47 and 55); the nine beyond the partition's own 16 were not looked at, and are most likely via cells that both the top's DEF and the partition's stream define. The check compares shapes as sets, so it passes both streams and only reports the count.
+- A shape can stand more than once in a cell of a stream, and the GDS check only counts such cells. There are 16 in the partition's stream and the same 16 under `ccb_partition` in the top's. Fifteen are kit cells that the kit's own GDS draws with repeated gate, V0, SDT, LISD or M1 label shapes (`CKINVDCx5p33_ASAP7_75t_L` has 12 repeated gate boxes, for example). The sixteenth is the `ccb_partition` cell itself, which holds 55 patch rectangles on M2 to M5 that the router wrote twice into its DEF.
 - Hold and slack at the fast corner are not read back from the netlist, because the flat timing run covers both corners.
