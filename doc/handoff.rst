@@ -102,14 +102,14 @@ Every view is read once by the tool that uses it, and a check that can't read a 
 Results
 -------
 
-`make handoff` ran as the last step of the release run (run 55, commit `481e649`) on the partition and top that the run rebuilt, into an empty folder with two threads, and took 325 seconds. `make handoff-reject` was last run on the partition of run 46, which has the checksums of the release partition, and the top of run 47.
+`make handoff` ran as the last step of the release 1.0.1 run (run 57, commit `b19df6a`) on the partition and top that the run rebuilt, into an empty folder with two threads, and took 238 seconds. `make handoff-reject` and `make handoff-gds-reject` were run on the working build of run 56, whose databases have the release's checksums.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - check
-     - result (run 55; the truncated model's row from runs 46 and 47)
+     - result (run 57; the rejected rows from run 56 and, for the truncated model, runs 46 and 47)
    * - partition abstract and models
      - 87.264 x 86.400 um, 680 signal pins, 1,003 arc sets in each corner's model, 734 of 1,350 M6 tracks free (54.4%)
    * - partition netlist
@@ -117,13 +117,17 @@ Results
    * - partition GDS
      - 96 cells, only `fakeregfile_128x64` empty
    * - top abstract and models
-     - 304.992 x 371.520 um, 4,593 signal pins, 6,855 arc sets in each corner's model
+     - 304.992 x 371.520 um, 4,593 signal pins, 6,855 arc sets in each corner's model, the `VDD` and `VSS` pins on their 84 and 59 M9 straps, all 1,710 feed points on pins
    * - top netlist
      - 1,491,068 cells with taps and fillers, 8 partitions, 616 drivers without parasitics and none in part, func setup 13.9 ps and hold 21.2 ps at SS
    * - top GDS
-     - 157 cells, only `fakeregfile_128x64` empty, the 96 cells under `ccb_partition` equal to the partition's GDS
+     - 166 cells, only `fakeregfile_128x64` empty, the 96 cells under `ccb_partition` equal to the partition's GDS shape for shape
    * - truncated model
      - rejected: `[ERROR STA-0164] ... ccb_partition_typical.lib line 6225, syntax error`
+   * - top abstract without its M9 pins
+     - rejected: `84 of 84 M9 straps of VDD are no pin shape of VDD in kearsarge_ccb.lef`
+   * - top stream with the stock via names
+     - rejected: `9 cells below ccb_partition differ ..., first VIA_VIA12 with 6 shapes here and 3 there`
 
 The drivers without parasitics are those that the SPEF does not list at all. The flat timing run counts none of them on a net with a load.
 

@@ -3,7 +3,7 @@ kearsarge-ccb integration notes
 
 kearsarge-ccb is placed in the chip as one hard block of 304.992 x 371.520 um in ASAP7. It takes 32 CPRI lanes from the PHYs on its west and east edges, hands them to the switch fabric on its north edge, and takes APB, frame timing, clocks, resets and scan on its south edge. Inside, eight copies of one lane partition stand in two columns around a spine. These notes give what the chip must provide and respect at the block's boundary.
 
-Every figure in these notes is from release 1.0 (commit `481e649`), which run 55 built from a clean checkout and signed off at both levels (see the last section). We measured the clock figures on the routed top of that build, with its extracted parasitics and the hand-off views of its partition, by `bash scripts/integration/run.sh`, one corner per session. The script writes its results and the checksums of its inputs to the folder that `CLOCK_OUT` names (`build/doc-work/clocks` by default). The other figures are read from the sign-off reports, databases, flow reports and flat timing sessions of the same build.
+Every figure in these notes is from the release build of run 55 (release 1.0, commit `481e649`). Release 1.0.1 (commit `b19df6a`, run 57) rebuilt both levels from a clean checkout with the same routed databases, netlists and parasitics, checksum for checksum, and signed them off again, so the figures stand for it (see the last section). We measured the clock figures on the routed top of that build, with its extracted parasitics and the hand-off views of its partition, by `bash scripts/integration/run.sh`, one corner per session. The script writes its results and the checksums of its inputs to the folder that `CLOCK_OUT` names (`build/doc-work/clocks` by default). The other figures are read from the sign-off reports, databases, flow reports and flat timing sessions of the same build.
 
 Outline and pins
 ----------------
@@ -547,9 +547,9 @@ The whole sign-off run on the partition of the release build gives SIGNOFF PASS 
 Sign-off status
 ---------------
 
-Release 1.0 is commit `481e649`. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it rebuilt both levels and gave SIGNOFF PASS with `--release` at both (run 55). The partition passed 29 checks and the top 31, and `signoff/pending` is empty. The top's checks are lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults and record. The frozen, antenna and rebuilt checks do not apply at either level, nor levels and faults at the partition. The project's own scripts passed on the same build: flat timing in both modes at both corners, the port budget table, scan shift at both levels, the SLVT share, the four-state check and `make m6-segments`.
+Release 1.0.1 is commit `b19df6a`. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it rebuilt both levels and gave SIGNOFF PASS with `--release` at both (run 57), as release 1.0 did (run 55). The partition passed 29 checks and the top 31, and `signoff/pending` is empty. The top's checks are lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults and record. The frozen, antenna and rebuilt checks do not apply at either level, nor levels and faults at the partition. The project's own scripts passed on the same build: flat timing in both modes at both corners, the port budget table, scan shift at both levels, the SLVT share, the four-state check, `make m6-segments` and, in run 57, the bench's long run `+test=radio_frame`.
 
-The figures that matter most at the chip level are these (run 55):
+The figures that matter most at the chip level are these (runs 55 and 57 alike):
 
 - The top's sign-off slack is +13.9 ps for setup at SS and +2.1 ps for hold at FF. The flow's own final extraction gives +41.4 ps of setup.
 - The flat timing run gives +23.8 ps of setup (func, SS) and +2.1 ps of hold (FF, both modes).

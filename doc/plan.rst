@@ -454,7 +454,7 @@ A run is chosen by `+test=NAME`. The sign-off configuration runs the first eight
    * - `delay`
      - the delay cases against the reference model (below)
    * - `radio_frame`
-     - long run, not in the sign-off list: 151 hyperframes on every lane, so that the hyperframe counter wraps from 149 to 0
+     - long run, outside the sign-off command's bench list and run by `make radio-frame` as a step of `make signoff`: 151 hyperframes on every lane, so that the hyperframe counter wraps from 149 to 0
 
 Latency and delay readings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,4 +528,4 @@ These three are equivalent at the ports:
 Two survivors remain misses:
 
 - `reg_addr_port[4]` stuck at 0. The APB slave forwards to a partition only lane offsets up to 16'h20 (words 0 to 8) and answers every other lane offset itself with `apb_pslverr`, so bit 4 of the partition's word address is 0 on every request that reaches it. At the partition's own ports the mutant would alias words 16 to 31 of a lane onto words 0 to 15, but the partition is tested where it stands, in the top, and no access at the top's ports can show it. At the top the mutant is equivalent.
-- The hyperframe wrap constant. The counter wraps only after 150 hyperframes, 3,686,400 aligned blocks, which takes about 3.7 million cycles even at one block per cycle, far beyond the 40 s of the sign-off runs. The `radio_frame` run drives that stream (one block per cycle on every lane, outside the PHY's gearbox pattern, which only the latency bound relies on) and reads `LANE_STATUS` in hyperframes 0, 149 and 0 again. It is started by hand on the bench as built for sign-off, and takes about 4 minutes. In run 35 it failed with the mutant on and passed without it.
+- The hyperframe wrap constant. The counter wraps only after 150 hyperframes, 3,686,400 aligned blocks, which takes about 3.7 million cycles even at one block per cycle, far beyond the 40 s of the sign-off runs. The `radio_frame` run drives that stream (one block per cycle on every lane, outside the PHY's gearbox pattern, which only the latency bound relies on) and reads `LANE_STATUS` in hyperframes 0, 149 and 0 again. `make radio-frame` builds the bench on the RTL with Verilator and runs it (278 s of simulation in run 56), and `make signoff` runs it as one of its steps. In run 35 it failed with the mutant on and passed without it, and in run 56 `make radio-frame-reject` failed it on RTL whose counter wraps at 148.
