@@ -45,7 +45,7 @@ function-partition:
 top-early-synth:
 	$(MAKE) top-early TOP_EARLY_INPUT=$(BUILD)/kearsarge_ccb/1_synth.v
 
-CI_STEPS := cases-check xcheck function-top function-partition partition-ci top-early-synth
+CI_STEPS := cases-check capture-xcheck function-capture function-partition partition-ci top-early-synth
 
 ci:
 	bash scripts/run_steps.sh ci $(CI_STEPS)
@@ -82,3 +82,4 @@ signoff:
 -include tests/scan.mk
 -include tests/flat.mk
 -include flow/handoff.mk
+-include eco/time_capture/sources.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading only, against the requirements. A second round of cases (S1 to S3) came later, also by reading the plan. Each row gives the failing case as found, its severity, the fix taken into the specification, and the test or run that covers it. Bench runs are named by their plusargs (`+test=NAME`) in `tb/ccb_tb.sv`.
+The plan was reviewed before design work by reading only, against the requirements. A second round of cases (S1 to S3) came later, also by reading the plan. The time capture change of release 1.1 (plan.rst, Time capture change) had a review of its own by reading the change plan, whose cases are E1 to E5. Each row gives the failing case as found, its severity, the fix taken into the specification, and the test or run that covers it. Bench runs are named by their plusargs (`+test=NAME`) in `tb/ccb_tb.sv`.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,28 @@ The plan was reviewed before design work by reading only, against the requiremen
      - minor
      - Every partition pin (M4) and supply pin (M6) lies on a horizontal layer, so the MY copy has its pins on track when its y origin is a multiple of 0.192 um, the M4 and M6 pitch. The top's floorplan snaps every partition corner to 0.192 um in y and 0.432 um in x.
      - top floorplan, `signoff` routing and drc at the top
+   * - E1
+     - The new registers hung on the time base's leaf clock nets slow those nets, so every released flop on them is clocked later at SS and FF. A released hold path into such a flop from another leaf, closed near 0 after the 8 ps uncertainty, fails, and setup from `time_count` to the first station loses the same amount. None of these is a changed path, so a repair of changed paths alone leaves them.
+     - serious
+     - The arrival shift of every released flop on the edited clock nets is reported at SS and FF, and every path that such a flop launches or captures counts as changed in the repair.
+     - ECO record (arrival shift table), sign-off slack of `kearsarge_ccb_capture` in both modes at SS and FF, flat timing on the ECO top
+   * - E2
+     - A `[frozen]` table whose `except` named only the change's own cells would fail at once, because the splice leaves released gates dead, the new flops load released clock nets, and new cells need filler sites.
+     - serious
+     - `except` names what the change alters, with the reason. The splice keeps every released cone, so no gate dies, and sign-off's frozen check reports the clock change as the new sinks and does not count fillers, so `except` holds the new registers and the reason names the rest. Goals bound the added, removed and moved cells and the rerouted nets.
+     - `frozen` of `kearsarge_ccb_capture` with the goals on `cells_added`, `cells_removed`, `cells_moved` (0) and `nets_rerouted`
+   * - E3
+     - Copying the new fan-in cones of the 32 read data flops would copy the whole read multiplexer and APB map decode, many times the estimated cells, and about 80 released nets (`time_count[31:0]` among them) would lose and gain pins among held wires.
+     - moderate
+     - Splice. The released multiplexer gives 0 at words 8'h46 and 8'h47, so each of the 24 read data flops' D takes an OR of its released cone and the new word term, and the slave's accept term takes the two new words.
+     - `equiv` of `kearsarge_ccb_capture` against the patched RTL's synthesis, `cells_added` and `nets_rerouted` within the goals
+   * - E4
+     - The relation between two captures fails across a time base start and a core reset: a capture of (0, 0) before the first `frame_sync`, then a start with frame number 105, then (105, 2000) 2,000 cycles later. A correct design would fail its own bench.
+     - moderate
+     - The relation holds only between captures with no core reset, start, realignment or `FRAME_LENGTH` write between them. Across each of these events the capture is checked against the event.
+     - `+test=capture` (captures across a start, a core reset alone in mid-traffic, a realignment and a frame wrap)
+   * - E5
+     - A repair on parasitics before the new nets were routed timed estimates, and nothing after the routing could repair a miss of the final extraction (short counter-to-capture and scan hold paths at FF, the `TIME_COUNT` decode fanning out to 36 enables).
+     - moderate
+     - Route first, then extract and repair. Repair cells are routed the same way and extracted again, and the repair runs once more if needed.
+     - ECO record (slack before and after repair on the final extraction), sign-off slack of `kearsarge_ccb_capture`

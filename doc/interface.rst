@@ -295,7 +295,19 @@ Spine registers
      - [31:0]
      - RO
      - 0
-     - `time_count` at the time base when the read is executed
+     - `time_count` at the time base when the read is executed. The read also loads `CAPTURE_FRAME` and `CAPTURE_POSITION`
+   * - 16'h0118
+     - `CAPTURE_FRAME`
+     - [11:0]
+     - RO
+     - 0
+     - local frame number in the cycle whose `time_count` the last `TIME_COUNT` read returned
+   * - 16'h011C
+     - `CAPTURE_POSITION`
+     - [23:0]
+     - RO
+     - 0
+     - frame position in that same cycle
    * - 16'h0200
      - `PHY_ENABLE`
      - [31:0], bit k for lane k
@@ -308,6 +320,8 @@ Spine registers
      - RO
      - 0
      - `lane_phy_ready` registered
+
+The two capture registers place a `time_count` value, such as a delay monitor timestamp, against the radio frame. While the time base has run less than 2^32 cycles since its last alignment, the position is `time_count` mod `FRAME_LENGTH`, but once `time_count` has wrapped (after 4.04 s, and 2^32 is no multiple of 10,625,000) only a capture gives it. Software reads `TIME_COUNT` and then the two capture registers, which keep their values until the next `TIME_COUNT` read. A read of a capture register does not load it. A core reset clears both, and an APB reset leaves them. Between two captures with no core reset, time base start, realignment or `FRAME_LENGTH` write between them, the position difference equals the `time_count` difference mod `FRAME_LENGTH`, and the frame number difference equals the frames passed, mod 4096.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -484,6 +498,44 @@ Register fields and the hardware
    * - register written just before a core reset
      - the reset returns it to its reset value, and `lane_phy_enable` falls to 0
      - `+test=core_reset` (`LANE_CONTROL` in the stepped trials, `PHY_ENABLE` in test mode)
+
+Time capture
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - case
+     - outcome
+     - checked by
+   * - `TIME_COUNT` read whose sampling cycle is the cycle of a frame wrap
+     - all three values are those of that cycle, before the wrap: the last position (`FRAME_LENGTH` - 1) and the frame number before its increment
+     - `+test=capture` (reads stepped across wraps of a short frame)
+   * - `TIME_COUNT` read whose sampling cycle is the cycle of a realignment
+     - all three values are those of that cycle, before the realignment. The next read sees `time_count` and the position restart from 0 and the frame number of the `frame_sync`
+     - `+test=capture` (reads stepped across `frame_sync` pulses)
+   * - `TIME_COUNT` read before the time base starts, or in the cycle of its start
+     - loads 0 into both registers, and returns 0
+     - `+test=capture`
+   * - core reset alone, after a capture or while a `TIME_COUNT` read waits for the core domain
+     - both registers read 0 after the reset. The waiting read ends with `apb_pslverr` (APB and the resets)
+     - `+test=capture` (core reset in mid-traffic, access in the first cycle after it)
+   * - APB reset alone
+     - both registers keep their values. A `TIME_COUNT` read cut by the reset that has already reached the core domain still loads them
+     - `+test=capture` (APB reset in mid-traffic, access in the first cycle after it)
+   * - write to `CAPTURE_FRAME` or `CAPTURE_POSITION`, with any byte strobes
+     - ignored without error, and the value stays
+     - `+test=capture`
+   * - read of `CAPTURE_FRAME` or `CAPTURE_POSITION`
+     - returns the value and loads nothing
+     - `+test=capture`
+   * - frame wrap, realignment or `FRAME_LENGTH` write after a capture
+     - the registers keep the capture
+     - `+test=capture`
+   * - access to 16'h0120
+     - unmapped: ends with `apb_pslverr`
+     - `+test=capture`
 
 Lane control and the fill loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -529,3 +529,61 @@ Two survivors remain misses:
 
 - `reg_addr_port[4]` stuck at 0. The APB slave forwards to a partition only lane offsets up to 16'h20 (words 0 to 8) and answers every other lane offset itself with `apb_pslverr`, so bit 4 of the partition's word address is 0 on every request that reaches it. At the partition's own ports the mutant would alias words 16 to 31 of a lane onto words 0 to 15, but the partition is tested where it stands, in the top, and no access at the top's ports can show it. At the top the mutant is equivalent.
 - The hyperframe wrap constant. The counter wraps only after 150 hyperframes, 3,686,400 aligned blocks, which takes about 3.7 million cycles even at one block per cycle, far beyond the 40 s of the sign-off runs. The `radio_frame` run drives that stream (one block per cycle on every lane, outside the PHY's gearbox pattern, which only the latency bound relies on) and reads `LANE_STATUS` in hyperframes 0, 149 and 0 again. `make radio-frame` builds the bench on the RTL with Verilator and runs it (278 s of simulation in run 56), and `make signoff` runs it as one of its steps. In run 35 it failed with the mutant on and passed without it, and in run 56 `make radio-frame-reject` failed it on RTL whose counter wraps at 148.
+
+Time capture change
+-------------------
+
+Release 1.1 adds `CAPTURE_FRAME` and `CAPTURE_POSITION` (interface.rst, Spine registers). A read of `TIME_COUNT` loads the local frame number and the frame position of the cycle whose `time_count` it returns. Release 1.0.1 is signed off and handed over, so the change goes in as a functional ECO on the released top's routed database, and the partition is not touched.
+
+The released `rtl/`, `tb/`, `model/`, `sdc/` and flow scripts stay as they are, so that `make` still rebuilds the released design. The change is held as patches in `eco/time_capture/` (RTL, testbench and reference model), which `make capture-sources` applies to a copy under `build/time_capture/src`. The patched RTL is synthesized with the released top's synthesis script and settings (`make capture-synth`), and that netlist is the reference of the ECO's equivalence check.
+
+Logic
+~~~~~
+
+In `ccb_time_base` the change adds 12 + 24 capture flops with a load enable from the `TIME_COUNT` read decode, reset to 0 with the core domain like the time base's control registers, and words 8'h46 and 8'h47 of its registered read multiplexer. In `ccb_apb_slave` the two words join the listed spine map.
+
+The released read multiplexer gives 0 at words 8'h46 and 8'h47, so at the gate level the change is a splice (`eco/time_capture/splice.tcl`). The kit's flops have an inverted output only, so the new logic works on the inverted register outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - function
+   * - capture registers
+     - 36 SDFHx1 and 36 AOI221x1
+     - D = !reset & (load ? state : register), from the inverted state and the register's own inverted output
+   * - read decode
+     - 2 INVx1, NOR3x1, AND5x1, AND4x1, INVx1, AND3x1, 2 NAND2x1
+     - the load (word 8'h45) and its inverse, and the read of words 8'h46 and 8'h47, from the spine request registers
+   * - read data splice
+     - 12 OAI22x1, 12 NOR2x1, 24 OR2x2
+     - the new word term of bits 0 to 23, ORed into each read data flop's released D
+   * - address map splice
+     - 2 OR5x1, NOR3x1, AND4x1, OR2x2
+     - PADDR[15:12] = 0 and PADDR[11:3] = 9'h023, without the core reset seen, ORed into the slave's accept term (a mapped address and no core reset seen)
+
+That is 134 cells, 36 flops and 98 combinational cells, against the 36 flops and 60 to 80 combinational cells of the first estimate, because each capture flop needs its own hold gate and each read data bit an OR. Every released cone is kept, so no released gate is left dead and none is removed. The core reset is taken from the copy of its buffer tree driven nearest the time base.
+
+ECO steps
+~~~~~~~~~
+
+Each step saves its database under `build/time_capture` (`make capture`).
+
+1. Splice (`7_1_splice`) on the released top's final database, whose checksum must be release 1.0.1's.
+2. Placement (`7_2_place`). Each new cell starts at the mean of the placed pins that it connects to. The fillers in the box of those starts, grown by 4 um, are taken out, every released cell is locked, and detailed placement puts the new cells into free sites. The new registers join the leaf clock nets of the nearest time base registers, at most six on a leaf, and enter the `core_clk` scan chain ahead of the time base register nearest to them, in nearest-neighbour order.
+3. Routing (`7_3_route`) of the new and changed nets only, with every other wire kept as released.
+4. Extraction, then repair on the extracted parasitics in `func` at SS and FF (`7_4_repair`, once more in `7_5_repair`). Only the change's own cells and nets may change, and every other cell and net is don't-touch for the session. Shift hold endpoints under 5 ps on the change's own nets get delay buffers. Repair cells are placed with every other cell locked, routed the same way, and extracted again. The arrival shift of every released flop on the edited clock leaves, and the worst slack of the paths it launches or captures, is reported at SS and FF against the release.
+5. Fill, scan chain report, database, DEF, netlist and extraction by the released top's final stage, run unchanged in `build/time_capture/top`, then the stream with the unchanged partition stream merged.
+
+Frozen figures and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration `signoff/kearsarge_ccb_capture.toml` includes the same locked limits as the top, runs the function checks on the patched RTL and testbench, and has a `[frozen]` table that starts from the released top's final database and keeps ports, pins, pin order, outline, placement and clock tree. Sign-off's frozen check reports the clock tree change as the 36 new sinks, does not count fillers, and fails on an `except` name that matches no change, so `except` holds the new registers and its reason names the edited leaf nets and the fillers.
+
+The goals follow from the splice:
+
+- `cells_moved` 0, since every released cell is locked.
+- `cells_removed` 0, since no released gate dies.
+- `cells_added` at most 180: the 134 cells of the splice, and up to 46 repair cells (one buffer for each of the four decode nets that fan out to 12 to 36 loads, and one delay buffer per new register for hold).
+- `nets_rerouted` at most 300: the splice creates or changes 220 nets, the placement adds the 7 clock leaf nets, the scan enable net and the chain's net, repair cells add one net each, and the router releases the kept wires that block a new pin.

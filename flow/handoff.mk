@@ -89,7 +89,7 @@ $(HANDOFF_WORK)/ccb_partition_views.passed: $(HANDOFF_DIR)/inputs.stamp flow/han
 	$(call handoff_read_back,DESIGN=ccb_partition VIEW_DIR=$(HANDOFF_PART) M6_FREE_SHARE=0.3333,flow/handoff/check_views.tcl)
 
 # The bump feed points of the sign-off configuration must land on the abstract's M9 supply pins.
-HANDOFF_SUPPLY := SUPPLY_DB=$(HANDOFF_WORK)/kearsarge_ccb.odb FEED_CONFIG=signoff/kearsarge_ccb.toml
+HANDOFF_SUPPLY := SUPPLY_DB=$(HANDOFF_WORK)/kearsarge_ccb.odb FEED_CONFIG=signoff/kearsarge_ccb.power.toml
 
 $(HANDOFF_WORK)/kearsarge_ccb_views.passed: $(HANDOFF_TOP)/kearsarge_ccb.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/kearsarge_ccb_$(corner).lib) \
   flow/handoff/check_views.tcl signoff/kearsarge_ccb.toml

@@ -162,12 +162,17 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp
 $(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(PARTITION_GDS) flow/top/spine_cells.py flow/top/stream_technology.py FORCE
 	$(top_stamp)
 
+# Streams the final DEF of the top in folder $(1) (the released top, or the time capture ECO's).
+define top_stream
+	$(PYTHON_EXE) flow/top/spine_cells.py $(1)/spine_cells.gds $(PARTITION_GDS) $(TOP_GDS_LIBS)
+	$(PYTHON_EXE) flow/top/stream_technology.py $(1)/6_final.lyt $(1)/6_final_stream.lyt VIA_kearsarge_ccb_
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=kearsarge_ccb -rd in_def=$(1)/6_final.def \
+	  -rd in_files='$(1)/spine_cells.gds $(PARTITION_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$(1)/6_final.gds \
+	  -rd tech_file=$(1)/6_final_stream.lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_final_gds.log 2>&1
+endef
+
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp
-	$(PYTHON_EXE) flow/top/spine_cells.py $(TOP_DIR)/spine_cells.gds $(PARTITION_GDS) $(TOP_GDS_LIBS)
-	$(PYTHON_EXE) flow/top/stream_technology.py $(TOP_DIR)/6_final.lyt $(TOP_DIR)/6_final_stream.lyt VIA_kearsarge_ccb_
-	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=kearsarge_ccb -rd in_def=$(TOP_DIR)/6_final.def \
-	  -rd in_files='$(TOP_DIR)/spine_cells.gds $(PARTITION_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(TOP_DIR)/6_final_stream.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/6_final_gds.log 2>&1
+	$(call top_stream,$(TOP_DIR))
 
 # PICTURES
 top-pictures: $(TOP_DIR)/6_final.odb

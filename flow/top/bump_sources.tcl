@@ -1,7 +1,7 @@
 read_db $::env(PDN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set config $::env(ROOT)/signoff/kearsarge_ccb.toml
+set config $::env(ROOT)/signoff/kearsarge_ccb.power.toml
 
 set bump_pitch 50.0
 set pad_size 16.0

@@ -2,7 +2,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/checks/xcheck
+# XCHECK_RTL names another RTL folder (the time capture ECO's patched copy), XCHECK_OUT the run's folder.
+rtl_dir=${XCHECK_RTL:-rtl}
+out=${XCHECK_OUT:-build/checks/xcheck}
 mkdir -p "$out"
 rm -f "$out/xcheck.vvp" "$out/xcheck.log"
 
@@ -14,9 +16,9 @@ for tool in iverilog vvp; do
 done
 
 # BUILD
-sources=(rtl/ccb_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/ccb_pkg.sv ] || sources+=("$file")
+sources=("$rtl_dir/ccb_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/ccb_pkg.sv" ] || sources+=("$file")
 done
 sources+=(sim/fakeregfile_128x64.sv tests/xcheck/icg_model.sv tests/xcheck/ccb_xcheck_tb.sv)
 
