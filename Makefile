@@ -51,15 +51,18 @@ ci:
 	bash scripts/run_steps.sh ci $(CI_STEPS)
 
 # FULL SIGN-OFF
-# Every level to GDS, the sign-off command at each level, the project's own checks, then the hand-off views.
+# Every level to GDS, then the time capture ECO on the released top (eco/time_capture), the sign-off command on the
+# partition and on the ECO top, the project's own checks on both, and the hand-off views of release 1.1.
 # Steps joined by '+' run side by side (scripts/run_steps.sh): the partition's sign-off and checks while the top is
-# built, the top's own checks while its sign-off runs, so that a clean run takes about four hours rather than five
-# on 15 cores. SIGNOFF_FLAGS=--release makes both sign-off runs release runs.
+# built, the top's own checks while its sign-off runs, so that a clean run fits on 15 cores in about four and a
+# half hours. SIGNOFF_FLAGS=--release makes both sign-off runs release runs. The released top alone still builds
+# and signs off with make top-gds and make signoff-top.
 SIGNOFF_PARTITION_CORES ?= 3
 SIGNOFF_TOP_CORES ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+xcheck+radio-frame \
-  signoff-top+scan-shift-top+flat-timing+slvt-share-top m6-segments+budget-table+handoff
+SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+capture-xcheck+capture-radio-frame \
+  capture signoff-capture+scan-shift-capture+flat-timing-capture+slvt-share-capture \
+  m6-segments-capture+budget-table-capture+handoff-capture
 
 signoff-partition:
 	signoff run signoff/ccb_partition.toml -j $(SIGNOFF_PARTITION_CORES) $(SIGNOFF_FLAGS)

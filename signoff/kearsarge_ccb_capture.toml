@@ -112,13 +112,13 @@ says = "is over the limit"
 name = "capture_on_every_read"
 build = "cp tests/faults/capture_every_read.patch eco/time_capture/zz_capture_every_read.patch"
 command = "make capture-bench CAPTURE_TEST=capture"
-says = "CAPTURE_FAULT_MESSAGE"
+says = "in the sampling cycle"
 
 [[fault]]
 name = "capture_never"
 build = "cp tests/faults/capture_never.patch eco/time_capture/zz_capture_never.patch"
 command = "make capture-bench CAPTURE_TEST=capture"
-says = "CAPTURE_FAULT_MESSAGE"
+says = "in the sampling cycle"
 
 # ECO GOALS
 # Derived from the splice in plan.rst, Time capture change.

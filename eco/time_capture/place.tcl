@@ -1,5 +1,6 @@
 source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/top/corners.tcl
+source $::env(ROOT)/eco/time_capture/common.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 
@@ -19,31 +20,6 @@ foreach inst [$block getInsts] {
 puts "place: [llength $new_cells] new cells"
 
 # START POSITIONS
-# Each new cell starts at the mean of the placed pins it connects to. Cells that see only other new cells take
-# their neighbours' start in the next round.
-proc pin_mean {inst} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      set peer [$other getInst]
-      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
-      if {[[$peer getMaster] isBlock]} continue
-      lassign [$peer getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return {}
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
 for {set round 0} {$round < 4} {incr round} {
   set starts {}
   foreach inst $new_cells {
@@ -79,15 +55,7 @@ foreach inst $new_cells {
   set x1 [expr {max($x1, $x + $grow)}]
   set y1 [expr {max($y1, $y + $grow)}]
 }
-set removed {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match FILLER* [$master getName]]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-  lappend removed [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
-  odb::dbInst_destroy $inst
-}
+set removed [remove_fillers $x0 $y0 $x1 $y1]
 puts [format "place: %d fillers taken out of the box (%.2f %.2f) to (%.2f %.2f) um" [llength $removed] \
   [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 
