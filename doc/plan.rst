@@ -430,7 +430,7 @@ Verification
 
 The self-checking testbench (`tb/ccb_tb.sv`) drives all 32 lanes through a PHY model that scrambles, slips its block boundary on request and injects header errors, and it runs the lock and alignment rules above on every block it sends. Every block at the fabric ports is checked against what was sent: content, lane, order, header and flags, the gap of two or three cycles between blocks, deletes only of incoming fillers and inserts only as filler blocks. Registers are checked over APB. The delay cases in `tests/cases` are written by the reference model (`make cases`, from `model/make_cases.py`) and must match it (`make cases-check`).
 
-A run is chosen by `+test=NAME`. The sign-off configuration runs the first eight below on the RTL of both levels, and they must stay under 40 s together.
+A run is chosen by `+test=NAME`. The released sign-off configurations run the first eight below on the RTL of both levels, and the time capture ECO's configuration runs those and `capture` on the patched RTL. They must stay under 40 s together.
 
 .. list-table::
    :header-rows: 1
@@ -453,6 +453,8 @@ A run is chosen by `+test=NAME`. The sign-off configuration runs the first eight
      - raising and lowering `fill_target` on running lanes, lane disable
    * - `delay`
      - the delay cases against the reference model (below)
+   * - `capture`
+     - the time capture registers of release 1.1, in the patched bench only (plan.rst, Time capture change): each capture against the bench's own model of the time base in the sampling cycle, pairs of captures against the time_count difference and against each start, core reset, realignment and `FRAME_LENGTH` write between them, reads stepped across frame wraps and realignments of an 11-cycle frame, writes with 11 strobe patterns, 16'h0120, and each reset alone in mid-traffic with an access in the first cycle after it
    * - `radio_frame`
      - long run, outside the sign-off command's bench list and run by `make radio-frame` as a step of `make signoff`: 151 hyperframes on every lane, so that the hyperframe counter wraps from 149 to 0
 
@@ -572,7 +574,7 @@ Each step saves its database under `build/time_capture` (`make capture`).
 
 1. Splice (`7_1_splice`) on the released top's final database, whose checksum must be release 1.0.1's.
 2. Placement (`7_2_place`). Each new cell starts at the mean of the placed pins that it connects to. The fillers in the box of those starts, grown by 4 um, are taken out, every released cell is locked, and detailed placement puts the new cells into free sites. The new registers join the leaf clock nets of the nearest time base registers, at most six on a leaf, and enter the `core_clk` scan chain ahead of the time base register nearest to them, in nearest-neighbour order.
-3. Routing (`7_3_route`) of the new and changed nets only, with every other wire kept as released.
+3. Routing (`7_3_route`) of the new and changed nets only, with every other wire kept as released (`eco/time_capture/reroute.tcl`). Every other routed net is held as fixed special wiring for the router, the changed nets get guides from a global route of all nets not held, and the router's access points are computed afresh before each pass. The router does not hold new wires to corner spacing and end-of-line rules against special wiring, so after each clean pass the held wires are attached again and the router's checker runs over the reroute's extent. A kept net that a router violation or a checker marker names together with a rerouted net is routed again in the next pass, at most six passes. At the end every kept wire is compared with the release word for word, and every signal net must have a wire.
 4. Extraction, then repair on the extracted parasitics in `func` at SS and FF (`7_4_repair`, once more in `7_5_repair`). Only the change's own cells and nets may change, and every other cell and net is don't-touch for the session. Shift hold endpoints under 5 ps on the change's own nets get delay buffers. Repair cells are placed with every other cell locked, routed the same way, and extracted again. The arrival shift of every released flop on the edited clock leaves, and the worst slack of the paths it launches or captures, is reported at SS and FF against the release.
 5. Fill, scan chain report, database, DEF, netlist and extraction by the released top's final stage, run unchanged in `build/time_capture/top`, then the stream with the unchanged partition stream merged.
 

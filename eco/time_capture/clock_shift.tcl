@@ -26,7 +26,7 @@ foreach name $nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [string match "u_time_base.capture_*" [$inst getName]]} continue
-    set flop [get_full_name [sta::dbInst_to_sta_inst $inst]]
+    set flop [$inst getName]
     set clock [get_pins $flop/CLK]
     set setup {}
     set hold {}

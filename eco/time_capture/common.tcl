@@ -39,3 +39,21 @@ proc remove_fillers {x0 y0 x1 y1} {
   }
   return $removed
 }
+
+# UNROUTED NETS
+# A net that the router was given without guides is left without a wire and no violation, so the route and repair
+# stages fail on any signal net of two or more pins that has no wire.
+proc check_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] signal nets have no wire: [lrange $unrouted 0 9]"
+  }
+  puts "routed: every signal net has a wire"
+}

@@ -89,7 +89,6 @@ puts "repair: [dict size $own_nets] nets open to repair, [llength $kept_cells] c
 # REPAIR
 # Slew, capacitance and fanout first (the load decode drives 36 registers), then setup at SS and hold at FF with
 # the ECO's 2 ps hold margin.
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 2
@@ -165,4 +164,5 @@ puts "repair: [dict size $changed] cells added or changed"
 if {[dict size $changed] > 0} {
   capture_reroute $changed $report_dir/$output
 }
+check_routed
 write_db $out_dir/$output.odb

@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/top/corners.tcl
+source $::env(ROOT)/eco/time_capture/common.tcl
 if {[info exists ::env(REROUTE_SCRIPT)]} {
   source $::env(REROUTE_SCRIPT)
 } else {
@@ -32,5 +33,6 @@ close $handle
 puts "route: [dict size $changed] changed cells"
 
 capture_reroute $changed $report_dir/$::env(ROUTE_OUTPUT)
+check_routed
 
 write_db $out_dir/$::env(ROUTE_OUTPUT).odb

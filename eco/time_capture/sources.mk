@@ -185,7 +185,7 @@ handoff-capture:
 capture-clock-shift: $(CAPTURE_DIR)/reports/clock_shift.txt
 
 $(CAPTURE_DIR)/reports/clock_shift.txt: $(CAPTURE_TOP)/6_final.odb eco/time_capture/clock_shift.tcl eco/time_capture/clock_shift.py
-	awk '/^clock / { print $$2 }' $(CAPTURE_DIR)/reports/7_2_place.txt > $(CAPTURE_DIR)/reports/clock_nets.txt
+	awk '/^clock / && $$3 == "takes" { print $$2 }' $(CAPTURE_DIR)/reports/7_2_place.txt > $(CAPTURE_DIR)/reports/clock_nets.txt
 	SHIFT_DB=$(RELEASED_TOP_DB) SHIFT_SPEF=$(TOP_DIR)/6_final.spef SHIFT_NETS=$(CAPTURE_DIR)/reports/clock_nets.txt \
 	  SHIFT_OUT=$(CAPTURE_DIR)/reports/clock_released.txt $(call capture_run,clock_released,eco/time_capture/clock_shift.tcl)
 	SHIFT_DB=$(CAPTURE_TOP)/6_final.odb SHIFT_SPEF=$(CAPTURE_TOP)/6_final.spef SHIFT_NETS=$(CAPTURE_DIR)/reports/clock_nets.txt \

@@ -38,9 +38,16 @@ SRAM-based figures rest on the macro's typical-only model and are estimates.
 
 ## What is open
 
-Nothing in the sign-off list, and `signoff/pending` is empty. Known weaknesses:
+Release 1.1 adds the time capture registers `CAPTURE_FRAME` and `CAPTURE_POSITION` as a functional ECO on the released top (`doc/plan.rst`, Time capture change; `eco/time_capture/`). It is not signed off and not released yet. What stands on the working build (runs 58 and 59):
 
-- A top ECO that adds cells would meet the router's held-wire limits again. The ECO's held-wire reroute stops in a second pass with DRT-0218 whenever its first pass leaves a violation, and the router does not hold rerouted wires to its corner and end-of-line rules against held wires, which it sees as special wiring (runs 49 and 50). The released top's ECO adds no cell and needs no reroute (run 53).
+- The RTL, testbench and model patches apply to a copy (`make capture-sources`). On the patched design sign-off's lock, design, bench (nine tests with `+test=capture`), coverage and mutants pass, and so do the four-state check and the long run `+test=radio_frame` (380 s). The capture test fails on both deliberate faults of the capture enable.
+- The splice adds 134 cells. `equiv` proves it against the patched RTL's synthesis, and `frozen` passes with no released cell moved or removed and the 36 new clock sinks named in `except`.
+- The changed nets are routed with every other wire held, and every held wire is compared with the release word for word. The router's own checker runs against the held wires after each clean pass, and kept nets in conflict are routed again. Run 59 gives the figures.
+- Not done yet: the whole sign-off run of `signoff/kearsarge_ccb_capture.toml` with `--release` on a clean route, the own checks on that top (flat timing, budget table, M6 drop, hand-off views), the documents' release 1.1 figures, and the clean `make signoff` of release 1.1.
+
+For release 1.0.1, nothing is in the sign-off list and `signoff/pending` is empty. Known weaknesses:
+
+- The held-wire reroute of the released ECO stage (`flow/common/eco.tcl`) stopped in a second pass with DRT-0218, and did not hold rerouted wires to corner and end-of-line rules against held wires (runs 49 and 50). The time capture ECO routes differently (`eco/time_capture/reroute.tcl`, runs 58 to 64): a global route of every net not held gives the changed nets guides, access points are computed afresh before each pass, and the router's checker runs against the held wires. The incremental global route gave no guides to nets changed in an earlier session, and the router then left them unrouted without a violation (run 58), so the ECO's stages now fail on a signal net without a wire.
 - The clock tree's balance sizes its buffer chain from the first buffer's step, so it stopped 19.5 ps short at SS where it aims at half a buffer (run 53). The early lane budget is met by slower port drivers instead, with 0.6 ps to spare.
 - The top's detailed route takes 23 passes (about 2 hours at twelve threads). Most late markers lie in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 ps extracted on one net of run 34), although layer resistance and capacitance agree with extraction. The cause was not found, and the flow splits wires at 100 um instead.
@@ -60,13 +67,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks that the reference model still writes the committed cases, runs the four-state reset check, runs `signoff` lock, design, bench, coverage and mutants at the top and lock, design and bench at the partition, takes the partition through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan rules, `signoff --early`), and runs `signoff --early` on the top's synthesized netlist. In a clean clone of commit `b19df6a` it passed 6 of 6 steps in 12 minutes 42 seconds, beside the release run.
+It checks that the reference model still writes the committed cases, runs the four-state reset check on the patched RTL of the time capture change, runs `signoff` lock, design, bench, coverage and mutants on the patched design (`signoff/kearsarge_ccb_capture.toml`) and lock, design and bench at the partition, takes the partition through global placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan rules, `signoff --early`), and runs `signoff --early` on the released top's synthesized netlist.
 
 The release target:
 
     make signoff SIGNOFF_FLAGS=--release
 
-It builds both levels from RTL to GDS, runs `signoff` at both levels, the own checks (scan shift at both levels, SLVT share, the four-state check, the long bench run `+test=radio_frame`, flat timing and the budget table, the M6 drop between the top's stacks) and writes and reads back the hand-off views (`make handoff`). Independent steps run side by side, and a clean run takes about four hours on 15 cores.
+It builds both levels from RTL to GDS, checks that the rebuilt top has release 1.0.1's checksum, applies the time capture ECO to it (`make capture`), runs `signoff` on the partition and on the ECO top, the own checks (scan shift at both levels, SLVT share, the four-state check and the long bench run on the patched RTL, flat timing and the budget table, the M6 drop between the top's stacks, all on the ECO top) and writes and reads back the hand-off views of the ECO top (`make handoff-capture`). Independent steps run side by side. The released top alone still builds and signs off with `make top-gds` and `make signoff-top`.
 
 Other targets:
 
@@ -75,6 +82,8 @@ Other targets:
     make handoff                # hand-off views of both levels, each read back; handoff-reject shows the checks failing
     make flat-timing            # flat timing across both levels; budget-table writes doc/budgets.rst
     make radio-frame            # the bench's long run; radio-frame-reject runs it on RTL with an early wrap
+    make capture                # the time capture ECO on the released top, to GDS
+    make capture-bench          # one test of the patched bench (CAPTURE_TEST=capture)
     make cases                  # rewrite tests/cases from the model
 
 `build/` holds every output; make it a link to a folder outside the checkout if you like.
@@ -85,4 +94,5 @@ Other targets:
 | `tests/` | cases the project writes, the four-state check, the long bench run, deliberate faults, make fragments of the own checks |
 | `sdc/`, `flow/`, `signoff/` | constraints by level and mode, Yosys and OpenROAD scripts, sign-off configurations and limits |
 | `scripts/` | own checks: floorplan rules, SLVT share, scan shift, flat timing and budgets, M6 drop, clock figures |
+| `eco/time_capture/` | the time capture change: RTL, testbench and model patches, the ECO's stage scripts |
 | `doc/`, `runs/` | specification, interface, integration and hand-off notes, design review, budgets; run table and records |
