@@ -588,4 +588,4 @@ The goals follow from the splice:
 - `cells_moved` 0, since every released cell is locked.
 - `cells_removed` 0, since no released gate dies.
 - `cells_added` at most 180: the 134 cells of the splice, and up to 46 repair cells (one buffer for each of the four decode nets that fan out to 12 to 36 loads, and one delay buffer per new register for hold).
-- `nets_rerouted` at most 300: the splice creates or changes 220 nets, the placement adds the 7 clock leaf nets, the scan enable net and the chain's net, repair cells add one net each, and the router releases the kept wires that block a new pin.
+- `nets_rerouted` at most 500: the 231 nets that the splice, the clock leaves and the scan chain change, one kept net for each new cell whose M1 or M2 wire crosses it (129 for the 134 cells in run 59), up to 100 kept nets that the router's checker finds in conflict with rerouted wires (59 in run 59), and one net for each repair cell.

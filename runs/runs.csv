@@ -50,3 +50,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 55,both,481e649,release,13.9,0.0,2.1,0,0,4136,"make signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build folder, 3 h 47 min: partition 45 min, top to GDS 2 h 02 min beside the partition's sign-off; SIGNOFF PASS with --release at ccb_partition (29 checks, record within 2% of run 48) and kearsarge_ccb (31 checks, record within 2% of run 54); databases and views with the checksums of runs 46 and 53; flat timing, budget table, scan shift, SLVT share, m6-segments and handoff pass"
 56,kearsarge_ccb,b19df6a,hand-off,,,,,0,,"hand-off corrections on the working build (partition of run 46, top of run 53), no database rebuilt: top abstract with its M9 straps as the VDD and VSS pins (84 and 59) and every feed point on a pin; top stream rewritten with its DEF via cells named VIA_kearsarge_ccb_* (166 cells, 16 repeated-shape cells as in the partition), sign-off drc and lvs pass on it; flat timing names the two reset synchronizer first stages in func with their path-delay bound; radio_frame passes in 278 s and fails on an early wrap"
 57,both,b19df6a,release,13.9,0.0,2.1,0,0,4136,"release 1.0.1: make signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build folder, 3 h 47 min, 14 of 14 steps pass with radio-frame; SIGNOFF PASS with --release at ccb_partition (29 checks) and kearsarge_ccb (31 checks), record within 2%; routed databases, netlists and parasitics with the checksums of release 1.0, the top stream changed by its own via cell names (166 cells), drc and lvs pass on it; handoff with the M9 supply pin check passes"
+58,kearsarge_ccb,48d2cdd,ECO,41.4,0.0,2.1,,0,,"time capture ECO on the working build (release 1.0.1's top): splice of 134 cells passes equiv against the patched synthesis and frozen; route with the released held-wire reroute reported 0 violations but left 134 of 231 changed nets without a wire (no guides from the incremental global route); repair and final ran on it and are void"
+59,kearsarge_ccb,782d0f4,ECO route,,,,,0,,"route of the changed nets with guides from a global route of all nets not held, kept nets over new cells and in checker conflicts rerouted: 419 nets (231 changed, 188 kept), 31,383 kept wires equal to the release word for word, every signal net routed, 0 router violations and 0 checker conflicts after 3 passes, 1372 s"

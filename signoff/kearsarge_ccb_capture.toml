@@ -136,4 +136,4 @@ max = 180
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 500
