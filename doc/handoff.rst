@@ -50,6 +50,29 @@ Every cell name in the top's stream has one definition. KLayout's DEF reader nam
 
 The partition's views are copies of what its views stage writes into `build/ccb_partition/views`, and the target refuses views older than the partition's stream. ASAP7 has one set of extraction rules, so the three SPEF files of that stage differ only in their date line, which the target checks before it hands over one of them.
 
+Time capture change
+-------------------
+
+Release 1.1 changes only the top (plan.rst, Time capture change). Its views come from the ECO's final database (`make handoff-capture`, into `build/time_capture/handoff`), and the partition's views are release 1.0.1's. On the working build of run 59 the top's views compare with release 1.0.1's as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.0.1
+   * - top GDS, netlist and SPEF
+     - changed by the 134 cells of the splice, the 9 repair buffers, the rerouted nets and the fillers around them
+   * - top Liberty (slow, typical, fast)
+     - rewritten from the changed netlist and parasitics
+   * - top abstract (LEF)
+     - equal, since no pin, obstruction or supply strap changed
+   * - top SDC (func, shift, derates, crossings)
+     - equal
+   * - every partition view
+     - equal, apart from the date in the partition's GDS and SPEF
+
+The read-back of these views passes, and the top's stream holds the partition's stream unchanged in all eight placements (run 59).
+
 Timing models
 -------------
 

@@ -9,7 +9,7 @@ def read(path):
             if len(fields) != 6:
                 sys.exit(f"clock shift: {path}: line not understood: {line.strip()}")
             net, register, *values = fields
-            rows[register] = (net, [float(value) * 1000.0 for value in values])
+            rows[register] = (net, [float(value) for value in values])
     return rows
 
 

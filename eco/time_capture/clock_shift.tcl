@@ -3,7 +3,7 @@ source $::env(ROOT)/flow/top/corners.tcl
 
 # CLOCK ARRIVAL AT THE REGISTERS OF THE EDITED LEAVES
 # Written for one database and its parasitics: leaf net, register, latest arrival (SS) and earliest arrival (FF),
-# and the worst setup and hold slack of the paths that the register launches or captures, all in the SDC's unit (ns).
+# and the worst setup and hold slack of the paths that the register launches or captures, all in ps.
 read_corner_views
 read_db $::env(SHIFT_DB)
 set ::clock_tree_built 1
@@ -26,6 +26,7 @@ foreach name $nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [string match "u_time_base.capture_*" [$inst getName]]} continue
+    if {[$inst findITerm D] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
     set flop [$inst getName]
     set clock [get_pins $flop/CLK]
     set setup {}
