@@ -6,7 +6,7 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 ## Status
 
-**Signed off. Release 1.0.1 is commit `b19df6a`.** One `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty build folder, built both levels from RTL to GDS and passed all 14 steps in 3 h 47 min (run 57, `runs/57_release_1_0_1.rst`). `signoff run --release` gives SIGNOFF PASS at `ccb_partition` with 29 checks and at `kearsarge_ccb` with 31, `record` included. Every own check passes in the same run, and the hand-off views are written and read back. The routed databases of both levels have the checksums of release 1.0 (commit `481e649`, run 55). Only the top's stream changed, because its own via cells now have names of their own. The figures below are run 57's, and later commits change only documents and records.
+**Signed off. Release 1.0.1 is commit `b19df6a`.** One `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty build folder, built both levels from RTL to GDS and passed all 14 steps in 3 h 47 min (run 57, `runs/57_release_1_0_1.rst`). `signoff run --release` gives SIGNOFF PASS at `ccb_partition` with 29 checks and at `kearsarge_ccb` with 31, `record` included. Every own check passes in the same run, and the hand-off views are written and read back. The routed databases of both levels have the checksums of release 1.0 (commit `481e649`, run 55). Only the top's stream changed, because its own via cells now have names of their own. The figures below are run 57's. Later commits leave the released design's sources and flow as they were and add the time capture change of release 1.1, which is not released yet (What is open).
 
 The RTL is frozen, with the partition outline at 87.264 x 86.400 um and the die at 304.992 x 371.520 um (`doc/plan.rst`, Floorplan). Chip integration reads `doc/integration.rst` and `doc/handoff.rst`. `runs/` holds the run table and a record of each run that decided something.
 
@@ -38,12 +38,14 @@ SRAM-based figures rest on the macro's typical-only model and are estimates.
 
 ## What is open
 
-Release 1.1 adds the time capture registers `CAPTURE_FRAME` and `CAPTURE_POSITION` as a functional ECO on the released top (`doc/plan.rst`, Time capture change; `eco/time_capture/`). It is not signed off and not released yet. What stands on the working build (runs 58 and 59):
+Release 1.1 adds the time capture registers `CAPTURE_FRAME` and `CAPTURE_POSITION` as a functional ECO on the released top (`doc/plan.rst`, Time capture change; `eco/time_capture/`). It is not released yet. What stands on the working build (runs 58, 59 and 65, commit `35a3501` for the ECO's scripts):
 
 - The RTL, testbench and model patches apply to a copy (`make capture-sources`). On the patched design sign-off's lock, design, bench (nine tests with `+test=capture`), coverage and mutants pass, and so do the four-state check and the long run `+test=radio_frame` (380 s). The capture test fails on both deliberate faults of the capture enable.
-- The splice adds 134 cells. `equiv` proves it against the patched RTL's synthesis, and `frozen` passes with no released cell moved or removed and the 36 new clock sinks named in `except`.
-- The changed nets are routed with every other wire held, and every held wire is compared with the release word for word. The router's own checker runs against the held wires after each clean pass, and kept nets in conflict are routed again. Run 59 gives the figures.
-- Not done yet: the whole sign-off run of `signoff/kearsarge_ccb_capture.toml` with `--release` on a clean route, the own checks on that top (flat timing, budget table, M6 drop, hand-off views), the documents' release 1.1 figures, and the clean `make signoff` of release 1.1.
+- The splice adds 134 cells and the repair 9 buffers. `equiv` proves the ECO top against the patched RTL's synthesis, and `frozen` passes with no released cell moved or removed and the 36 new clock sinks named in `except`.
+- The changed nets are routed with every other wire held, and every held wire equals the release's word for word: 419 nets rerouted in the route stage (231 changed, 188 kept nets that crossed a new cell or met a rerouted wire), 0 router violations and 0 conflicts left for the router's checker (runs 59 to 61).
+- `signoff run signoff/kearsarge_ccb_capture.toml --release` on the ECO top passes 31 checks (setup +14.0 ps, hold +2.1 ps, IR 1.53%, power 339.07 mW; run 65), among them slack, drc, lvs, ir, electrical, equiv and frozen. The routing check passes on the rerouted nets among the held wires, and so do levels and goals (`cells_moved` 0, `cells_removed` 0, `cells_added` 143 and `nets_rerouted` 432 within their bounds). The one failure is `record`: the new configuration has no row in `runs/signoff.csv` yet, which only a run with `--record` writes.
+- Flat timing on the ECO top is closed (setup +24.1 ps, hold +2.1 ps), all 9 budget groups are within, scan shift passes on 17 chains and 42,013 flops, the SLVT share is 0%, and the hand-off views are written and read back. The largest clock arrival shift of a released register on the seven edited leaves is 6.0 ps at SS, and their paths keep 111.9 ps of setup and 14.4 ps of hold.
+- Not done yet: a sign-off run with `--record`, the clean `make signoff SIGNOFF_FLAGS=--release` of release 1.1 from a fresh checkout (about five hours), `make m6-segments-capture`, and the release 1.1 figures in `doc/integration.rst`.
 
 For release 1.0.1, nothing is in the sign-off list and `signoff/pending` is empty. Known weaknesses:
 
