@@ -123,8 +123,9 @@ proc release_into_route {nets routed} {
 # changed:     name and instance of each cell added, resized or moved by the ECO (as eco_legalize gives them)
 # prefix:      path prefix of the reports
 # extra_nets:  nets whose pins changed through cells that were removed
-# Call global_route -start_incremental before the edit. Only the nets on the changed instances, and the kept
-# nets that a pass finds in conflict with them, are routed again. Every other wire is held as special wiring
+# Each pass gives the router its guides by a global route of every net that is not held; no incremental global
+# route is needed before the edit. Only the nets on the changed instances, and the kept nets that a pass finds in
+# conflict with them, are routed again. Every other wire is held as special wiring
 # for the route and must come back word for word, or the proc fails.
 #
 # Two faults of the held-wire route are handled here.
@@ -219,8 +220,10 @@ proc capture_reroute {changed prefix {extra_nets {}} {max_passes 6}} {
   # KEPT WIRES UNCHANGED
   set after [wire_signatures]
   set moved {}
+  set compared 0
   dict for {name words} $before {
     if {[dict exists $routed $name]} continue
+    incr compared
     if {![dict exists $after $name] || [dict get $after $name] ne $words} {
       lappend moved $name
     }
@@ -232,7 +235,7 @@ proc capture_reroute {changed prefix {extra_nets {}} {max_passes 6}} {
   }
   close $handle
   puts "reroute: [dict size $routed] nets rerouted ($changed_count changed, [dict size $released] kept nets\
-    released), [expr {[dict size $before] - [llength $moved]}] of [dict size $before] routed nets compared and kept,\
+    released), [expr {$compared - [llength $moved]}] of $compared kept routed nets compared and unchanged,\
     $violations router violations, [expr {[clock seconds] - $start}] s"
   if {[llength $moved] > 0} {
     error "reroute: [llength $moved] kept wires changed: [lrange $moved 0 9]"
