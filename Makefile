@@ -60,7 +60,7 @@ ci:
 SIGNOFF_PARTITION_CORES ?= 3
 SIGNOFF_TOP_CORES ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+capture-xcheck+capture-radio-frame \
+SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+capture-checks \
   capture signoff-capture+scan-shift-capture+flat-timing-capture+slvt-share-capture \
   m6-segments-capture+budget-table-capture+handoff-capture
 

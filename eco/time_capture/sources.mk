@@ -79,7 +79,7 @@ capture-route: $(CAPTURE_DIR)/7_3_route.odb
 capture-repair: $(CAPTURE_DIR)/7_5_repair.odb
 capture-final: $(CAPTURE_DIR)/top/6_final.odb
 capture-gds: $(CAPTURE_DIR)/top/6_final.gds
-capture: capture-gds capture-clock-shift
+capture: capture-synth capture-gds capture-clock-shift
 
 $(CAPTURE_DIR)/route.stamp: $(CAPTURE_DIR)/7_2_place.odb flow/common/eco.tcl $(CAPTURE_REROUTE) eco/time_capture/route.tcl FORCE
 	$(top_stamp)
@@ -132,7 +132,7 @@ $(CAPTURE_TOP)/6_final.gds: $(CAPTURE_TOP)/6_final.odb $(PARTITION_GDS) flow/top
 # The sign-off command's function checks, the four-state check and the bench's long run, on the patched RTL and
 # testbench. capture-bench runs one test of the patched bench (CAPTURE_TEST).
 CAPTURE_TEST ?= capture
-.PHONY: function-capture capture-xcheck capture-radio-frame capture-bench
+.PHONY: function-capture capture-xcheck capture-radio-frame capture-bench capture-checks
 
 function-capture: capture-sources
 	signoff run signoff/kearsarge_ccb_capture.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -143,6 +143,9 @@ capture-xcheck: capture-sources
 
 capture-radio-frame: capture-sources
 	BENCH_SOURCES=$(CAPTURE_SRC) BENCH_TEST=radio_frame BENCH_OUT=$(BUILD)/checks/capture_radio_frame bash tests/radio_frame/run.sh
+
+# Both checks read the one patched copy, which two makes side by side would write at the same time.
+capture-checks: capture-xcheck capture-radio-frame
 
 capture-bench: capture-sources
 	BENCH_SOURCES=$(CAPTURE_SRC) BENCH_TEST=$(CAPTURE_TEST) BENCH_OUT=$(BUILD)/checks/capture_$(CAPTURE_TEST) \
