@@ -34,3 +34,21 @@ kearsarge_ccb,setup_slack_ns,0.013935
 kearsarge_ccb,synth_cells,15056
 kearsarge_ccb,timed_endpoints,32380
 kearsarge_ccb,wire_length_um,778864
+kearsarge_ccb_capture,bench_lane_blocks_per_cycle,0.346955
+kearsarge_ccb_capture,bench_latency_cycles,11
+kearsarge_ccb_capture,bench_latency_spread_cycles,0
+kearsarge_ccb_capture,bench_workload_from_ns,3263.4
+kearsarge_ccb_capture,bench_workload_to_ns,53291.7
+kearsarge_ccb_capture,cell_area_um2,4164.18
+kearsarge_ccb_capture,core_area_um2,113146
+kearsarge_ccb_capture,die_area_um2,113311
+kearsarge_ccb_capture,excepted_endpoints,344
+kearsarge_ccb_capture,exceptions,18
+kearsarge_ccb_capture,hold_slack_ns,0.002136
+kearsarge_ccb_capture,max_delays_ns,0.941
+kearsarge_ccb_capture,period_ns,0.941
+kearsarge_ccb_capture,power_mw,339.068
+kearsarge_ccb_capture,setup_slack_ns,0.014034
+kearsarge_ccb_capture,synth_cells,15208
+kearsarge_ccb_capture,timed_endpoints,32524
+kearsarge_ccb_capture,wire_length_um,780530
