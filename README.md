@@ -45,7 +45,7 @@ Release 1.1 adds the time capture registers `CAPTURE_FRAME` and `CAPTURE_POSITIO
 - The changed nets are routed with every other wire held, and every held wire equals the release's word for word: 419 nets rerouted in the route stage (231 changed, 188 kept nets that crossed a new cell or met a rerouted wire), 0 router violations and 0 conflicts left for the router's checker (runs 59 to 61).
 - `signoff run signoff/kearsarge_ccb_capture.toml --release` on the ECO top passes 31 checks (setup +14.0 ps, hold +2.1 ps, IR 1.53%, power 339.07 mW; run 65), among them slack, drc, lvs, ir, electrical, equiv and frozen. The routing check passes on the rerouted nets among the held wires, and so do levels and goals (`cells_moved` 0, `cells_removed` 0, `cells_added` 143 and `nets_rerouted` 432 within their bounds). The one failure is `record`: the new configuration has no row in `runs/signoff.csv` yet, which only a run with `--record` writes.
 - Flat timing on the ECO top is closed (setup +24.1 ps, hold +2.1 ps), all 9 budget groups are within, scan shift passes on 17 chains and 42,013 flops, the SLVT share is 0%, and the hand-off views are written and read back. The largest clock arrival shift of a released register on the seven edited leaves is 6.0 ps at SS, and their paths keep 111.9 ps of setup and 14.4 ps of hold.
-- Not done yet: a sign-off run with `--record`, the clean `make signoff SIGNOFF_FLAGS=--release` of release 1.1 from a fresh checkout (about five hours), `make m6-segments-capture`, and the release 1.1 figures in `doc/integration.rst`.
+- Run 66 signed off the same ECO top with `--record` (SIGNOFF PASS, 31 checks) and wrote its row into `runs/signoff.csv`. `make m6-segments-capture` gives 2.385%, and `doc/integration.rst` and `doc/handoff.rst` give the ECO top's figures. One rerouted net now runs beside the wire from the `apb_clk` pin to its root buffer, which makes every `apb_clk` register 8.0 ps later at SS than in release 1.0.1 (`doc/integration.rst`, Insertion delay and skew). Not done yet: the clean `make signoff SIGNOFF_FLAGS=--release` of release 1.1 from a fresh checkout (about five hours).
 
 For release 1.0.1, nothing is in the sign-off list and `signoff/pending` is empty. Known weaknesses:
 
