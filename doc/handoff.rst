@@ -53,7 +53,7 @@ The partition's views are copies of what its views stage writes into `build/ccb_
 Time capture change
 -------------------
 
-Release 1.1 changes only the top (plan.rst, Time capture change). Its views come from the ECO's final database (`make handoff-capture`, into `build/time_capture/handoff`), and the partition's views are release 1.0.1's. On the working build of run 59 the top's views compare with release 1.0.1's as follows.
+Release 1.1 changes only the top (plan.rst, Time capture change). Its views come from the ECO's final database (`make handoff-capture`, into `build/time_capture/handoff`), and the partition's views are release 1.0.1's. On the release build of run 67 the top's views compare with release 1.0.1's as follows.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ Release 1.1 changes only the top (plan.rst, Time capture change). Its views come
    * - top GDS, netlist and SPEF
      - changed by the 134 cells of the splice, the 9 repair buffers, the rerouted nets and the fillers around them
    * - top Liberty (slow, typical, fast)
-     - rewritten from the changed netlist and parasitics
+     - rewritten from the changed netlist and parasitics; every `apb_clk` arrival is 8.0 ps later at SS and 3.8 ps at FF, because a rerouted net now runs beside the `apb_clk` pin's wire (kearsarge-ccb integration notes, Insertion delay and skew)
    * - top abstract (LEF)
      - equal, since no pin, obstruction or supply strap changed
    * - top SDC (func, shift, derates, crossings)
@@ -71,7 +71,7 @@ Release 1.1 changes only the top (plan.rst, Time capture change). Its views come
    * - every partition view
      - equal, apart from the date in the partition's GDS and SPEF
 
-The read-back of these views passes, and the top's stream holds the partition's stream unchanged in all eight placements (run 59).
+The read-back of these views passes, and the top's stream holds the partition's stream unchanged in all eight placements (run 67).
 
 Timing models
 -------------
@@ -98,7 +98,7 @@ Flat timing reports
 
 The flat timing reports go with the views. For func and shift at SS and FF, `make flat-timing` writes the worst setup and hold path per clock, at the SRAM pins and per port group, each with the partition instances that it passes through (`worst_paths.txt` and `worst_paths.rpt` in each session's folder). `make flat-excerpts`, given the runs that built the two databases, turns them into `runs/flat_timing_excerpts.rst`.
 
-On the release build (run 55) the flat run meets setup and hold in both modes at both corners. The worst setup slack is +23.8 ps (func, SS) and the worst hold slack +2.1 ps (FF, both modes). The document Port budgets (Flat timing) gives the figures of every session.
+On the release build of run 67 the flat run on the ECO top (`make flat-timing-capture`) meets setup and hold in both modes at both corners. The worst setup slack is +24.1 ps (func, SS) and the worst hold slack +2.1 ps (FF, both modes). The document Port budgets (Flat timing) gives the figures of every session.
 
 Read-back
 ---------
@@ -125,14 +125,14 @@ Every view is read once by the tool that uses it, and a check that can't read a 
 Results
 -------
 
-`make handoff` ran as the last step of the release 1.0.1 run (run 57, commit `b19df6a`) on the partition and top that the run rebuilt, into an empty folder with two threads, and took 238 seconds. `make handoff-reject` and `make handoff-gds-reject` were run on the working build of run 56, whose databases have the release's checksums.
+`make handoff-capture` ran as the last step of the release 1.1 run (run 67) on the partition that the run rebuilt and the ECO top, into an empty folder with two threads, and took 283 seconds. `make handoff-reject` and `make handoff-gds-reject`, pointed at the ECO top (`TOP_DIR=build/time_capture/top HANDOFF_DIR=build/time_capture/handoff`), were run on the working build of run 66.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - check
-     - result (run 57; the rejected rows from run 56 and, for the truncated model, runs 46 and 47)
+     - result (run 67; the rejected rows from run 66)
    * - partition abstract and models
      - 87.264 x 86.400 um, 680 signal pins, 1,003 arc sets in each corner's model, 734 of 1,350 M6 tracks free (54.4%)
    * - partition netlist
@@ -142,7 +142,7 @@ Results
    * - top abstract and models
      - 304.992 x 371.520 um, 4,593 signal pins, 6,855 arc sets in each corner's model, the `VDD` and `VSS` pins on their 84 and 59 M9 straps, all 1,710 feed points on pins
    * - top netlist
-     - 1,491,068 cells with taps and fillers, 8 partitions, 616 drivers without parasitics and none in part, func setup 13.9 ps and hold 21.2 ps at SS
+     - 1,490,270 cells with taps and fillers, 8 partitions, 616 drivers without parasitics and none in part, func setup 14.0 ps and hold 21.2 ps at SS
    * - top GDS
      - 166 cells, only `fakeregfile_128x64` empty, the 96 cells under `ccb_partition` equal to the partition's GDS shape for shape
    * - truncated model

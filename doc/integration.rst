@@ -555,7 +555,7 @@ Release 1.1 keeps the partition of release 1.0.1. Its whole sign-off run gives S
 Sign-off status
 ---------------
 
-Release 1.1 is the ECO top of the time capture change and the unchanged partition of release 1.0.1. `signoff run signoff/kearsarge_ccb_capture.toml --record` on the ECO top gave SIGNOFF PASS with 31 checks passed (run 66). They are lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals and faults. The antenna and rebuilt checks do not apply, and neither does record in a run with `--record`, which writes the run's 18 figures to `runs/signoff.csv` instead of comparing them. The goals check counts 143 cells added, none removed or moved and 432 nets rerouted, against at most 180, 0, 0 and 500. The levels check finds the partition's sign-off passed. The project's own scripts passed on the same build in run 65: flat timing in both modes at both corners, the port budget table, scan shift on the ECO top, the SLVT share, and the four-state check and the bench's long run `+test=radio_frame` on the RTL of release 1.1. The partition's scan shift and SLVT share passed in run 57. Release 1.1 has not yet been cut from a clean release run.
+Release 1.1 is the ECO top of the time capture change and the unchanged partition of release 1.0.1. `signoff run signoff/kearsarge_ccb_capture.toml --record` on the ECO top gave SIGNOFF PASS with 31 checks passed (run 66). They are lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals and faults. The antenna and rebuilt checks do not apply, and neither does record in a run with `--record`, which writes the run's 18 figures to `runs/signoff.csv` instead of comparing them. The goals check counts 143 cells added, none removed or moved and 432 nets rerouted, against at most 180, 0, 0 and 500. The levels check finds the partition's sign-off passed. The project's own scripts passed on the same build in run 65: flat timing in both modes at both corners, the port budget table, scan shift on the ECO top, the SLVT share, and the four-state check and the bench's long run `+test=radio_frame` on the RTL of release 1.1. The partition's scan shift and SLVT share passed in run 57. Release 1.1 is commit `f63ce3a`. One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout rebuilt both levels of release 1.0.1, found the rebuilt top's routed database equal to release 1.0.1's, applied the ECO and gave SIGNOFF PASS with `--release` at the partition (29 checks) and at the ECO top (32 checks, record included), with every own script passing (run 67). The ECO top's databases and netlist of run 67 have the checksums of run 66's build, and its parasitics differ only in their date line, so the figures above stand for the release.
 
 The figures that matter most at the chip level are these:
 

@@ -6,54 +6,49 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 
 ## Status
 
-**Signed off. Release 1.0.1 is commit `b19df6a`.** One `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty build folder, built both levels from RTL to GDS and passed all 14 steps in 3 h 47 min (run 57, `runs/57_release_1_0_1.rst`). `signoff run --release` gives SIGNOFF PASS at `ccb_partition` with 29 checks and at `kearsarge_ccb` with 31, `record` included. Every own check passes in the same run, and the hand-off views are written and read back. The routed databases of both levels have the checksums of release 1.0 (commit `481e649`, run 55). Only the top's stream changed, because its own via cells now have names of their own. The figures below are run 57's. Later commits leave the released design's sources and flow as they were and add the time capture change of release 1.1, which is not released yet (What is open).
+**Signed off. Release 1.1 is commit `f63ce3a`.** It is release 1.0.1 (commit `b19df6a`) with the time capture registers `CAPTURE_FRAME` and `CAPTURE_POSITION` added to the spine as a functional ECO on the released routed top (`doc/plan.rst`, Time capture change; `eco/time_capture/`). One `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, with an empty build folder, rebuilt both levels of release 1.0.1 from RTL to GDS, found the rebuilt top's routed database equal to release 1.0.1's by its checksum, applied the ECO and passed all 14 steps in 4 h 58 min (run 67, `runs/67_release_1_1.rst`). The clone was made at `c1e362f` and moved forward to `f63ce3a` while its top was being routed. The commit between them adds only run 66's record and its row in `runs/signoff.csv`, which the release's record check reads. `signoff run --release` gives SIGNOFF PASS at `ccb_partition` with 29 checks and at the ECO top (`signoff/kearsarge_ccb_capture.toml`) with 32, `frozen`, `goals` and `record` included. Every own check passes on the ECO top in the same run, and its hand-off views are written and read back. The figures below are run 67's.
 
-The RTL is frozen, with the partition outline at 87.264 x 86.400 um and the die at 304.992 x 371.520 um (`doc/plan.rst`, Floorplan). Chip integration reads `doc/integration.rst` and `doc/handoff.rst`. `runs/` holds the run table and a record of each run that decided something.
+The partition and the top's outline, pins, placement, clock tree and abstract are those of release 1.0.1. The ECO adds 143 cells (134 in the splice, 9 repair buffers), removes and moves none, and reroutes 432 nets with every other wire kept as released. Chip integration reads `doc/integration.rst` and `doc/handoff.rst`, which say which hand-off views changed. `runs/` holds the run table and a record of each run that decided something.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, partition | 0 or better | +16.7 ps, worst over modes and corners | sign-off, run 57 |
-| hold at FF, partition | 0 or better | +4.7 ps | sign-off, run 57 |
-| clock slew, partition | 60 ps at TT | 53.8 ps at worst | sign-off, run 57 |
-| static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, run 57 |
-| die area, partition | at most 7,540 um2 | 7,539.6 um2 | sign-off, run 57 |
-| setup, top | 0 or better | +13.9 ps, worst over modes and corners | sign-off, run 57 |
-| hold at FF, top | 0 or better | +2.1 ps, func and shift | sign-off, run 57 |
-| slew, capacitance, DRC, LVS, routing, both levels | Liberty and SDC limits, no class beyond a stock block's | pass | sign-off, run 57 |
-| static IR drop, top | 2.5% | 1.29% VDD, 1.53% VSS | sign-off, run 57 |
-| IR drop, both levels with the M6 segments between the top's stacks | 3% | 2.385% at worst | `make m6-segments`, run 57 |
-| flat timing, both levels | 0 or better | setup +23.8 ps at SS, hold +2.1 ps at FF, func and shift | `make flat-timing`, run 57 |
-| port budgets | every group within | 9 of 9 groups within, `lane_*` inputs -11.4 ps against -12 at their earliest | `doc/budgets.rst`, run 57 |
+| setup, partition | 0 or better | +16.7 ps, worst over modes and corners | sign-off, run 67 |
+| hold at FF, partition | 0 or better | +4.7 ps | sign-off, run 67 |
+| clock slew, partition | 60 ps at TT | 53.8 ps at worst | sign-off, run 67 |
+| static IR drop, partition | 0.5% | 0.246% VDD, 0.248% VSS | sign-off, run 67 |
+| die area, partition | at most 7,540 um2 | 7,539.6 um2 | sign-off, run 67 |
+| setup, top | 0 or better | +14.0 ps, worst over modes and corners | sign-off, run 67 |
+| hold at FF, top | 0 or better | +2.1 ps, func and shift | sign-off, run 67 |
+| slew, capacitance, DRC, LVS, routing, both levels | Liberty and SDC limits, no class beyond a stock block's | pass | sign-off, run 67 |
+| static IR drop, top | 2.5% | 1.29% VDD, 1.53% VSS | sign-off, run 67 |
+| IR drop, both levels with the M6 segments between the top's stacks | 3% | 2.385% at worst | `make m6-segments-capture`, run 67 |
+| flat timing, both levels | 0 or better | setup +24.1 ps at SS, hold +2.1 ps at FF, func and shift | `make flat-timing-capture`, run 67 |
+| port budgets | every group within | 9 of 9 groups within, `lane_*` inputs -11.7 ps against -12 at their earliest | `doc/budgets.rst`, run 67 |
 | die area, top | at most 113,311 um2 | 113,311 um2 | outline of RTL freeze |
-| latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload` and `+test=ppm`, run 57 |
-| throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload`, run 57 |
-| partition size | about 24,500 cells, four SRAMs | 25,639 cells placed | sign-off, run 57 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95%, top 100% and 85% | sign-off, run 57 |
-| coverage | 90% of lines and branches | top 99.1% and 97.8%, partition 99.6% and 98.1% | sign-off, run 57 |
-| SLVT share | at most 35% of cells | 0% at both levels | `make slvt-share-partition`, `make slvt-share-top`, run 57 |
-| scan shift | every chain loads, captures and unloads | partition 8 chains and 4,562 flops, top 17 chains and 41,977 flops | `make scan-shift-partition`, `make scan-shift-top`, run 57 |
-| hyperframe wrap | counter wraps from 149 to 0 | passes, 151 hyperframes on every lane | `make radio-frame`, run 57 |
+| ECO goals | no released cell moved or removed; added cells and rerouted nets within the bounds of `doc/plan.rst` | 0 moved, 0 removed, 143 added (at most 180), 432 nets rerouted (at most 500) | sign-off `frozen` and `goals`, run 67 |
+| latency, lane input to fabric output at minimum fill | at most 15 cycles, equal on all lanes | 11 cycles, spread 0 (13 at +100 ppm) | bench `+test=workload` and `+test=ppm`, run 67 |
+| throughput | 0.346955 blocks per cycle per lane | 0.346955 | bench `+test=workload`, run 67 |
+| partition size | about 24,500 cells, four SRAMs | 25,639 cells placed | sign-off, run 67 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 96.7% and 95%, top 100% and 85% | sign-off, run 67 |
+| coverage | 90% of lines and branches | top 99.1% and 97.9%, partition 99.6% and 98.1% | sign-off, run 67 |
+| SLVT share | at most 35% of cells | 0% at both levels | `make slvt-share-partition`, `make slvt-share-capture`, run 67 |
+| scan shift | every chain loads, captures and unloads | partition 8 chains and 4,562 flops, top 17 chains and 42,013 flops | `make scan-shift-partition`, `make scan-shift-capture`, run 67 |
+| hyperframe wrap | counter wraps from 149 to 0 | passes, 151 hyperframes on every lane | `make capture-radio-frame`, run 67 |
 
 SRAM-based figures rest on the macro's typical-only model and are estimates.
 
 ## What is open
 
-Release 1.1 adds the time capture registers `CAPTURE_FRAME` and `CAPTURE_POSITION` as a functional ECO on the released top (`doc/plan.rst`, Time capture change; `eco/time_capture/`). It is not released yet. What stands on the working build (runs 58, 59 and 65, commit `35a3501` for the ECO's scripts):
+Nothing is in the sign-off list, and `signoff/pending` is empty. Known weaknesses:
 
-- The RTL, testbench and model patches apply to a copy (`make capture-sources`). On the patched design sign-off's lock, design, bench (nine tests with `+test=capture`), coverage and mutants pass, and so do the four-state check and the long run `+test=radio_frame` (380 s). The capture test fails on both deliberate faults of the capture enable.
-- The splice adds 134 cells and the repair 9 buffers. `equiv` proves the ECO top against the patched RTL's synthesis, and `frozen` passes with no released cell moved or removed and the 36 new clock sinks named in `except`.
-- The changed nets are routed with every other wire held, and every held wire equals the release's word for word: 419 nets rerouted in the route stage (231 changed, 188 kept nets that crossed a new cell or met a rerouted wire), 0 router violations and 0 conflicts left for the router's checker (runs 59 to 61).
-- `signoff run signoff/kearsarge_ccb_capture.toml --release` on the ECO top passes 31 checks (setup +14.0 ps, hold +2.1 ps, IR 1.53%, power 339.07 mW; run 65), among them slack, drc, lvs, ir, electrical, equiv and frozen. The routing check passes on the rerouted nets among the held wires, and so do levels and goals (`cells_moved` 0, `cells_removed` 0, `cells_added` 143 and `nets_rerouted` 432 within their bounds). The one failure is `record`: the new configuration has no row in `runs/signoff.csv` yet, which only a run with `--record` writes.
-- Flat timing on the ECO top is closed (setup +24.1 ps, hold +2.1 ps), all 9 budget groups are within, scan shift passes on 17 chains and 42,013 flops, the SLVT share is 0%, and the hand-off views are written and read back. The largest clock arrival shift of a released register on the seven edited leaves is 6.0 ps at SS, and their paths keep 111.9 ps of setup and 14.4 ps of hold.
-- Run 66 signed off the same ECO top with `--record` (SIGNOFF PASS, 31 checks) and wrote its row into `runs/signoff.csv`. `make m6-segments-capture` gives 2.385%, and `doc/integration.rst` and `doc/handoff.rst` give the ECO top's figures. One rerouted net now runs beside the wire from the `apb_clk` pin to its root buffer, which makes every `apb_clk` register 8.0 ps later at SS than in release 1.0.1 (`doc/integration.rst`, Insertion delay and skew). Not done yet: the clean `make signoff SIGNOFF_FLAGS=--release` of release 1.1 from a fresh checkout (about five hours).
-
-For release 1.0.1, nothing is in the sign-off list and `signoff/pending` is empty. Known weaknesses:
-
-- The held-wire reroute of the released ECO stage (`flow/common/eco.tcl`) stopped in a second pass with DRT-0218, and did not hold rerouted wires to corner and end-of-line rules against held wires (runs 49 and 50). The time capture ECO routes differently (`eco/time_capture/reroute.tcl`, runs 58 to 64): a global route of every net not held gives the changed nets guides, access points are computed afresh before each pass, and the router's checker runs against the held wires. The incremental global route gave no guides to nets changed in an earlier session, and the router then left them unrouted without a violation (run 58), so the ECO's stages now fail on a signal net without a wire.
-- The clock tree's balance sizes its buffer chain from the first buffer's step, so it stopped 19.5 ps short at SS where it aims at half a buffer (run 53). The early lane budget is met by slower port drivers instead, with 0.6 ps to spare.
+- The ECO's clock arrival report (`make capture-clock-shift`) covers the registers on the seven clock leaves that took new registers: the largest shift is 6.0 ps at SS, and their paths keep 111.9 ps of setup and 14.4 ps of hold. It does not cover clock nets that the ECO did not edit. One rerouted net now runs beside the wire from the `apb_clk` pin to its root buffer, which makes every `apb_clk` register 8.0 ps later at SS and 3.8 ps later at FF than in release 1.0.1. Sign-off's slack and clocks checks pass with it, and `doc/integration.rst` gives the new `apb_clk` figures.
+- The capture test reads the registers only through APB, so it cannot tell a capture that loads 0 before the time base starts from one that does not load at all. The frame number of a `free_run` start is not specified.
+- The router holds the kept clock wires, which have a double-spacing rule, as plain fixed wiring, so a rerouted wire may stand at single spacing beside one. Sign-off's drc and routing checks pass, but nothing checks the double spacing. The drc check runs its deck on 236 of the die's 1,178 windows.
+- The released ECO stage (`flow/common/eco.tcl`) still has the held-wire reroute limits of runs 49 and 50. The time capture ECO routes with `eco/time_capture/reroute.tcl` instead (runs 58 to 62): a global route of every net not held gives the changed nets guides, access points are computed afresh before each pass, and the router's checker runs against the held wires.
+- The clock tree's balance sizes its buffer chain from the first buffer's step, so it stopped 19.5 ps short at SS where it aims at half a buffer (run 53). The early lane budget is met by slower port drivers instead, with 0.3 ps to spare on the ECO top.
 - The top's detailed route takes 23 passes (about 2 hours at twelve threads). Most late markers lie in one box of 20 x 10 um where the north station's gated clock nets meet the taps of row 0 and the fabric pins of `u_partition_e0`.
 - The global-route estimate reads slew low on long resistive wires (274 ps against 485 ps extracted on one net of run 34), although layer resistance and capacitance agree with extraction. The cause was not found, and the flow splits wires at 100 um instead.
-- Three control mutants survive at the top (85% against 70%). The SRAM read enable stuck at 1 and the aligner's `sparse_count` term are argued equivalent in `doc/plan.rst` (Verification), and the hyperframe wrap constant is caught only by the long run `+test=radio_frame`, which `make signoff` runs (`make radio-frame`).
+- Three control mutants survive at the top (85% against 70%). The SRAM read enable stuck at 1 and the aligner's `sparse_count` term are argued equivalent in `doc/plan.rst` (Verification), and the hyperframe wrap constant is caught only by the long run `+test=radio_frame`, which `make signoff` runs (`make capture-radio-frame`).
 - The hand-off check holds each bump feed point of the sign-off configuration to the top abstract's M9 pins as a point, not the whole 16 um pad, and reads the feed point lists only in the layout that `flow/top/bump_sources.tcl` writes (run 56).
 - `reg_addr_port[4]` stuck at 0 survives at the partition, because the top bench never drives that bit of the partition's register address.
 
