@@ -2,7 +2,7 @@
 
 kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a fronthaul switch chip, in ASAP7 at 1.0625 GHz (941 ps). Each CPRI option 10 lane (64b/66b) is block-locked, descrambled and aligned to its hyperframes, then re-timed onto the local block pace through a 128-entry elastic buffer that absorbs up to 100 ppm of rate offset by inserting and deleting filler blocks only. All 32 lanes leave on one pipelined fabric bus of 2,208 bits. The design is eight copies of one hardened lane partition (four lanes and four SRAMs each) around a spine that holds the APB4 slave, the time base and the fabric stations.
 
-<img src="doc/pictures/kearsarge_ccb_layout.png" alt="Top level after routing, drawn from its GDS: M2 to M7, the eight partitions in two columns and the spine between them" width="360">
+<img src="doc/pictures/kearsarge_ccb_layout.png" alt="ECO top of release 1.1 after routing, drawn from its GDS: M2 to M7, the eight partitions in two columns and the spine between them" width="360">
 
 ## Status
 
