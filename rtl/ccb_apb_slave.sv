@@ -59,6 +59,7 @@ module ccb_apb_slave
     case (spine_word)
       10'h000: spine_listed = 1'b1;                                           // BRIDGE_ID
       10'h040, 10'h041, 10'h042, 10'h043, 10'h044, 10'h045: spine_listed = 1'b1;   // time base
+      10'h046, 10'h047: spine_listed = 1'b1;                                  // time capture
       10'h080, 10'h081: spine_listed = 1'b1;                                  // PHY control
       default: spine_listed = 1'b0;
     endcase

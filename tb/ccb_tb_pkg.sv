@@ -14,6 +14,8 @@ package ccb_tb_pkg;
   localparam logic [15:0] FRAME_NUMBER_ADDRESS = 16'h010C;
   localparam logic [15:0] SYNC_ERRORS_ADDRESS  = 16'h0110;
   localparam logic [15:0] TIME_COUNT_ADDRESS   = 16'h0114;
+  localparam logic [15:0] CAPTURE_FRAME_ADDRESS    = 16'h0118;
+  localparam logic [15:0] CAPTURE_POSITION_ADDRESS = 16'h011C;
   localparam logic [15:0] PHY_ENABLE_ADDRESS   = 16'h0200;
   localparam logic [15:0] PHY_READY_ADDRESS    = 16'h0204;
 
