@@ -45,24 +45,23 @@ function-partition:
 top-early-synth:
 	$(MAKE) top-early TOP_EARLY_INPUT=$(BUILD)/kearsarge_ccb/1_synth.v
 
-CI_STEPS := cases-check capture-xcheck function-capture function-partition partition-ci top-early-synth
+CI_STEPS := cases-check xcheck function-top function-partition partition-ci top-early-synth
 
 ci:
 	bash scripts/run_steps.sh ci $(CI_STEPS)
 
 # FULL SIGN-OFF
-# Every level to GDS, then the time capture ECO on the released top (eco/time_capture), the sign-off command on the
-# partition and on the ECO top, the project's own checks on both, and the hand-off views of release 1.1.
+# Every level to GDS, the hand-off views, the sign-off command at each level and the project's own checks. The
+# partition must rebuild to release 1.0.1's database, netlist and stream (partition-released), and the top's
+# sign-off holds its abstract to release 1.1's (views/kearsarge_ccb.lef), so the views come first.
 # Steps joined by '+' run side by side (scripts/run_steps.sh): the partition's sign-off and checks while the top is
-# built, the top's own checks while its sign-off runs, so that a clean run fits on 15 cores in about four and a
-# half hours. SIGNOFF_FLAGS=--release makes both sign-off runs release runs. The released top alone still builds
-# and signs off with make top-gds and make signoff-top.
+# built, the top's own checks while its sign-off runs. SIGNOFF_FLAGS=--release makes both sign-off runs release runs.
 SIGNOFF_PARTITION_CORES ?= 3
 SIGNOFF_TOP_CORES ?= 10
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := partition top+signoff-partition+scan-shift-partition+slvt-share-partition+capture-checks \
-  capture signoff-capture+scan-shift-capture+flat-timing-capture+slvt-share-capture \
-  m6-segments-capture+budget-table-capture+handoff-capture
+SIGNOFF_STEPS := partition partition-released \
+  top+signoff-partition+scan-shift-partition+slvt-share-partition+xcheck+radio-frame \
+  handoff signoff-top+scan-shift-top+flat-timing+slvt-share-top m6-segments+budget-table
 
 signoff-partition:
 	signoff run signoff/ccb_partition.toml -j $(SIGNOFF_PARTITION_CORES) $(SIGNOFF_FLAGS)
@@ -85,4 +84,4 @@ signoff:
 -include tests/scan.mk
 -include tests/flat.mk
 -include flow/handoff.mk
--include eco/time_capture/sources.mk
+-include flow/released.mk

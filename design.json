@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=target",
-      "+test=delay"
+      "+test=delay",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -99,3 +99,22 @@ name = "slvt_share_over"
 patch = "tests/faults/slvt_share_over.patch"
 command = "make slvt-share NETLIST=tests/cases/slvt_share_cells.v NETLIST_TOP=slvt_share_cells"
 says = "is over the limit"
+
+[[fault]]
+name = "capture_on_every_read"
+patch = "tests/faults/capture_every_read.patch"
+command = "make bench-test BENCH_TEST=capture"
+says = "in the sampling cycle"
+
+[[fault]]
+name = "capture_never"
+patch = "tests/faults/capture_never.patch"
+command = "make bench-test BENCH_TEST=capture"
+says = "in the sampling cycle"
+
+# RELEASED ABSTRACT
+# views/kearsarge_ccb.lef is release 1.1's abstract as make handoff wrote it (flow/handoff.mk) on run 67's build,
+# committed unchanged. Chip integration places the block by it, so every later build must write the same view.
+[[rebuilt]]
+committed = "views/kearsarge_ccb.lef"
+built = "build/handoff/kearsarge_ccb/kearsarge_ccb.lef"

@@ -42,3 +42,9 @@ m6-segments-reject:
 	  LEVEL_REPORTS="$(M6_REPORTS)" OUTPUT=$(BUILD)/checks/m6_reject/out.txt \
 	  openroad -no_init -exit scripts/m6_segments.tcl > $(BUILD)/checks/m6_reject/log.txt 2>&1
 	grep "line not understood" $(BUILD)/checks/m6_reject/log.txt
+
+# One test of the bench on the project's RTL, as the fault list runs it.
+BENCH_TEST ?= capture
+.PHONY: bench-test
+bench-test:
+	BENCH_TEST=$(BENCH_TEST) BENCH_OUT=$(BUILD)/checks/bench_$(BENCH_TEST) bash tests/radio_frame/run.sh
