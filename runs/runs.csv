@@ -55,3 +55,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 65,kearsarge_ccb,35a3501,ECO sign-off,14.0,0.0,2.1,0,0,4164,"time capture ECO top on the working build: repair 9 buffers, 41 nets rerouted, second pass no change; signoff --release 31 passed, failed only record (no row yet); routing, drc, lvs, equiv, frozen (cells_added 143, removed 0, moved 0, nets_rerouted 432), goals and faults pass; flat timing +24.1/+2.1 ps, 9 budget groups within, scan shift 42,013 flops, SLVT 0%, handoff views read back; largest clock shift of a released register 6.0 ps at SS"
 66,kearsarge_ccb,0cbe61b,ECO sign-off,14.0,0.0,2.1,0,0,4164,"signoff --record on the ECO top of run 65: SIGNOFF PASS, 31 passed, its 18 figures written to runs/signoff.csv; figures equal to run 65; m6 segments 2.385%; handoff-reject and handoff-gds-reject fail the ECO top views as they must"
 67,both,f63ce3a,release,14.0,0.0,2.1,0,0,4164,"release 1.1: make signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build folder (made at c1e362f, moved to f63ce3a for the record row of run 66), 4 h 58 min, 14 of 14 steps pass; rebuilt top with release 1.0.1 checksum, ECO stages repeat runs 59 and 65; SIGNOFF PASS with --release at ccb_partition (29 checks) and kearsarge_ccb_capture (32 checks: frozen, goals, faults, record); flat timing +24.1/+2.1 ps, 9 budget groups within, scan shift 42,013 flops, SLVT 0%, m6 2.385%, handoff-capture passes"
+68,kearsarge_ccb,78b7824,sources,,,,,,,"release 1.1's rtl, tb and model patches folded into rtl/, tb/ and model/; all 28 files equal SHA-256 against run 67's patched copy; cases unchanged"
