@@ -480,6 +480,9 @@ Register fields and the hardware
    * - write of `FRAME_LENGTH` while the time base counts
      - from the next cycle the position is compared with the new length, and a length whose last position the frame position has already reached wraps it to 0 at once
      - nothing. `+test=registers` writes it before the start
+   * - `free_run` set with no `frame_sync` before it
+     - the time base starts with frame number 0, its reset value, and advances it at each frame wrap. The `frame_number` port is sampled only with `frame_sync`, so its value at the start does not matter. `FRAME_NUMBER` reads 0 in the first frame.
+     - `+test=capture` (`FRAME_NUMBER` read between captures in frames 0 to 4)
    * - `free_run` set in the cycle of the first `frame_sync`
      - the time base starts once, on the `frame_sync`, and takes its frame number
      - nothing
@@ -515,9 +518,15 @@ Time capture
    * - `TIME_COUNT` read whose sampling cycle is the cycle of a realignment
      - all three values are those of that cycle, before the realignment. The next read sees `time_count` and the position restart from 0 and the frame number of the `frame_sync`
      - `+test=capture` (reads stepped across `frame_sync` pulses)
-   * - `TIME_COUNT` read before the time base starts, or in the cycle of its start
-     - loads 0 into both registers, and returns 0
-     - `+test=capture`
+   * - `TIME_COUNT` read before the time base starts
+     - returns 0, and both registers read 0 afterwards. The read loads the frame number and position, which are 0 until the start, into registers that already hold 0, so at the ports a load cannot be told from no load. The registers cannot hold anything else while the time base has not started, because a nonzero capture needs a started time base and only a core reset, which clears them, stops it.
+     - `+test=capture` (reads before the first start and after every core reset)
+   * - `TIME_COUNT` read whose sampling cycle is the first cycle of the start, the cycle of its first tick
+     - returns 0 and loads position 0 and the start's frame number. The cycle before has `time_count` 0 as well, with frame number 0, so a read that returns 0 may leave either frame number in `CAPTURE_FRAME`.
+     - nothing. `+test=capture` checks reads before and after the start
+   * - `TIME_COUNT` read after a `free_run` start
+     - `CAPTURE_FRAME` counts from frame 0 (Register fields and the hardware), so until a realignment or a `FRAME_LENGTH` write it is `time_count` / `FRAME_LENGTH` mod 4096 and `CAPTURE_POSITION` is `time_count` mod `FRAME_LENGTH`, while `time_count` has not wrapped
+     - `+test=capture` (frame length 1500, `frame_number` changing in every cycle)
    * - core reset alone, after a capture or while a `TIME_COUNT` read waits for the core domain
      - both registers read 0 after the reset. The waiting read ends with `apb_pslverr` (APB and the resets)
      - `+test=capture` (core reset in mid-traffic, access in the first cycle after it)

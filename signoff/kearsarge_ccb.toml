@@ -118,3 +118,9 @@ says = "in the sampling cycle"
 [[rebuilt]]
 committed = "views/kearsarge_ccb.lef"
 built = "build/handoff/kearsarge_ccb/kearsarge_ccb.lef"
+
+[[fault]]
+name = "free_run_frame_port"
+patch = "tests/faults/free_run_frame_port.patch"
+command = "make bench-test BENCH_TEST=capture"
+says = "free_run start:"

@@ -829,6 +829,7 @@ module ccb_tb;
   bit          base_started = 0;
   bit          base_known = 1;
   bit          base_in_reset = 0;
+  bit          base_free_run = 0;       // started by free_run in a cycle that the ports do not show
   bit          base_sync_in = 0;
   logic [11:0] base_number_in = '0;
 
@@ -889,6 +890,7 @@ module ccb_tb;
       base_position = '0;
       base_frame = '0;
       base_length = 24'(FRAME_LENGTH_RESET);
+      base_free_run = 0;
     end else if (base_in_reset) begin
       // The stretched reset ends at a cycle that the ports do not show exactly.
       if (base_sync_in) begin
@@ -898,6 +900,8 @@ module ccb_tb;
         base_in_reset = 0;
         base_known = 1;
       end
+    end else if (base_free_run) begin
+      base_known = 0;
     end else if (base_sync_in && !(base_started && at_last)) begin
       log_event(base_started ? EVENT_REALIGN : EVENT_START, c + 1, 24'(base_number_in));
       base_started = 1;
@@ -2972,6 +2976,58 @@ module ccb_tb;
     end
   endtask
 
+  // A free_run start, from a core reset. The ports do not show the cycle in which it lands, so the
+  // model leaves the time base unknown until the next core reset, and each capture is judged against
+  // its own TIME_COUNT, which counts from the start in frame 0.
+  task automatic free_run_trial();
+    logic [31:0] status_word;
+    logic [31:0] number_word;
+    logic [31:0] count;
+    logic [31:0] previous;
+    logic [31:0] frame_word;
+    logic [31:0] position_word;
+    logic [11:0] expected_frame;
+    logic [23:0] expected_position;
+    longint length;
+    int first_frame;
+    length = frame_cycles(base_length);
+    base_free_run = 1;
+    last_capture.valid = 0;
+    write_register(TIME_CONTROL_ADDRESS, 32'h1);
+    read_register(TIME_STATUS_ADDRESS, status_word);
+    if (status_word[0] !== 1'b1) begin
+      fail($sformatf("free_run start: TIME_STATUS %08h, the time base has not started", status_word));
+    end
+
+    previous = 0;
+    first_frame = 0;
+    for (int i = 0; i < 8; i++) begin
+      read_register(FRAME_NUMBER_ADDRESS, number_word);
+      read_register(TIME_COUNT_ADDRESS, count);
+      read_register(CAPTURE_FRAME_ADDRESS, frame_word);
+      read_register(CAPTURE_POSITION_ADDRESS, position_word);
+      if (count <= previous) begin
+        fail($sformatf("free_run start: TIME_COUNT %0d after %0d, the time base does not count", count, previous));
+      end
+      expected_frame = 12'(longint'(count) / length);
+      expected_position = 24'(longint'(count) % length);
+      if (frame_word != {20'h0, expected_frame} || position_word != {8'h0, expected_position}) begin
+        fail($sformatf("free_run start: CAPTURE_FRAME %08h CAPTURE_POSITION %08h at TIME_COUNT %0d in frames of %0d, expected frame %03h position %0d counted from frame 0",
+                       frame_word, position_word, count, length, expected_frame, expected_position));
+      end
+      if (number_word[31:12] != 0 || number_word[11:0] < 12'(longint'(previous) / length)
+          || number_word[11:0] > expected_frame) begin
+        fail($sformatf("free_run start: FRAME_NUMBER %08h read between TIME_COUNT %0d and %0d in frames of %0d, counted from frame 0",
+                       number_word, previous, count, length));
+      end
+      if (expected_frame == 0) first_frame++;
+      previous = count;
+      wait_cycles(200 + 150 * i);
+    end
+    note($sformatf("free_run start: 8 captures, %0d in frame 0, the last at TIME_COUNT %0d in frame %0d", first_frame,
+                   count, expected_frame));
+  endtask
+
   task automatic run_capture();
     logic [31:0] data;
     bit error;
@@ -3001,6 +3057,8 @@ module ccb_tb;
     if (!error) fail("time capture: write of unmapped 16'h0120 completed without PSLVERR");
 
     // BEFORE THE START
+    // The frame number and position are 0 until the start, and the registers hold 0 from the reset,
+    // so a capture here reads 0 whether the read loads them or not.
     take_capture("before the start");
     take_capture("before the start, back to back", 1);
 
@@ -3167,6 +3225,11 @@ module ccb_tb;
       end
     end
     take_capture("after the retention checks");
+
+    // FREE-RUN START
+    core_reset_in_traffic("before a free_run start");
+    write_frame_length(24'd1500);
+    free_run_trial();
 
     // COVERAGE OF THE RUN
     if (wrap_hits == 0) fail("time capture: no TIME_COUNT read sampled the last cycle of a frame");
