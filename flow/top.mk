@@ -51,7 +51,7 @@ top-route: $(TOP_DIR)/5_2_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
-top: top-gds
+top: top-gds top-clock-pins
 
 # SYNTHESIS
 # The partition is a black box here, and its views stand in for it from the floorplan on.
@@ -101,11 +101,32 @@ $(TOP_DIR)/4_1_scan.odb: $(TOP_DIR)/scan.stamp
 	grep "^scan: 17 chains" $(TOP_DIR)/4_1_scan.log
 
 # CLOCK TREE
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/4_1_scan.odb $(TOP_LATE) flow/top/cts.tcl FORCE
+# Every stage from the tree on counts a partition's registers from its clock pin's arrival plus their mean latency
+# at the pin's slew, which this table gives from the partition's own netlist and extraction, one corner per session.
+PARTITION_NETLIST ?= $(PARTITION_VIEWS)/views/ccb_partition.v
+PARTITION_SPEF_SLOW ?= $(PARTITION_VIEWS)/views/ccb_partition_slow.spef
+PARTITION_SPEF_FAST ?= $(PARTITION_VIEWS)/views/ccb_partition_fast.spef
+PARTITION_SDC ?= $(PARTITION_VIEWS)/views/ccb_partition_func.sdc
+
+$(TOP_DIR)/partition_latency.txt: $(PARTITION_NETLIST) $(PARTITION_SPEF_SLOW) $(PARTITION_SPEF_FAST) $(PARTITION_SDC) \
+  flow/common/settings.tcl flow/top/partition_latency.tcl
+	@mkdir -p $(@D)
+	for corner in slow fast; do \
+	  env ROOT=$(ROOT) PLATFORM=$(PLATFORM) LATENCY_CORNER=$$corner LATENCY_TABLE=$(TOP_DIR)/partition_latency_$$corner.txt \
+	    PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF_SLOW=$(PARTITION_SPEF_SLOW) \
+	    PARTITION_SPEF_FAST=$(PARTITION_SPEF_FAST) PARTITION_SDC=$(PARTITION_SDC) \
+	    sta -no_init -no_splash -threads 1 -exit flow/top/partition_latency.tcl > $(TOP_DIR)/partition_latency_$$corner.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/partition_latency_$$corner.log; exit 1; }; \
+	done
+	cat $(TOP_DIR)/partition_latency_slow.txt $(TOP_DIR)/partition_latency_fast.txt > $@
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/4_1_scan.odb $(TOP_DIR)/partition_latency.txt $(TOP_LATE) flow/top/balance.tcl \
+  flow/top/cts.tcl FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/4_2_cts.odb: $(TOP_DIR)/cts.stamp
 	$(call top_run,4_2_cts,flow/top/cts.tcl)
+	head -1 $(TOP_DIR)/reports/4_2_cts_balance.rpt
 	cat $(TOP_DIR)/reports/4_2_cts_summary.rpt
 
 # GLOBAL ROUTE
@@ -135,14 +156,49 @@ $(TOP_DIR)/extract.stamp: $(TOP_DIR)/5_2_route.odb $(TOP_COMMON) flow/top/extrac
 $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/extract.stamp
 	$(call top_run,5_2_extract,flow/top/extract.tcl)
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_2_route.spef $(TOP_DIR)/5_2_route.odb $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/common/eco_vt.tcl \
-  flow/common/checks.tcl flow/top/shift_hold.tcl flow/top/early_inputs.tcl signoff/ccb_partition.budgets.toml flow/top/eco.tcl FORCE
+# BALANCE ECO
+# Only when the extracted offset lies outside the balance window: the root's balance chain is changed, rerouted and
+# extracted again, before the timing ECO makes any hold fix against the clock.
+$(TOP_DIR)/balance.stamp: $(TOP_DIR)/5_2_route.spef $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/partition_latency.txt $(TOP_LATE) \
+  flow/common/eco.tcl flow/common/checks.tcl flow/top/reroute.tcl flow/top/balance.tcl flow/top/balance_eco.tcl FORCE
 	$(top_stamp)
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp
-	$(call top_run,5_3_shift_hold,flow/top/shift_hold.tcl)
-	$(call top_run,5_3_eco,flow/top/eco.tcl,$(TOP_ROUTE_THREADS))
+$(TOP_DIR)/5_2_balance.odb: $(TOP_DIR)/balance.stamp
+	$(call top_run,5_2_balance,flow/top/balance_eco.tcl,$(TOP_ROUTE_THREADS))
+	head -1 $(TOP_DIR)/reports/5_2_balance.rpt
+	tail -2 $(TOP_DIR)/reports/5_2_balance.rpt
+
+$(TOP_DIR)/5_2_balance.spef: $(TOP_DIR)/5_2_balance.odb
+
+# The timing ECO starts from TOP_ECO_INPUT and its extraction.
+TOP_ECO_INPUT ?= 5_2_balance
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/$(TOP_ECO_INPUT).spef $(TOP_DIR)/$(TOP_ECO_INPUT).odb $(TOP_DIR)/partition_latency.txt \
+  $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/common/eco_vt.tcl flow/common/checks.tcl \
+  flow/top/shift_hold.tcl flow/top/early_inputs.tcl signoff/ccb_partition.budgets.toml flow/top/reroute.tcl flow/top/eco.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp $(TOP_DIR)/reports/5_2_route_clock_pins.rpt
+	SHIFT_HOLD_STAGE=$(TOP_ECO_INPUT) $(call top_run,5_3_shift_hold,flow/top/shift_hold.tcl)
+	ECO_INPUT=$(TOP_ECO_INPUT) $(call top_run,5_3_eco,flow/top/eco.tcl,$(TOP_ROUTE_THREADS))
 	cat $(TOP_DIR)/reports/5_3_eco_summary.rpt
+
+# CLOCK PIN FIGURES
+# The load on each clock pin's net and the arrival at the spine's registers, on the routed top's extraction and
+# on the final one, so that one build shows what its ECO stages did to them.
+define top_clock_pins
+	CLOCK_PINS_STAGE=$(1) $(call top_run,$(1)_clock_pins,flow/top/clock_pins.tcl)
+	cat $(TOP_DIR)/reports/$(1)_clock_pins.rpt
+endef
+
+.PHONY: top-clock-pins
+top-clock-pins: $(TOP_DIR)/reports/5_2_route_clock_pins.rpt $(TOP_DIR)/reports/6_final_clock_pins.rpt
+
+$(TOP_DIR)/reports/5_2_route_clock_pins.rpt: $(TOP_DIR)/5_2_route.spef $(TOP_LATE) flow/top/clock_pins.tcl
+	$(call top_clock_pins,5_2_route)
+
+$(TOP_DIR)/reports/6_final_clock_pins.rpt: $(TOP_DIR)/6_final.odb $(TOP_LATE) flow/top/clock_pins.tcl
+	$(call top_clock_pins,6_final)
 
 # FILL, CHECKS AND EXTRACTED TIMING
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb $(PARTITION_SCAN_REPORT) $(TOP_LATE) flow/common/checks.tcl \

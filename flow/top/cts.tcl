@@ -2,6 +2,7 @@ source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
 source $::env(ROOT)/flow/top/reports.tcl
+source $::env(ROOT)/flow/top/balance.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -64,12 +65,6 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets
-set spine_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend spine_loads $iterm
-  }
-}
 
 # PARTITION TRUNK
 # A trunk runs up the spine's centre from the clock pin to mid-height, and splits there
@@ -148,89 +143,44 @@ detailed_placement
 estimate_parasitics -placement
 
 # BALANCE
-# The partitions' registers see their pin's arrival plus their own insertion delay, the
-# middle of the clock tree path arcs in their Liberty. The spine tree is delayed by a
-# chain of buffers at its root until its mean arrival at SS meets that sum, within half
-# a buffer. Should the spine tree be the later one, the trunk is delayed instead.
-proc mean_partition_arrival {corner} {
-  global partitions
-  sta::worst_slack_cmd max
-  set sum 0.0
-  foreach inst $partitions {
-    set vertex [lindex [[get_pins [$inst getName]/core_clk] vertices] 0]
-    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]}]
-  }
-  expr {$sum / [llength $partitions] * 1e12}
-}
-
-proc mean_spine_arrival {corner} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  expr {[dict get $means $corner] * 1e12}
-}
-
-proc balance_offset {corner} {
-  set spine [mean_spine_arrival $corner]
-  expr {[mean_partition_arrival $corner] + [partition_insertion_delay $corner] - $spine}
-}
-
+# A chain of balance buffers at the root delays the earlier side, spine tree or partition trunk, one buffer at a
+# time, until the spine's register mean against the partitions' lies in the window of flow/top/balance.tcl. A step
+# that crosses the window is trimmed by the last buffer's size (balance_search). Each step is legalized and
+# measured on the placement estimate at both corners, and its offsets corrected to what the extraction gives.
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/sdc/kearsarge_ccb_func.sdc
 free_test_controls
-set delay_buffer BUFx4_ASAP7_75t_L
-set delay_master [[ord::get_db] findMaster $delay_buffer]
-set root_location [[$block findInst partition_clock_root] getLocation]
-set delays 0
 
-# Puts one more buffer ahead of the earlier side's root loads.
-proc add_balance_buffer {early} {
-  global block delay_master root_location spine_loads delays
-  incr delays
-  set delay [odb::dbInst_create $block $delay_master clock_balance_$delays]
-  set output [odb::dbNet_create $block clock_balance_${delays}_clock]
-  $output setSigType CLOCK
-  $delay setLocation {*}$root_location
-  $delay setPlacementStatus PLACED
-  if {$early eq "spine"} {
-    set loads $spine_loads
-  } else {
-    set loads [list [[$block findInst partition_clock_root] findITerm A]]
-  }
-  [$delay findITerm A] connect [[lindex $loads 0] getNet]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$delay findITerm Y] connect $output
-}
-
-# One buffer first, to measure its delay, then the rest in one step.
-puts "clock: balancing from [clock format [clock seconds] -format %T]"
-set offset [balance_offset slow]
-puts "clock: partitions [format %+.1f $offset] ps against the spine at SS before balancing"
-if {abs($offset) > 6.0} {
-  set early [expr {$offset > 0 ? "spine" : "partitions"}]
-  add_balance_buffer $early
+proc measure_tree_step {label} {
+  global balance_correction
+  detailed_placement
   estimate_parasitics -placement
-  set step [expr {abs($offset) - abs([balance_offset slow])}]
-  if {$step < 3.0} {
-    error "clock: a balance buffer moved the offset by [format %.1f $step] ps"
+  set balance [clock_balance]
+  set offsets {}
+  dict for {corner figures} $balance {
+    dict set offsets $corner [expr {[dict get $figures offset] + [dict get $balance_correction $corner]}]
   }
-  set more [expr {int(round(abs($offset) / $step)) - 1}]
-  puts "clock: a balance buffer moves [format %.1f $step] ps, $more more to go"
-  for {set count 0} {$count < $more} {incr count} {
-    add_balance_buffer $early
-  }
+  record_balance_step $label $balance $offsets
 }
-detailed_placement
-estimate_parasitics -placement
-set handle [open $report_dir/4_2_cts_balance.rpt w]
-foreach corner {slow fast} {
-  puts $handle [format "%s: partition pins %.1f ps, insertion delay %.1f ps, spine registers %.1f ps, offset %+.1f ps" $corner \
-    [mean_partition_arrival $corner] [partition_insertion_delay $corner] [mean_spine_arrival $corner] [balance_offset $corner]]
-}
-puts $handle "$delays balance buffers ($delay_buffer)"
-close $handle
+
+puts "clock: balancing from [clock format [clock seconds] -format %T]"
+set spare [balance_search measure_tree_step BUFx4_ASAP7_75t_L]
+set place [expr {$spare >= 0 ? "inside" : "outside"}]
+write_balance_report $report_dir/4_2_cts_balance.rpt "Placement estimate, offsets corrected by {$balance_correction} ps\
+  to the extraction. Kept: [balance_chain_text] on the [balance_side] side, spare [format %.1f $spare] ps, $place\
+  the window."
+puts "clock: balanced at [clock format [clock seconds] -format %T]"
 puts [exec cat $report_dir/4_2_cts_balance.rpt]
+
+# CLOCK PIN NETS
+# The nets from the clock pins to their root buffers, the balance chain's included, are routed at the trunk's
+# double spacing, so that a neighbour's coupling cannot move every register of a clock at once.
+foreach port $clock_ports {
+  assign_ndr -ndr partition_clock -net [[[$block findBTerm $port] getNet] getName]
+}
+foreach inst [balance_chain] {
+  assign_ndr -ndr partition_clock -net [[[$inst findITerm Y] getNet] getName]
+}
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which is known only now.

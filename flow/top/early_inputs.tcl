@@ -1,10 +1,10 @@
 # EARLY PARTITION INPUTS
 # Each partition input group has an earliest arrival in its budget (input_ns in the partition's budget file),
 # counted from the mean clock arrival at the partition's registers: the clock pin's arrival at FF plus the
-# insertion delay of the partition's fast Liberty. An input pin with a hold check in the partition's model that
-# comes earlier than its group's minimum plus the margin is listed, pin and its lead over the minimum in ps. The
-# lane_* inputs came 13.3 ps before the mean against a minimum of 12 in the flat timing run of run 43, a lead of
-# -1.3 ps.
+# registers' mean latency at the pin's slew (partition_clock in flow/top/reports.tcl). An input pin with a hold
+# check in the partition's model that comes earlier than its group's minimum plus the margin is listed, pin and
+# its lead over the minimum in ps. The lane_* inputs came 13.3 ps before the mean against a minimum of 12 in the
+# flat timing run of run 43, a lead of -1.3 ps.
 proc early_input_list {file margin} {
   set groups {}
   set handle [open $::env(ROOT)/signoff/ccb_partition.budgets.toml]
@@ -36,8 +36,7 @@ proc early_input_list {file margin} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    set vertex [lindex [[get_pins $name/core_clk] vertices] 0]
-    set mean [expr {[dict get [::clock_arrival::at_vertex $vertex rise] core_clk fast] * 1e12 + [partition_insertion_delay fast]}]
+    set mean [lindex [partition_clock $name fast] 3]
     foreach pin [get_pins $name/*] {
       set port [get_property $pin lib_pin_name]
       if {[get_property $pin direction] ne "input" || $port in {core_clk scan_en test_mode}} continue

@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/common/settings.tcl
 source $::env(ROOT)/flow/common/checks.tcl
 source $::env(ROOT)/flow/common/eco.tcl
+source $::env(ROOT)/flow/top/reroute.tcl
 source $::env(ROOT)/flow/common/hold_buffers.tcl
 source $::env(ROOT)/flow/common/eco_vt.tcl
 source $::env(ROOT)/flow/top/early_inputs.tcl
@@ -11,8 +12,10 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+# The routed top, or the balance ECO's database where the flow has one.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 read_corner_views
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/sdc/kearsarge_ccb_func.sdc
 free_test_controls
@@ -20,7 +23,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-M7 -clock $min_clock_layer-M7
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_2_route.spef
+  read_spef -corner $corner $out_dir/$input.spef
 }
 write_stage_summary 5_3_eco_before $report_dir
 
@@ -33,7 +36,7 @@ proc repair_setup {margin} {
 # Launching registers, then the combinational cells on the data paths still under 2 ps of hold, take the RVT cell
 # of their footprint (flow/common/eco_vt.tcl). Swapped cells keep their footprint and wires, so the snapshot is
 # taken after the swaps; only what the repair and the hold buffers change is legalized and routed again, with
-# every other wire held (eco_reroute).
+# every other wire held (top_reroute).
 # TOP_ECO_MODE chooses what follows the swaps:
 #   vt              no new cell and no new wire: the endpoints still short of hold are listed instead;
 #   hold (default)  no repair: delay buffers only at the func endpoints still under 2 ps of hold (the repair's
@@ -41,10 +44,8 @@ proc repair_setup {margin} {
 #   full            repair of slew, setup and hold on the whole top, then delay buffers at the shift endpoints
 #                   under 5 ps of hold.
 # In every mode the early partition inputs below take Vt swaps only.
-# On run 34's routed top, full repair changed 259 cells and its held-wire route kept 5 shorts on M2 between new
-# and held wires after 20 iterations (run 40), and its second pass stopped with DRT-0218 (run 44). The reroute now
-# releases the held wires within 0.5 um of each changed cell into its first pass, which on the routed partition
-# routed 10 delay buffers with 250 nets and no violation (run 49), so the default is hold.
+# On run 34's routed top, full repair changed 259 cells, and its reroute could not clear the shorts between new
+# and held wires (runs 40 and 44), so the default is hold.
 set mode hold
 if {[info exists ::env(TOP_ECO_MODE)]} {
   set mode $::env(TOP_ECO_MODE)
@@ -97,7 +98,6 @@ if {$mode eq "vt"} {
   if {$mode eq "full"} {
     eco_repair
   } else {
-    global_route -start_incremental
     insert_shift_hold_buffers $report_dir/5_3_func_hold.txt $func_hold_margin eco_func_hold
   }
 
@@ -109,14 +109,16 @@ if {$mode eq "vt"} {
 
   # With nothing changed, the routed database is passed on as it stands.
   if {[dict size $changed] > 0} {
-    # The first pass on run 34's top kept 5 M2 shorts between new buffers' pins and held wires (runs 40 and 44),
-    # so the held wires within 0.5 um of a changed cell are released into the first pass. Leaving the wires within
-    # 0.2 um of the rerouted nets' guides as routed wires (reach margin) stopped the router in its third iteration
-    # with DRT-1231 on an untouched scan enable net (run 52), so no reach margin is given.
-    eco_reroute $changed $report_dir/5_3_eco_congestion.rpt $report_dir/5_3_eco_drc.rpt 0.5
+    # With the rule obstructions, the trial on release 1.1's change took six passes, so ten are allowed.
+    top_reroute $changed $report_dir/5_3_eco {} 10
     check_supply_pins
+    estimate_parasitics -global_routing
   }
 }
-estimate_parasitics -global_routing
+
+# Vt swaps keep every wire, so without a reroute the extracted parasitics still hold for the summary. After the
+# swaps the session's worst slack was stale (-800.9 ps against +41.4 ps on its worst path, release 1.0.1's routed
+# top), so the arrivals are found afresh first.
+sta::arrivals_invalid
 write_stage_summary 5_3_eco $report_dir
 write_db $out_dir/5_3_eco.odb

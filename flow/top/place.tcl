@@ -106,6 +106,15 @@ write_db $out_dir/3_3_detail_place.odb
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement
+
+# NORTH STATION FENCE RELEASED
+# The fence admits only its own group. Kept, it would push every clock and delay buffer that the later stages
+# add for the station into the rows just south of it, where run 43's route kept its last markers. The station's
+# cells are legal here, so the fence is taken out.
+set north_region [$north_group getRegion]
+odb::dbGroup_destroy $north_group
+odb::dbRegion_destroy $north_region
+puts "fence north_station: released"
 write_db $out_dir/3_place.odb
 write_def $out_dir/3_place.def
 
