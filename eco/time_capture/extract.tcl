@@ -1,10 +1,0 @@
-source $::env(ROOT)/flow/common/settings.tcl
-source $::env(ROOT)/flow/top/views.tcl
-set out_dir $::env(OUT_DIR)
-
-# Extraction drops the router's patches from the session's database, so this session writes the SPEF only.
-read_views slow
-read_db $out_dir/$::env(EXTRACT_STAGE).odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$::env(EXTRACT_STAGE).spef
