@@ -7,8 +7,8 @@ import tomllib
 from pathlib import Path
 
 EXEMPT = {"core_clk", "scan_en", "test_mode"}
-SUMMARY_KEYS = ["mode", "corner", "partition", "top", "clocks", "setup WNS", "setup TNS", "hold WNS", "hold TNS",
-                "unconstrained endpoints", "unclocked registers", "unannotated nets"]
+SUMMARY_KEYS = ["mode", "corner", "partition", "top", "clocks", "references", "setup WNS", "setup TNS", "hold WNS",
+                "hold TNS", "unconstrained endpoints", "unclocked registers", "unannotated nets"]
 
 
 class TableError(Exception):
@@ -85,6 +85,8 @@ def read_summary(folder):
             summary[f"{match[1]} {match[2]}"] = float(match[3])
         elif match := re.match(r"(mode|corner|partition|top|clocks) (\S+)$", line):
             summary[match[1]] = match[2]
+        elif match := re.match(r"reference (\w+) (\S+)$", line):
+            summary.setdefault("references", {})[match[1]] = match[2]
         elif match := re.match(r"(unconstrained endpoints|unclocked registers|unannotated nets) (\d+)$", line):
             summary[match[1]] = int(match[2])
         elif match := re.match(r"unconstrained endpoint (\S+) (unbounded|bounded by a path delay from (\S+), "
@@ -180,7 +182,7 @@ def judge(args):
             misses.append(f"`{name}` {direction}: {group['late'][0]:.1f} ps against {group['high']:g} ps")
         if under:
             misses.append(f"`{name}` {direction}: earliest {group['early'][0]:.1f} ps against {group['low']:g} ps")
-    return groups, sessions, slow, misses
+    return groups, sessions, slow, fast, misses
 
 
 # DOCUMENT
@@ -197,7 +199,7 @@ def list_table(header, rows):
     return lines + [""]
 
 
-def write_document(path, groups, sessions, slow, misses):
+def write_document(path, groups, sessions, slow, fast, misses):
     views = {"final": "its final netlist and extracted parasitics"}
     source = (f"The partition was read from {views.get(slow['partition'], 'its checkpoint ' + slow['partition'])} "
               f"and the top from {views.get(slow['top'], 'its checkpoint ' + slow['top'])}, with the partition's "
@@ -231,10 +233,16 @@ def write_document(path, groups, sessions, slow, misses):
         "",
         source,
         "",
-        "Budgets",
-        "-------",
+        "The top's port delays of each clock count from a reference register, the spine register nearest the mean "
+        "clock arrival when the top is read with the partition's Liberty. The flat sessions take the register that "
+        "the top's own timing takes at the same corner:",
         "",
     ]
+    clocks = sorted(set(slow["references"]) | set(fast["references"]))
+    lines += list_table(["clock", "reference at SS", "reference at FF"],
+                        [[f"`{clock}`"] + [f"`{summary['references'].get(clock, 'none')}`" for summary in (slow, fast)]
+                         for clock in clocks])
+    lines += ["Budgets", "-------", ""]
     rows = []
     for (name, direction), group in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
         late = "none" if group["late"] is None else f"{group['late'][0]:.1f}"
@@ -306,11 +314,11 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     try:
-        groups, sessions, slow, misses = judge(args)
+        groups, sessions, slow, fast, misses = judge(args)
     except (TableError, OSError, tomllib.TOMLDecodeError) as error:
         print(f"budget table: {error}", file=sys.stderr)
         return 1
-    write_document(args.output, groups, sessions, slow, misses)
+    write_document(args.output, groups, sessions, slow, fast, misses)
     for miss in misses:
         print(f"budget table: {miss}", file=sys.stderr)
     print(f"budget table: {len(groups)} groups, {len(misses)} over budget, written to {args.output}")

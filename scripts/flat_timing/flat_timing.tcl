@@ -15,7 +15,8 @@ set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$::env(ROOT)/sdc/kearsarge_ccb_$mode.sdc"}]
 set group_file $::env(FLAT_PORT_GROUPS)
-foreach file [list $partition_netlist $partition_spef $top_netlist $top_spef $sdc_file $group_file] {
+set reference_file $::env(FLAT_REFERENCE)
+foreach file [list $partition_netlist $partition_spef $top_netlist $top_spef $sdc_file $group_file $reference_file] {
   if {![file readable $file]} {
     error "flat timing: input $file is missing"
   }
@@ -49,12 +50,6 @@ if {$partitions ne $expected} {
   error "flat timing: partition instances are {$partitions}, expected {$expected}"
 }
 
-# PARASITICS
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $partition_spef
-}
-
 # CLOCK TREE
 # A top checkpoint from before its clock tree drives every spine register from the clock port's own net.
 # Its clocks are then timed ideal, in both levels, and the run says so.
@@ -70,8 +65,85 @@ if {!$propagated && $top_from eq "final"} {
 }
 set ::clock_tree_built $propagated
 
+# REFERENCE REGISTERS
+# The top's SDC counts the port delays of each clock from the register nearest its mean arrival (at_mean_arrival).
+# In this session that register would be chosen among the partitions' registers as well, so each clock takes
+# instead the spine register that a session of the top alone chose for this mode and corner (reference.tcl).
+set handle [open $reference_file]
+set reference_lines [split [string trim [read $handle]] "\n"]
+close $handle
+set references {}
+foreach line $reference_lines {
+  if {[llength $line] != 2} {
+    error "flat timing: reference line not understood: $line"
+  }
+  lassign $line clock name
+  if {($name eq "none") == $propagated} {
+    error "flat timing: the reference of $clock ($name) and this session differ on whether the top has a clock tree"
+  }
+  if {$name eq "none"} {
+    dict set references $clock none
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "flat timing: the reference register of $clock, $name, is not in the flat netlist"
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $pin is_register_clock] || ![string match *_ASAP7_75t_* [get_property $cell ref_name]] \
+    || [lindex [split [get_full_name $cell] /] 0] in $partitions} {
+    error "flat timing: the reference register of $clock, $name, is not a spine register"
+  }
+  dict set references $clock $pin
+}
+
+# PARASITICS
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path $partition $partition_spef
+}
+
 # CONSTRAINTS
+proc top_reference {clock} {
+  global references references_taken
+  set name [get_name [get_clocks $clock]]
+  if {![dict exists $references $name]} {
+    error "flat timing: no reference register for $name"
+  }
+  set pin [dict get $references $name]
+  dict set references_taken $name 1
+  if {$pin eq "none"} {
+    return [list -clock $name]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
+# The SDC sources the sign-off command's sdc.tcl, which defines at_mean_arrival, so it is replaced each time that
+# file has been sourced.
+proc take_top_reference {command code result operation} {
+  if {[file tail [lindex $command end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} {
+      top_reference $clock
+    }
+  }
+}
+
+set references_taken {}
+trace add execution source leave take_top_reference
 read_sdc $sdc_file
+trace remove execution source leave take_top_reference
+foreach clock [dict keys $references] {
+  if {![dict exists $references_taken $clock]} {
+    error "flat timing: the SDC took no reference register for $clock"
+  }
+}
+set reference_names [dict map {clock pin} $references {
+  expr {$pin eq "none" ? "none" : [get_full_name $pin]}
+}]
+dict for {clock name} $reference_names {
+  puts "flat timing: $clock port delays count from $name"
+}
+
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -365,6 +437,9 @@ puts $handle "corner $corner"
 puts $handle "partition $partition_from"
 puts $handle "top $top_from"
 puts $handle "clocks [expr {$propagated ? {propagated} : {ideal}}]"
+dict for {clock name} $reference_names {
+  puts $handle "reference $clock $name"
+}
 puts $handle [format "setup WNS %.1f ps" $setup_wns]
 puts $handle [format "setup TNS %.1f ps" $setup_tns]
 puts $handle [format "hold WNS %.1f ps" $hold_wns]
