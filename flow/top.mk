@@ -174,7 +174,7 @@ $(TOP_DIR)/5_2_balance.spef: $(TOP_DIR)/5_2_balance.odb
 TOP_ECO_INPUT ?= 5_2_balance
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/$(TOP_ECO_INPUT).spef $(TOP_DIR)/$(TOP_ECO_INPUT).odb $(TOP_DIR)/partition_latency.txt \
-  $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/common/eco_vt.tcl flow/common/checks.tcl \
+  $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/top/eco_vt.tcl flow/common/checks.tcl \
   flow/top/shift_hold.tcl flow/top/early_inputs.tcl signoff/ccb_partition.budgets.toml flow/top/reroute.tcl flow/top/eco.tcl FORCE
 	$(top_stamp)
 

@@ -3,7 +3,7 @@ source $::env(ROOT)/flow/common/checks.tcl
 source $::env(ROOT)/flow/common/eco.tcl
 source $::env(ROOT)/flow/top/reroute.tcl
 source $::env(ROOT)/flow/common/hold_buffers.tcl
-source $::env(ROOT)/flow/common/eco_vt.tcl
+source $::env(ROOT)/flow/top/eco_vt.tcl
 source $::env(ROOT)/flow/top/early_inputs.tcl
 source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
@@ -34,7 +34,7 @@ proc repair_setup {margin} {
 
 # HOLD BY THRESHOLD VOLTAGE, THEN REPAIR ON EXTRACTED PARASITICS
 # Launching registers, then the combinational cells on the data paths still under 2 ps of hold, take the RVT cell
-# of their footprint (flow/common/eco_vt.tcl). Swapped cells keep their footprint and wires, so the snapshot is
+# of their footprint (flow/top/eco_vt.tcl). Swapped cells keep their footprint and wires, so the snapshot is
 # taken after the swaps; only what the repair and the hold buffers change is legalized and routed again, with
 # every other wire held (top_reroute).
 # TOP_ECO_MODE chooses what follows the swaps:
