@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading only, against the requirements. A second round of cases (S1 to S3) came later, also by reading the plan. The time capture change of release 1.1 (plan.rst, Time capture change) had a review of its own by reading the change plan, whose cases are E1 to E5. Each row gives the failing case as found, its severity, the fix taken into the specification, and the test or run that covers it. Bench runs are named by their plusargs (`+test=NAME`) in `tb/ccb_tb.sv`.
+The plan was reviewed before design work by reading only, against the requirements. A second round of cases (S1 to S3) came later, also by reading the plan. The time capture registers of release 1.1, added then as an ECO, had a review of their own by reading the change plan, whose cases are E1 to E5. Release 1.2, which takes them into the RTL and rebuilds the top with a measured clock balance, was reviewed by reading its change plan, with cases B1 to B13. Each row gives the failing case as found, its severity, the fix taken into the specification, and the test or run that covers it. Bench runs are named by their plusargs (`+test=NAME`) in `tb/ccb_tb.sv`.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,68 @@ The plan was reviewed before design work by reading only, against the requiremen
      - moderate
      - Route first, then extract and repair. Repair cells are routed the same way and extracted again, and the repair runs once more if needed.
      - ECO record (slack before and after repair on the final extraction), sign-off slack of `kearsarge_ccb_capture`
+   * - B1
+     - Balancing the spine's register mean to the partitions' moves the spine 13.7 ps later against them at FF. The `lane_*` inputs gain early margin, but the `fabric_*` outputs go from -29.5 to -43.2 ps against their minimum of -40, and their flat hold at FF to about -0.4 ps.
+     - serious
+     - The target is a window derived from the budget table (early figures at FF, late at SS), where the tightest group keeps the most margin (plan.rst, Clock balance). With the flat timing counting port delays from the top's own reference register, the `lane_*` and `fabric_*` early margins add up to 0.5 ps at any offset, so the balance window is set by the `time_*` and `fabric_*` groups and the lane inputs need delay of their own at the top.
+     - budget table of the rebuilt top (run 73), flat timing at SS and FF; the lane inputs' early margin is open (`signoff/pending`)
+   * - B2
+     - The balance took the partitions' arrival as the midpoint of their Liberty clock tree arcs (223.3 and 137.5 ps), while budgets and sign-off count from the register mean (212.7 and 129.9 ps).
+     - serious
+     - One measure everywhere: the pin's arrival plus the register mean from the partition's own netlist and extraction at the pin's slew (`partition_latency.txt`), in the tree stage, the early input list, the balance ECO and the reports.
+     - run 70 (the table gives the integration notes' 212.7 and 129.9 ps and release 1.1's offsets of -12.5 and -13.7 ps), tree stage balance report of run 73
+   * - B3
+     - One buffer steps 20 to 31 ps at SS, wider than the window, so an add-or-remove loop has no stop, and a balance ECO after the timing ECO would move clocks under finished hold fixes.
+     - serious
+     - The chain grows one buffer at a time, each step measured at SS and FF, then trims the last buffers through the kit's buffers and keeps the step with most to spare. The balance ECO, only outside the window, runs before extraction and the timing ECO (make rules `5_2_balance`, then `5_3_eco`).
+     - run 70 (trial of the tree stage and balance ECO), run 73 (tree stage record, stage order)
+   * - B4
+     - The partition's ECO stage sources `flow/common/eco.tcl`, so replacing its reroute there would rerun the partition's ECO with another router.
+     - serious
+     - The partition's stage scripts and what they source stay as released. The new reroute is `flow/top/reroute.tcl`.
+     - `make partition-released` (database and netlist checksums of release 1.0.1, `releases/partition_1.0.1.sha256`), runs 69 and 73
+   * - B5
+     - The reroute held kept wires as special wiring at drawn width, so the router kept them at LEF spacing only, and a rerouted net ran 0.024 um beside the `apb_clk` pin's wire.
+     - serious
+     - Kept nets with a non-default rule are held by same-layer obstructions grown by the rule's extra spacing. A rerouted net still inside a rule is released and routed again, and the log gives each layer's closest approach. Both clock pin nets carry a double-spacing rule from the tree stage.
+     - run 71 (release 1.1's change rerouted: closest approach 0.053 um or more against 0.036 um, `apb_clk` load back to 5.53 fF), ECO stage log of run 73
+   * - B6
+     - No partition checksum of release 1.0.1 was committed, the partition stream differs in its dates on every build, and the partition's bench reads the spine's RTL.
+     - moderate
+     - The partition's database and netlist checksums and its stream's checksum with the dates masked are committed, `make signoff` checks them (`partition-released`), and the partition's sign-off runs again.
+     - run 69 (`--record`), `partition-released` and `partition-released-reject`; the release run with `--release` is still to come
+   * - B7
+     - Release 1.1's abstract was not committed, so nothing could hold a rebuilt top to it.
+     - moderate
+     - Release 1.1's top LEF is committed as `views/kearsarge_ccb.lef` with a `[[rebuilt]]` entry, and `make signoff` writes the hand-off views before the top's sign-off.
+     - sign-off `rebuilt` on the rebuilt top (run 73)
+   * - B8
+     - A project script checking rule spacing in the layout would be a home-made layout checker.
+     - moderate
+     - No spacing checker. The router holds the spacing (B5), and the closest approach is read from the database. The case that prompted it is not as described: both clock pin nets already had a double-spacing rule from the tree stage in releases 1.0.1 and 1.1 (`CTS_NDR_66`, `CTS_NDR_0`), and the fault lay in holding kept wires at drawn width.
+     - as B5
+   * - B9
+     - A rebuild can't hold `apb_clk` within 1 ps of release 1.0.1, since a new spine placement and tree move it by more.
+     - moderate
+     - The same build's `apb_clk` load and arrivals are compared before and after its ECO stages (`5_2_route_clock_pins.rpt`, `6_final_clock_pins.rpt`).
+     - run 73, integration notes
+   * - B10
+     - The global route had no overflow, yet the detailed route took 23 passes with the box's markers from pass 8 to 16, so a fix can't be judged at global route.
+     - moderate
+     - Each pass's markers in the box show the cause: the north station's fence kept every clock and delay buffer added for the station after placement just south of its edge. The fence is released once placement is done, and the fix is judged by a detailed route.
+     - run 72 (cause and screen), run 73 (pass count and markers in the box)
+   * - B11
+     - Release 1.1's commit was not built from its own clean clone: the clone was made at `c1e362f` and moved to `f63ce3a` during the run.
+     - minor
+     - The README's release list says so, and the release 1.2 clone is not moved.
+     - README
+   * - B12
+     - Equality of the folded trees with release 1.1's patched copy can't hold after the bench changes that settle the open points.
+     - minor
+     - The comparison is taken at the commit that folds the patches in (`78b7824`).
+     - run 68
+   * - B13
+     - Moving the spine's mean arrival changes the latency that chip integration reads and the top's Liberty.
+     - minor
+     - The hand-off notes list it with the new figures.
+     - integration and hand-off notes of release 1.2, still to be written from the release build

@@ -53,7 +53,7 @@ The partition's views are copies of what its views stage writes into `build/ccb_
 Time capture change
 -------------------
 
-Release 1.1 changes only the top (plan.rst, Time capture change). Its views come from the ECO's final database (`make handoff-capture`, into `build/time_capture/handoff`), and the partition's views are release 1.0.1's. On the release build of run 67 the top's views compare with release 1.0.1's as follows.
+Release 1.1 (commit `f63ce3a`) changes only the top (plan.rst at that commit, Time capture change), and its views are built by the targets of that commit. Its views come from the ECO's final database (`make handoff-capture`, into `build/time_capture/handoff`), and the partition's views are release 1.0.1's. On the release build of run 67 the top's views compare with release 1.0.1's as follows.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +88,8 @@ Abstracts
 The partition's abstract is written by its own views stage. The top routes over the partitions in the reserved M6 bands, so the abstract must show them free: the read-back finds 734 of the 1,350 M6 tracks across the partition (54.4%) with no M6 shape on them, against the third that the specification reserves. The supply pins are the partition's M6 straps, which the top's via stacks land on: 16 straps of `VDD` and 16 of `VSS`, each 0.288 um wide and the full 87.264 um long, 5.4 um apart, with `VSS` 0.384 um below `VDD` in each pair. The M1 and M2 rail ends at the west and east edges are pins as well (318 of each layer on `VDD`, 320 on `VSS`), where the top's rails abut them.
 
 The top's abstract is written as drawn and then covered on M1 to M7 by `flow/handoff/cover_lef.py`. In the edge ring of 0.5 um, where the chip level reaches the pins, the shapes stay as drawn, less those that overlap a signal pin on its own layer, so that every pin stays open. M8 stays as drawn, as obstructions.
+
+The abstract that chip integration places the block by is committed as `views/kearsarge_ccb.lef`, and the top's sign-off configuration holds every build to it (`[[rebuilt]]`). A new route changes the drawn shapes of the edge ring, so a rebuilt top writes other obstructions there with the same pins. The rebuilt top of release 1.2 (run 73) keeps all 4,595 pins of release 1.1 shape for shape, and every rectangle that differs reaches into the 0.5 um edge ring (27,433 lines of the file, none elsewhere). The committed view was renewed from that build.
 
 The chip feeds the block from its bumps on M9, so the top's supply pins are its M9 straps: every M9 wire of `VDD` and `VSS` in the top's database is a pin shape of its net, and M9 holds no obstruction. That gives 84 shapes on `VDD` (30 base straps 1.6 um wide, 28 SRAM pair straps 1.2 um wide, and 26 pieces 0.4 um wide along the west and east edges, which take no bump) and 59 on `VSS` (31 base straps and 28 SRAM pair straps). `write_abstract_lef` gives the supply nets only as the rail and strap ends that touch the outline (M1, M2 and M6), and those 5,412 shapes are left out of the pins, because a chip-level router would otherwise connect the block there. Each of them lies inside an obstruction of the covered abstract.
 

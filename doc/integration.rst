@@ -3,7 +3,7 @@ kearsarge-ccb integration notes
 
 kearsarge-ccb is placed in the chip as one hard block of 304.992 x 371.520 um in ASAP7. It takes 32 CPRI lanes from the PHYs on its west and east edges, hands them to the switch fabric on its north edge, and takes APB, frame timing, clocks, resets and scan on its south edge. Inside, eight copies of one lane partition stand in two columns around a spine. These notes give what the chip must provide and respect at the block's boundary.
 
-Every figure in these notes is from release 1.1. Its top is the ECO top of the time capture change, made on the routed database of the released top (the specification, Time capture change), and its partition is that of release 1.0.1, which the ECO does not change. The top's figures are from the build that run 66 signed off, and the partition's from its sign-off in run 57. We measured the clock figures on the ECO top's routed database and extracted parasitics (`build/time_capture/top`) with the partition's hand-off views, by `bash scripts/integration/run.sh` with `TOP_DB` and `TOP_SPEF` naming the ECO top's files, one corner per session. The script writes its results and the checksums of its inputs to the folder that `CLOCK_OUT` names, here `build/doc-work/clocks-capture`. The other figures are read from run 66's sign-off report, from the ECO top's database and reports, and from the own checks that run 65 ran on the same build.
+Every figure in these notes is from release 1.1 (commit `f63ce3a`), the latest signed-off release, and the make targets and folders named here are those of that commit. Its top is the ECO top of the time capture change, made on the routed database of the released top (the specification at that commit, Time capture change), and its partition is that of release 1.0.1, which the ECO does not change. The top's figures are from the build that run 66 signed off, and the partition's from its sign-off in run 57. We measured the clock figures on the ECO top's routed database and extracted parasitics (`build/time_capture/top`) with the partition's hand-off views, by `bash scripts/integration/run.sh` with `TOP_DB` and `TOP_SPEF` naming the ECO top's files, one corner per session. The script writes its results and the checksums of its inputs to the folder that `CLOCK_OUT` names, here `build/doc-work/clocks-capture`. The other figures are read from run 66's sign-off report, from the ECO top's database and reports, and from the own checks that run 65 ran on the same build.
 
 Outline and pins
 ----------------

@@ -52,7 +52,7 @@ Each lane (`ccb_lane`) holds five units in data-flow order:
      - `ccb_delay_monitor`
      - entry and exit timestamps of hyperframe starts
 
-The spine holds `ccb_apb_slave` (on `apb_clk`), `ccb_reg_cdc` (request and acknowledge handshake into the core domain), `ccb_reg_bus` (pipelined register bus to the rows and the spine's own registers), `ccb_time_base` (time counter and pace tick), `ccb_fabric_bus` (row tap stations and the north output station), `ccb_phy_control` (PHY enable and ready registers) and `ccb_reset_control`. Kit cells and macros stand behind wrappers: `ccb_sram_128x64`, `ccb_clock_gate` and `ccb_sync`.
+The spine holds `ccb_apb_slave` (on `apb_clk`), `ccb_reg_cdc` (request and acknowledge handshake into the core domain), `ccb_reg_bus` (pipelined register bus to the rows and the spine's own registers), `ccb_time_base` (time counter, pace tick and time capture), `ccb_fabric_bus` (row tap stations and the north output station), `ccb_phy_control` (PHY enable and ready registers) and `ccb_reset_control`. Kit cells and macros stand behind wrappers: `ccb_sram_128x64`, `ccb_clock_gate` and `ccb_sync`.
 
 Lane format
 -----------
@@ -180,7 +180,7 @@ Time base and pace
 Start and alignment
 ~~~~~~~~~~~~~~~~~~~
 
-After a core reset the time base holds `time_count` at 0 and sends no tick until it starts. It starts at the first `frame_sync`, or, when the `free_run` control bit is set, in the cycle after the write that sets it lands, with `time_count` 0 and a tick. Let s be the cycle in which `frame_sync` is 1 at the port. The port is registered, and the alignment sets `time_count` to 0, p to 0 and the accumulator to 0 in cycle s+2, with a tick in that cycle. The local frame number takes the value of `frame_number` sampled with `frame_sync`. From then on `time_count` counts every cycle and wraps at 2^32. p counts to `frame_length` - 1 and wraps to 0, where the local frame number advances (modulo 4,096) and the accumulator restarts at 0. The restart changes nothing when `frame_length` is a multiple of 53,125.
+After a core reset the time base holds `time_count` at 0 and sends no tick until it starts. It starts at the first `frame_sync`, or, when the `free_run` control bit is set, in the cycle after the write that sets it lands, with `time_count` 0 and a tick. A `free_run` start samples no frame number. The local frame number keeps its reset value, so the first frame after such a start is frame 0, whatever the `frame_number` port holds. Let s be the cycle in which `frame_sync` is 1 at the port. The port is registered, and the alignment sets `time_count` to 0, p to 0 and the accumulator to 0 in cycle s+2, with a tick in that cycle. The local frame number takes the value of `frame_number` sampled with `frame_sync`. From then on `time_count` counts every cycle and wraps at 2^32. p counts to `frame_length` - 1 and wraps to 0, where the local frame number advances (modulo 4,096) and the accumulator restarts at 0. The restart changes nothing when `frame_length` is a multiple of 53,125.
 
 A later `frame_sync` is on the boundary when p wraps to 0 in cycle s+2, which is exactly a multiple of `frame_length` cycles after the `frame_sync` that last aligned the time base. It changes nothing. After a `free_run` start, the same rule applies to the grid that the start set up. When `frame_length` is written below the current position, p wraps to 0 in the next cycle. A `frame_sync` off the boundary is counted in `sync_errors`, sets the sticky `sync_error` bit, and realigns the time base exactly as the first one did, including the new frame number. The tick that the new grid would put in the cycle right after a tick is dropped, so two ticks are never adjacent and no lane reads twice in two cycles. Delay readings across the realignment are marked by the lanes.
 
@@ -188,6 +188,17 @@ Distribution
 ~~~~~~~~~~~~
 
 `time_count`, `time_tick`, the register bus and the core reset reach every partition through the same number of register stations: a south station at the time base and a row station for each row, then the partition's port register. Every lane therefore sees `time_count` = 0 in cycle s+5 after an alignment, and every partition sees the same time value in the same cycle.
+
+Time capture
+~~~~~~~~~~~~
+
+`CAPTURE_FRAME` and `CAPTURE_POSITION` (interface.rst, Spine registers) place a `time_count` value against the radio frame. A read of `TIME_COUNT` loads the local frame number and the frame position of the cycle whose `time_count` it returns, so the three values always belong to one cycle. No other access loads them.
+
+`ccb_time_base` holds the 12 + 24 capture flops beside the time counter. Their load enable is the decode of a read of word 8'h45, the same decode that puts `time_count` into the registered read multiplexer, so the load and the returned count take the same cycle. The core reset clears them, like the time base's control registers, and an APB reset leaves them. Words 8'h46 and 8'h47 of the read multiplexer return them, and `ccb_apb_slave` maps them at 16'h0118 and 16'h011C.
+
+A `TIME_COUNT` read before the start loads 0, because the frame number and the position are both 0 until the start. At the ports this is the same as no load. The registers already hold 0 at that point, because a nonzero capture needs a started time base and the time base stops only at a core reset, which clears the registers as well. The interface therefore states only that both registers read 0 until the first capture after the start, and the testbench checks that.
+
+In the cycle of the start's first tick (s+2 for a `frame_sync`), `time_count` and the position are 0 and the frame number is already the start's (the sampled `frame_number`, or 0 after a `free_run` start). The cycle before it also has `time_count` and position 0, with frame number 0, so a capture that returns a count of 0 can hold either frame number.
 
 Latency
 -------
@@ -333,7 +344,183 @@ Power uses M1 and M2 rails and M5 and M6 straps in partitions and spine, with th
 Clock tree
 ----------
 
-The top's tree is a trunk up the spine's centre with a branch at each row to the two partitions' clock pins and the tap station. A partition's clock pin is driven early by the partition's own insertion delay, so that partition and spine registers are balanced. SRAM clock pins are taken off the macro tree and hung on the register tree. Port budgets count from the mean clock arrival at each level's registers, so insertion delay cancels, and what remains is the skew of the port registers to that mean, which the clock plan keeps within 30 ps.
+The top's tree is a trunk up the spine's centre with a branch at each row to the two partitions' clock pins and the tap station. A partition's clock pin is driven early by about the partition's own register latency, and the balance chain at the root sets the spine's registers against the partitions' within the window derived below (Clock balance). SRAM clock pins are taken off the macro tree and hung on the register tree. Port budgets count from the mean clock arrival at each level's registers, so insertion delay cancels, and what remains is the skew of the port registers to that mean, which the clock plan keeps within 30 ps.
+
+Clock balance
+-------------
+
+The spine tree and the partition trunk both start at the `core_clk` pin, and a chain of balance buffers at the root delays the earlier of the two. The chain sets the offset, which is the mean clock arrival at the spine's registers less the mean arrival at the partitions' registers, at SS and at FF. Its target is not zero but the offset that leaves the most budget margin in the tightest partition port group.
+
+Partition register arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's registers are clocked at the arrival at its `core_clk` pin plus their mean latency from that pin. The latency is the mean over the partition's 4,566 register clock pins (4,562 flops and four SRAMs), each midway between early and late, as the port budgets count it. It depends on the slew at the pin, so `flow/top/partition_latency.tcl` tabulates it from the partition's own netlist and extraction, one corner per session, with the pin driven at 10 to 120 ps in 5 ps steps (`partition_latency.txt`). Every top stage interpolates the table at the slew that the top gives each pin. The tree stage, the early input swaps of the ECO stage, the balance ECO and the stage reports all count a partition's registers this way. The middle of the Liberty clock tree path arcs (223.3 ps at SS, 137.5 ps at FF) is not used, because it is not the register mean.
+
+On release 1.0.1's partition views the table gives 212.7 ps at SS for a slew of 35.4 ps and 129.9 ps at FF for 27.7 ps, the figures that the integration notes give (Insertion delay and skew). In that range the latency rises by 0.21 ps per ps of slew at SS and by 0.11 to 0.13 ps per ps at FF.
+
+Window
+~~~~~~
+
+Every partition port is driven or captured by a spine register or by a top port. The flat timing counts each top port delay from the reference register that the top's own timing takes at the same corner, which is the spine register nearest the spine's mean arrival (for `core_clk` on release 1.1, `u_fabric_bus.g_station_north[3].station_block[30]` at SS and `u_time_base.frame_last[0]` at FF). Moving the spine's registers by Δ against the partitions therefore moves every figure of the budget table (Port budgets) by Δ. An input arrives Δ later, so it gains Δ of early margin and loses Δ of late margin, and an output loses Δ of early margin and gains Δ of late margin. Early figures are taken at FF and late figures at SS.
+
+All nine groups move by the full offset. On release 1.1 the worst setup path at SS and the worst hold path at FF of each group have their outer end at a spine register or a lane port:
+
+- `core_reset` and `time_*` inputs at the row stations (`row_reset`, `row_time_count`)
+- `reg_*` at the register bus (`reg_addr`, `reg_wdata`, `u_reg_bus.g_row[N]`)
+- `fabric_*` outputs at the tap stations
+- `scan_in*` and `scan_out*` at the lockup latches, which hang on the spine's tree behind the balance chain
+- `lane_*` at the `lane_rx_*` and `lane_slip` ports
+
+The table gives each group's margin on release 1.1's ECO top (run 67's final netlist and extraction, with release 1.0.1's partition views) as the flat timing counts it with the spine's reference register, where the offset is -12.5 ps at SS and -13.7 ps at FF, and the offset at which the group keeps 6 ps. For an input the bounds are offset(SS) <= -12.5 + late margin - 6 and offset(FF) >= -13.7 - early margin + 6. For an output they are offset(SS) >= -12.5 - late margin + 6 and offset(FF) <= -13.7 + early margin - 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - late margin at SS (ps)
+     - early margin at FF (ps)
+     - offset bound at SS (ps)
+     - offset bound at FF (ps)
+   * - `core_reset`
+     - input
+     - 85.3
+     - 21.5
+     - at most 66.8
+     - at least -29.2
+   * - `lane_*`
+     - input
+     - 30.4
+     - -10.0
+     - at most 11.9
+     - at least 2.3
+   * - `reg_*`
+     - input
+     - 109.2
+     - 8.0
+     - at most 90.7
+     - at least -15.7
+   * - `scan_in*`
+     - input
+     - 56.6
+     - 441.3
+     - at most 38.1
+     - at least -449.0
+   * - `time_*`
+     - input
+     - 118.3
+     - 4.7
+     - at most 99.8
+     - at least -12.4
+   * - `fabric_*`
+     - output
+     - 236.1
+     - 10.5
+     - at least -242.6
+     - at most -9.2
+   * - `lane_*`
+     - output
+     - 61.7
+     - 47.6
+     - at least -68.2
+     - at most 27.9
+   * - `reg_*`
+     - output
+     - 57.8
+     - 29.8
+     - at least -64.3
+     - at most 10.1
+   * - `scan_out*`
+     - output
+     - 41.0
+     - 44.0
+     - at least -47.5
+     - at most 24.3
+
+Only the `lane_*` groups differ from run 67's table, because only they are launched or captured at top ports. That table counted the top's port delays from a partition register, the one nearest the mean over every register of the flat netlist. The spine's reference register is clocked 10.4 ps earlier at FF (early arrival 293.7 against 304.1 ps) and 10.0 ps earlier at SS (late arrival 546.4 against 556.4 ps). The `lane_*` inputs therefore lose 10.3 ps of early margin, from 0.3 to -10.0 ps, and are 10.0 ps below their minimum of -12 ps. The `lane_*` outputs gain as much at FF. At SS the `lane_*` inputs gain 10.0 ps of late margin and the outputs lose as much.
+
+At FF the tightest pair is the `lane_*` inputs, with -10.0 + Δ ps of early margin, against the `fabric_*` outputs, with 10.5 - Δ ps, where Δ is the spine's move. Their sum of 0.5 ps does not depend on the offset. The lane inputs need an offset of at least 2.3 ps and the fabric outputs one of at most -9.2 ps, so at FF no offset leaves 6 ps in both, nor the 4 ps that the release's budget table needs. The best offset at FF is -3.45 ps (Δ = 10.25 ps), which leaves 0.25 ps in each and 15.0 ps in the next group (`time_*` early). At SS the tightest pair is the `lane_*` inputs late against the `scan_out*` outputs late, which keep 35.7 ps each at an offset of -17.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least offset (ps)
+     - greatest offset (ps)
+     - set by
+   * - FF
+     - 2.3
+     - -9.2
+     - `lane_*` inputs early, `fabric_*` outputs early (no window)
+   * - SS
+     - -47.5
+     - 11.9
+     - `scan_out*` late, `lane_*` inputs late
+
+On release 1.1's figures the offset alone can't give every group 6 ps. The `lane_*` inputs and the `fabric_*` outputs need 11.5 ps more early margin at FF between them, from delay outside the partitions on the lane input paths (the port drivers of the early input swaps) or on the fabric output paths. The window at FF is derived again from the budget table once that delay is in. At the present offset the lane inputs keep 30.4 ps and the fabric outputs 236.1 ps of late margin at SS.
+
+Until the lane inputs have that delay, the balance chain is set by the groups that the offset can serve. At FF they are the `time_*` inputs early, which keep 6 ps down to an offset of -12.4 ps, and the `fabric_*` outputs early, up to -9.2 ps. At SS the `scan_out*` outputs late allow -47.5 ps, and the upper bound of +1.9 ps holds back 10 ps of the lane inputs' late margin for the delay that their early margin needs. The tree stage and the balance ECO work to this window (`flow/top/balance.tcl`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least offset (ps)
+     - greatest offset (ps)
+   * - FF
+     - -12.4
+     - -9.2
+   * - SS
+     - -47.5
+     - 1.9
+
+The window rests on release 1.1's port register skews. A rebuilt top places its spine afresh, so its own budget table is the check: all 9 groups within budget, each with at least 4 ps to spare.
+
+Estimate and extraction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage sees its wires as a placement estimate (the platform's RC, clock wires at M5's). Release 1.1 kept release 1.0.1's clock tree and added 36 sinks to it. We measured the offset on the estimate in release 1.0.1's tree stage database (`4_2_cts.odb`) and on release 1.1's extracted top (`6_final.odb` with `6_final.spef`), with `flow/top/balance_measure.tcl` and the partition views of release 1.0.1. The correction is the extracted offset less the estimated one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - estimate (ps)
+     - extracted (ps)
+     - correction (ps)
+   * - SS
+     - -11.0
+     - -12.5
+     - -1.5
+   * - FF
+     - -15.8
+     - -13.7
+     - +2.1
+
+Both sides get about 45 ps earlier from the estimate to the extraction at SS (partition pins 355.1 to 310.3 ps, spine registers 558.9 to 510.5 ps) and about 27 ps earlier at FF, so the offset moves by only a few ps. Release 1.0.1's own extracted top gives -12.6 ps and -13.7 ps. The tree stage adds the correction to every offset that it measures, which puts the window at -14.5 to -11.3 ps at FF and -46.0 to +3.4 ps at SS in the estimate's own terms. On the rebuilt top of run 73 the extraction put the offset 7.2 ps (SS) and 5.3 ps (FF) earlier than the corrected estimate, so the correction taken on release 1.1 did not carry over to a new placement, and the balance ECO closed the difference.
+
+Tree stage
+~~~~~~~~~~
+
+In a trial of the tree stage on release 1.0.1's scan database, which lacks the 36 capture registers of release 1.1, one `BUFx4_ASAP7_75t_L` moved the offset by 24 to 33 ps at SS and 14 to 18 ps at FF, five times the width of the window at FF, so the chain is never extended by extrapolation. The tree stage (`flow/top/cts.tcl`, with the search in `flow/top/balance.tcl`) works as follows:
+
+- It measures the offset with no chain, then adds one `BUFx4_ASAP7_75t_L` at a time on the earlier side, legalizing and measuring each step at SS and FF.
+- It stops at the first step inside the window.
+- A step that crosses the window is trimmed. The last buffer of the longer chain takes each of the kit's buffers in turn (`BUFx2` to `BUFx24`, LVT and RVT), then the last buffer of the shorter chain, and then the buffer before the last in the best chain so far. The chain with the most to spare is kept, which outside the window is the better of the chains on either side of it.
+- `4_2_cts_balance.rpt` lists every step with the spine and partition means, the corrected offset at both corners and its distance inside the window.
+
+In the trial no trim of the fifth or the fourth buffer landed inside: with five buffers the offset at FF was -6.0 ps or later, and with four it was -10.7 ps or earlier. The trim of the third buffer did, and the stage kept `BUFx4`, `BUFx4`, `BUFx24` (LVT) and `BUFx4` (RVT) at +0.5 ps (SS) and -8.1 ps (FF) after correction, 0.9 ps inside the window, after 79 measured steps in 14 minutes at four threads.
+
+On the rebuilt top of run 73 the stage kept three `BUFx4` (LVT) and one `BUFx4` (RVT), at -6.1 ps (SS) and -10.9 ps (FF) after correction, in 7 minutes at eight threads.
+
+The nets from the `core_clk` and `apb_clk` pins to their root buffers, the chain's nets among them, take the trunk's double spacing rule (`partition_clock`) in the tree stage.
+
+Balance ECO
+~~~~~~~~~~~
+
+Where the routed and extracted top lies outside the window, `flow/top/balance_eco.tcl` changes the balance chain at the root and nothing else. It adds, removes or resizes buffers with the same search, judging each step by the change of the placement estimate added to the extracted figures, legalizes the chain, reroutes with the top's ECO reroute, extracts and measures again. The order is balance ECO, extraction, then the timing ECO with the early input swaps, so that no hold fix is made against a clock that moves afterwards. Inside the window the routed database and its extraction pass on unchanged.
+
+In a trial on release 1.0.1's routed top (`5_2_route.odb` with its extraction, -12.6 ps at SS and -13.7 ps at FF) the balance ECO resized the third and fourth buffers to `BUFx24` (LVT) and `BUFx4` (RVT) and rerouted 9 nets, with every other wire kept. Its extraction gave -1.6 ps at SS and -9.0 ps at FF against the -1.0 ps and -8.8 ps that the search predicted, 1.0 ps inside the window, in 15 minutes at four threads. On the rebuilt top of run 73 the routed extraction sat at -13.3 ps (SS) and -16.2 ps (FF). The ECO added a fifth buffer (`BUFx6f`, LVT), rerouted 10 nets and extracted -8.1 ps and -10.6 ps, 1.4 ps inside.
 
 Budgets
 -------
@@ -430,7 +617,7 @@ Verification
 
 The self-checking testbench (`tb/ccb_tb.sv`) drives all 32 lanes through a PHY model that scrambles, slips its block boundary on request and injects header errors, and it runs the lock and alignment rules above on every block it sends. Every block at the fabric ports is checked against what was sent: content, lane, order, header and flags, the gap of two or three cycles between blocks, deletes only of incoming fillers and inserts only as filler blocks. Registers are checked over APB. The delay cases in `tests/cases` are written by the reference model (`make cases`, from `model/make_cases.py`) and must match it (`make cases-check`).
 
-A run is chosen by `+test=NAME`. The released sign-off configurations run the first eight below on the RTL of both levels, and the time capture ECO's configuration runs those and `capture` on the patched RTL. They must stay under 40 s together.
+A run is chosen by `+test=NAME`. The partition's sign-off configuration runs the first eight below, and the top's runs those and `capture`. They must stay under 40 s together.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +641,7 @@ A run is chosen by `+test=NAME`. The released sign-off configurations run the fi
    * - `delay`
      - the delay cases against the reference model (below)
    * - `capture`
-     - the time capture registers of release 1.1, in the patched bench only (plan.rst, Time capture change): each capture against the bench's own model of the time base in the sampling cycle, pairs of captures against the time_count difference and against each start, core reset, realignment and `FRAME_LENGTH` write between them, reads stepped across frame wraps and realignments of an 11-cycle frame, writes with 11 strobe patterns, 16'h0120, and each reset alone in mid-traffic with an access in the first cycle after it
+     - the time capture registers: each capture against the bench's own model of the time base in the sampling cycle, pairs of captures against the time_count difference and against each start, core reset, realignment and `FRAME_LENGTH` write between them, reads stepped across frame wraps and realignments of an 11-cycle frame, writes with 11 strobe patterns, 16'h0120, each reset alone in mid-traffic with an access in the first cycle after it, and a `free_run` start with `frame_number` changing in every cycle, whose captures and `FRAME_NUMBER` must count from frame 0
    * - `radio_frame`
      - long run, outside the sign-off command's bench list and run by `make radio-frame` as a step of `make signoff`: 151 hyperframes on every lane, so that the hyperframe counter wraps from 149 to 0
 
@@ -531,61 +718,3 @@ Two survivors remain misses:
 
 - `reg_addr_port[4]` stuck at 0. The APB slave forwards to a partition only lane offsets up to 16'h20 (words 0 to 8) and answers every other lane offset itself with `apb_pslverr`, so bit 4 of the partition's word address is 0 on every request that reaches it. At the partition's own ports the mutant would alias words 16 to 31 of a lane onto words 0 to 15, but the partition is tested where it stands, in the top, and no access at the top's ports can show it. At the top the mutant is equivalent.
 - The hyperframe wrap constant. The counter wraps only after 150 hyperframes, 3,686,400 aligned blocks, which takes about 3.7 million cycles even at one block per cycle, far beyond the 40 s of the sign-off runs. The `radio_frame` run drives that stream (one block per cycle on every lane, outside the PHY's gearbox pattern, which only the latency bound relies on) and reads `LANE_STATUS` in hyperframes 0, 149 and 0 again. `make radio-frame` builds the bench on the RTL with Verilator and runs it (278 s of simulation in run 56), and `make signoff` runs it as one of its steps. In run 35 it failed with the mutant on and passed without it, and in run 56 `make radio-frame-reject` failed it on RTL whose counter wraps at 148.
-
-Time capture change
--------------------
-
-Release 1.1 adds `CAPTURE_FRAME` and `CAPTURE_POSITION` (interface.rst, Spine registers). A read of `TIME_COUNT` loads the local frame number and the frame position of the cycle whose `time_count` it returns. Release 1.0.1 is signed off and handed over, so the change goes in as a functional ECO on the released top's routed database, and the partition is not touched.
-
-The released `rtl/`, `tb/`, `model/`, `sdc/` and flow scripts stay as they are, so that `make` still rebuilds the released design. The change is held as patches in `eco/time_capture/` (RTL, testbench and reference model), which `make capture-sources` applies to a copy under `build/time_capture/src`. The patched RTL is synthesized with the released top's synthesis script and settings (`make capture-synth`), and that netlist is the reference of the ECO's equivalence check.
-
-Logic
-~~~~~
-
-In `ccb_time_base` the change adds 12 + 24 capture flops with a load enable from the `TIME_COUNT` read decode, reset to 0 with the core domain like the time base's control registers, and words 8'h46 and 8'h47 of its registered read multiplexer. In `ccb_apb_slave` the two words join the listed spine map.
-
-The released read multiplexer gives 0 at words 8'h46 and 8'h47, so at the gate level the change is a splice (`eco/time_capture/splice.tcl`). The kit's flops have an inverted output only, so the new logic works on the inverted register outputs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - cells
-     - function
-   * - capture registers
-     - 36 SDFHx1 and 36 AOI221x1
-     - D = !reset & (load ? state : register), from the inverted state and the register's own inverted output
-   * - read decode
-     - 2 INVx1, NOR3x1, AND5x1, AND4x1, INVx1, AND3x1, 2 NAND2x1
-     - the load (word 8'h45) and its inverse, and the read of words 8'h46 and 8'h47, from the spine request registers
-   * - read data splice
-     - 12 OAI22x1, 12 NOR2x1, 24 OR2x2
-     - the new word term of bits 0 to 23, ORed into each read data flop's released D
-   * - address map splice
-     - 2 OR5x1, NOR3x1, AND4x1, OR2x2
-     - PADDR[15:12] = 0 and PADDR[11:3] = 9'h023, without the core reset seen, ORed into the slave's accept term (a mapped address and no core reset seen)
-
-That is 134 cells, 36 flops and 98 combinational cells, against the 36 flops and 60 to 80 combinational cells of the first estimate, because each capture flop needs its own hold gate and each read data bit an OR. Every released cone is kept, so no released gate is left dead and none is removed. The core reset is taken from the copy of its buffer tree driven nearest the time base.
-
-ECO steps
-~~~~~~~~~
-
-Each step saves its database under `build/time_capture` (`make capture`).
-
-1. Splice (`7_1_splice`) on the released top's final database, whose checksum must be release 1.0.1's.
-2. Placement (`7_2_place`). Each new cell starts at the mean of the placed pins that it connects to. The fillers in the box of those starts, grown by 4 um, are taken out, every released cell is locked, and detailed placement puts the new cells into free sites. The new registers join the leaf clock nets of the nearest time base registers, at most six on a leaf, and enter the `core_clk` scan chain ahead of the time base register nearest to them, in nearest-neighbour order.
-3. Routing (`7_3_route`) of the new and changed nets only, with every other wire kept as released (`eco/time_capture/reroute.tcl`). Every other routed net is held as fixed special wiring for the router, the changed nets get guides from a global route of all nets not held, and the router's access points are computed afresh before each pass. The router does not hold new wires to corner spacing and end-of-line rules against special wiring, so after each clean pass the held wires are attached again and the router's checker runs over the reroute's extent. A kept net that a router violation or a checker marker names together with a rerouted net is routed again in the next pass, at most six passes. At the end every kept wire is compared with the release word for word, and every signal net must have a wire.
-4. Extraction, then repair on the extracted parasitics in `func` at SS and FF (`7_4_repair`, once more in `7_5_repair`). Only the change's own cells and nets may change, and every other cell and net is don't-touch for the session. Shift hold endpoints under 5 ps on the change's own nets get delay buffers. Repair cells are placed with every other cell locked, routed the same way, and extracted again. The arrival shift of every released flop on the edited clock leaves, and the worst slack of the paths it launches or captures, is reported at SS and FF against the release.
-5. Fill, scan chain report, database, DEF, netlist and extraction by the released top's final stage, run unchanged in `build/time_capture/top`, then the stream with the unchanged partition stream merged.
-
-Frozen figures and goals
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO's sign-off configuration `signoff/kearsarge_ccb_capture.toml` includes the same locked limits as the top, runs the function checks on the patched RTL and testbench, and has a `[frozen]` table that starts from the released top's final database and keeps ports, pins, pin order, outline, placement and clock tree. Sign-off's frozen check reports the clock tree change as the 36 new sinks, does not count fillers, and fails on an `except` name that matches no change, so `except` holds the new registers and its reason names the edited leaf nets and the fillers.
-
-The goals follow from the splice:
-
-- `cells_moved` 0, since every released cell is locked.
-- `cells_removed` 0, since no released gate dies.
-- `cells_added` at most 180: the 134 cells of the splice, and up to 46 repair cells (one buffer for each of the four decode nets that fan out to 12 to 36 loads, and one delay buffer per new register for hold).
-- `nets_rerouted` at most 500: the 231 nets that the splice, the clock leaves and the scan chain change, one kept net for each new cell whose M1 or M2 wire crosses it (129 for the 134 cells in run 59), up to 100 kept nets that the router's checker finds in conflict with rerouted wires (59 in run 59), and one net for each repair cell.
