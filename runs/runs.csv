@@ -56,3 +56,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 66,kearsarge_ccb,0cbe61b,ECO sign-off,14.0,0.0,2.1,0,0,4164,"signoff --record on the ECO top of run 65: SIGNOFF PASS, 31 passed, its 18 figures written to runs/signoff.csv; figures equal to run 65; m6 segments 2.385%; handoff-reject and handoff-gds-reject fail the ECO top views as they must"
 67,both,f63ce3a,release,14.0,0.0,2.1,0,0,4164,"release 1.1: make signoff SIGNOFF_FLAGS=--release in a fresh clone with an empty build folder (made at c1e362f, moved to f63ce3a for the record row of run 66), 4 h 58 min, 14 of 14 steps pass; rebuilt top with release 1.0.1 checksum, ECO stages repeat runs 59 and 65; SIGNOFF PASS with --release at ccb_partition (29 checks) and kearsarge_ccb_capture (32 checks: frozen, goals, faults, record); flat timing +24.1/+2.1 ps, 9 budget groups within, scan shift 42,013 flops, SLVT 0%, m6 2.385%, handoff-capture passes"
 68,kearsarge_ccb,78b7824,sources,,,,,,,"release 1.1's rtl, tb and model patches folded into rtl/, tb/ and model/; all 28 files equal SHA-256 against run 67's patched copy; cases unchanged"
+69,ccb_partition,a723f9a,sign-off,16.7,0.0,4.7,,0,,"signoff --record after the fold: SIGNOFF PASS, 28 checks; figures equal to the partition's row, signoff.csv unchanged; make partition-released passes (database, netlist and date-masked stream of release 1.0.1)"
+70,kearsarge_ccb,0debfde,balance trial,,,,,,,"measured balance on release 1.0.1's databases: latency table gives 212.7/129.9 ps; correction -1.5/+2.1 ps; tree stage kept 4 buffers at +0.5/-8.1 ps after 79 steps; balance ECO trial rerouted 9 nets, -1.6/-9.0 ps extracted"
+71,kearsarge_ccb,0debfde,ECO reroute trial,,,,,0,,"release 1.1's change rerouted with ruled wires held: 435 nets in 6 passes, 31082 kept nets unchanged, closest approach 0.053 um or more against 0.036; apb_clk load 5.53 fF and mean 88.5/51.3 ps, release 1.0.1's"
+72,kearsarge_ccb,0debfde,placement trial,,,,0,,,"north station fence released after placement: box pins 9.10 to 5.77 per um2, global route usage 61.1% to 37.7%, gated tree cells south of the station 502 to 0"
+73,kearsarge_ccb,4f54c4a,rebuild,45.3,0.0,-4.0,0,0,4168,"release 1.2 working build: detailed route 13 passes in 37 min (was 23 in 1 h 48 min), box clear from pass 3; balance ECO to -8.1/-10.6 ps; timing ECO 152 cells, 422 nets rerouted in 4 passes; flat hold -13.5 ps; budget table 3 of 9 over (lane_* in -20.3, fabric_* out -59.6, core_reset 483.5)"
+74,kearsarge_ccb,4f54c4a,sign-off,71.2,0.0,-4.0,,0,4168,"signoff on run 73: SIGNOFF FAIL, 29 passed; failed slack (hold -4.0 ps, 2 endpoints), electrical (3 slew pins at SS), record (setup and wire length moved); rebuilt, drc, lvs, routing, ir 1.53%, faults 5 of 5 pass; SLVT 0%, m6 2.383%"
