@@ -146,7 +146,7 @@ The plan was reviewed before design work by reading only, against the requiremen
      - Release 1.1's abstract was not committed, so nothing could hold a rebuilt top to it.
      - moderate
      - Release 1.1's top LEF is committed as `views/kearsarge_ccb.lef` with a `[[rebuilt]]` entry, and `make signoff` writes the hand-off views before the top's sign-off.
-     - sign-off `rebuilt` on the rebuilt top (run 73)
+     - sign-off `rebuilt` on the rebuilt top (run 74), against the view renewed from it
    * - B8
      - A project script checking rule spacing in the layout would be a home-made layout checker.
      - moderate
