@@ -459,7 +459,7 @@ At FF the tightest pair is the `lane_*` inputs, with -10.0 + Δ ps of early marg
 
 On release 1.1's figures the offset alone can't give every group 6 ps. The `lane_*` inputs and the `fabric_*` outputs need 11.5 ps more early margin at FF between them, from delay outside the partitions on the lane input paths (the port drivers of the early input swaps) or on the fabric output paths. The window at FF is derived again from the budget table once that delay is in. At the present offset the lane inputs keep 30.4 ps and the fabric outputs 236.1 ps of late margin at SS.
 
-Until the lane inputs have that delay, the balance chain is set by the groups that the offset can serve. At FF they are the `time_*` inputs early, which keep 6 ps down to an offset of -12.4 ps, and the `fabric_*` outputs early, up to -9.2 ps. At SS the `scan_out*` outputs late allow -47.5 ps, and the upper bound of +1.9 ps holds back 10 ps of the lane inputs' late margin for the delay that their early margin needs. The tree stage and the balance ECO work to this window (`flow/top/balance.tcl`):
+A trial on release 1.0.1's routed top (run 75) gave 2,144 lane pins 2,757 delay buffers by ECO and brought the `lane_*` inputs to 5.1 ps of early and 0.3 ps of late margin, every other group within. Until the flow adds that delay, the balance chain is set by the groups that the offset can serve. At FF they are the `time_*` inputs early, which keep 6 ps down to an offset of -12.4 ps, and the `fabric_*` outputs early, up to -9.2 ps. At SS the `scan_out*` outputs late allow -47.5 ps, and the upper bound of +1.9 ps holds back 10 ps of the lane inputs' late margin for the delay that their early margin needs. The tree stage and the balance ECO work to this window (`flow/top/balance.tcl`):
 
 .. list-table::
    :header-rows: 1

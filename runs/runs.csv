@@ -62,3 +62,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 72,kearsarge_ccb,0debfde,placement trial,,,,0,,,"north station fence released after placement: box pins 9.10 to 5.77 per um2, global route usage 61.1% to 37.7%, gated tree cells south of the station 502 to 0"
 73,kearsarge_ccb,4f54c4a,rebuild,45.3,0.0,-4.0,0,0,4168,"release 1.2 working build: detailed route 13 passes in 37 min (was 23 in 1 h 48 min), box clear from pass 3; balance ECO to -8.1/-10.6 ps; timing ECO 152 cells, 422 nets rerouted in 4 passes; flat hold -13.5 ps; budget table 3 of 9 over (lane_* in -20.3, fabric_* out -59.6, core_reset 483.5)"
 74,kearsarge_ccb,4f54c4a,sign-off,71.2,0.0,-4.0,,0,4168,"signoff on run 73: SIGNOFF FAIL, 29 passed; failed slack (hold -4.0 ps, 2 endpoints), electrical (3 slew pins at SS), record (setup and wire length moved); rebuilt, drc, lvs, routing, ir 1.53%, faults 5 of 5 pass; SLVT 0%, m6 2.383%"
+75,kearsarge_ccb,7d3bfe7,lane delay trial,13.9,,2.1,,0,,"release 1.0.1's routed top with delay on 2144 lane inputs (2757 cells, 5120 nets rerouted, all kept nets unchanged); flat timing with the top's reference: 9 of 9 groups within, lane_* early -6.9 against -12, late 479.7 against 480; not in the flow"
