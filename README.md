@@ -54,7 +54,7 @@ SRAM-based figures rest on the macro's typical-only model and are estimates.
 Release 1.2 is not signed off, and its release run has not been made. `signoff/pending` lists each miss of the rebuilt top with its figure:
 
 - Hold at FF is -4.0 ps on two fabric endpoints from `u_partition_e1` into the row 1, lane 7 tap station, whose leaf buffer adds 99 ps. The timing ECO repairs what the balanced extraction shows, and these endpoints only fell under the margin after its reroute, so a second repair pass on the final extraction is needed. Three north station pins are over the 320 ps slew limit at SS (338.3 ps at worst).
-- The budget table has 3 of 9 groups over budget, and flat timing has -13.5 ps of hold at FF. The `lane_*` inputs come at -20.3 ps against their minimum of -12 at FF. Their early margin and that of the `fabric_*` outputs add up to a constant that the balance can't change (`doc/plan.rst`, Clock balance), so the lane inputs need delay in front of the partition pins, which the flow does not add yet. A trial on release 1.0.1's routed top (run 75) put 2,757 delay buffers on 2,144 lane pins by ECO and brought every group within, with the lane inputs at 5.1 ps early and 0.3 ps late to spare; the delay belongs before routing. The `fabric_*` outputs come at -59.6 ps against -40, from tap stations that the new tree clocks late, and `core_reset` at 483.5 ps against 470.
+- The budget table has 3 of 9 groups over budget, and flat timing has -13.5 ps of hold at FF. The `lane_*` inputs come at -20.3 ps against their minimum of -12 at FF. Their early margin and that of the `fabric_*` outputs add up to a constant that the balance can't change (`doc/plan.rst`, Clock balance), so the lane inputs need delay in front of the partition pins, which the flow does not add yet. A trial on release 1.0.1's routed top (run 75) put 2,757 delay buffers on 2,144 lane pins by ECO and brought every group within, with the lane inputs at 5.1 ps early and 0.3 ps late to spare. The delay belongs before routing. The `fabric_*` outputs come at -59.6 ps against -40, from tap stations that the new tree clocks late, and `core_reset` at 483.5 ps against 470.
 - The detailed route takes 13 passes against the aim of 10. The north station box is clear from pass 3 on (run 73), and the later passes clear markers between neighbouring fabric pins at the north edge, whose pins stay where they are.
 - The `--record` run of the rebuilt top, the release run, and release 1.2 figures in `doc/integration.rst` and `doc/handoff.rst` are still to come. Those notes give release 1.1, the release that chip integration should use until then.
 
