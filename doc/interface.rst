@@ -144,7 +144,7 @@ Lane k owns bits [66k+65:66k] of `lane_rx_block` and `fabric_block`, and bit k o
      - south
      - chains 0 to 15 on `core_clk`, chain 16 on `apb_clk`
 
-`fabric_block` holds the block's descrambled payload in bits [65:2] and its sync header (2'b10 data, 2'b01 control) in bits [1:0]. It is not defined while `fabric_valid` is 0. `fabric_valid`, `fabric_start`, `fabric_filler`, `lane_slip` and `lane_phy_enable` are 0 during and after a core reset until the function sets them.
+`fabric_block` holds the block's descrambled payload in bits [65:2] and its sync header (2'b10 data, 2'b01 control) in bits [1:0]. It is not defined while `fabric_valid` is 0. `fabric_valid`, `fabric_start`, `fabric_filler`, `lane_slip` and `lane_phy_enable` are 0 from the seventh rising edge of `core_clk` after `core_rst_n` falls, through the reset and after it until the function sets them.
 
 Partition ports
 ---------------
@@ -348,7 +348,7 @@ Offsets from the lane's base.
      - [0] `block_lock`, [1] `aligned`, [2] `running` (RO); [8] `lock_lost`, [9] `misaligned`, [10] `overflow`, [11] `filler_sparse` (W1C); [31:24] `hyperframe` (RO)
      - mixed
      - 0
-     - live state, sticky events, and the aligner's hyperframe counter (0 to 149)
+     - live state, sticky events, and the aligner's hyperframe counter (0 to 149), which holds its last value while the lane hunts
    * - 16'h08
      - `SLIP_COUNT`
      - [15:0]
@@ -425,7 +425,7 @@ APB and the resets
      - never executed: after a reset the core half ignores the request until it has seen it low
      - `+test=core_reset` (test-mode trials, a write still requested when a short reset ends)
    * - APB reset during an access
-     - the slave keeps working for the two or three `apb_clk` edges of its synchronizer, so an access may still complete there. From then on `apb_pready` is 0 and the access never completes. If the core half has already issued the request, it finishes on the register bus (a write lands) without an acknowledge. The register then holds the old or the new value, and which of the two is free.
+     - the slave keeps working for the two or three `apb_clk` edges of its synchronizer, so an access may still complete there: in those edges `apb_pready`, `apb_pslverr` and `apb_prdata` may complete the access after `apb_psel` has fallen. From then on `apb_pready` is 0 and the access never completes. If the core half has already issued the request, it finishes on the register bus (a write lands) without an acknowledge. The register then holds the old or the new value, and which of the two is free.
      - `+test=apb_reset` (resets stepped through a write, old or new value accepted; `apb_pready` low from the fourth edge of every APB reset)
    * - access in the first cycle after `apb_rst_n` rises
      - `apb_pready` stays 0 for the two or three cycles of the synchronizer. The slave then takes the access in its access phase and completes it normally. If the core half is still closing the handshake of an access cut by the reset, the new request waits until that acknowledge has fallen.
@@ -466,7 +466,7 @@ Register fields and the hardware
      - ignored without error, and the counter goes on counting
      - `+test=registers`
    * - read of `FILL`, `LANE_STATUS` or `PHY_READY` while it changes
-     - returns the value of the sampling cycle. `PHY_READY` is `lane_phy_ready` one cycle late
+     - returns the value of the sampling cycle. `PHY_READY` is `lane_phy_ready` one cycle late. Each sticky bit is set one cycle after its event shows in the live bits, and `running` and `FILL` show a stop one cycle after `aligned` falls, so for one sampling cycle a read can show `block_lock` 0 with `lock_lost` still 0, or `aligned` 0 with `running` 1 and the fill before the flush
      - `+test=target` (`FILL` within T - 2 and T + 1), `+test=lock` (hyperframe count before or after the read)
    * - read of the delay readings while a new one arrives
      - the four readings change in one cycle, and `DELAY` holds the reading count, the fill at exit, the delay and the mark of one reading. A set read as `DELAY`, `ENTRY_TIME`, `EXIT_TIME`, `DELAY` is consistent when both reading counts agree.
@@ -474,8 +474,8 @@ Register fields and the hardware
    * - read of `TIME_COUNT`
      - returns `time_count` of one cycle at a fixed distance after the request reaches the core domain
      - `+test=registers` (within the cycles of the access)
-   * - alignment to `frame_sync` in the cycle that executes a write of `TIME_CONTROL` or `FRAME_LENGTH`
-     - the alignment uses the old values, and the new ones apply from the next cycle
+   * - `frame_sync` next to a write of `TIME_CONTROL` or `FRAME_LENGTH`
+     - a `frame_sync` at the port in cycle s is judged in cycle s+1 with the values of that cycle: one in the cycle before the write's executing cycle is aligned with the old values, one in the executing cycle or later with the new ones
      - nothing
    * - write of `FRAME_LENGTH` while the time base counts
      - from the next cycle the position is compared with the new length, and a length whose last position the frame position has already reached wraps it to 0 at once
@@ -483,8 +483,8 @@ Register fields and the hardware
    * - `free_run` set with no `frame_sync` before it
      - the time base starts with frame number 0, its reset value, and advances it at each frame wrap. The `frame_number` port is sampled only with `frame_sync`, so its value at the start does not matter. `FRAME_NUMBER` reads 0 in the first frame.
      - `+test=capture` (`FRAME_NUMBER` read between captures in frames 0 to 4)
-   * - `free_run` set in the cycle of the first `frame_sync`
-     - the time base starts once, on the `frame_sync`, and takes its frame number
+   * - write setting `free_run` next to the first `frame_sync`, which is at the port in cycle s
+     - a write that executes in cycle s starts the time base once, on the `frame_sync`, with its frame number. A write that executes in cycle s-1 starts the time base by itself (tick and `time_count` 0 in cycle s+1), and the `frame_sync` then counts as one off the boundary when `frame_length` is above 1
      - nothing
    * - `free_run` cleared after the time base has started
      - nothing changes. Only a core reset stops the time base

@@ -93,7 +93,7 @@ After descrambling, payload bits [7:0] of a control block are its block type:
 
 A hyperframe is 256 basic frames of 96 blocks, so a start block is followed by the next one exactly 24,576 blocks later. Every block counts in this structure, fillers included. A 10 ms radio frame holds 150 hyperframes, which is 3,686,400 blocks.
 
-The far end must send at least one filler block in every 4,096 blocks. That is 244 ppm of the stream, more than twice the worst rate offset of 100 ppm, so the compensator can always find a filler to delete in time. A lane that goes 4,096 consecutive aligned blocks without a filler is flagged (`filler_sparse`), and any overflow it then causes is counted. The count starts again when the lane aligns.
+The far end must send at least one filler block in every 4,096 blocks. That is 244 ppm of the stream, more than twice the worst rate offset of 100 ppm, so the compensator can always find a filler to delete in time. A lane that goes 4,096 consecutive aligned blocks without a filler is flagged (`filler_sparse`), and any overflow it then causes is counted. The count starts again at each filler and when the lane aligns from hunt, not at a realignment. Without a filler the flag is set again after every further 4,096 aligned blocks, so a cleared flag comes back 4,096 blocks later.
 
 Valid blocks arrive at the far end's rate, within 100 ppm of 368.64 Mblock/s, which is 0.346955 blocks per core cycle. Two valid cycles never follow each other directly (the PHY's gearbox spaces blocks two or three cycles apart). The latency bound below holds only for such a pattern.
 
@@ -115,7 +115,7 @@ Aligner
 
 - In hunt, a start block aligns the lane. The counters are set to zero at that block, so the start block itself leaves the aligner as position 0 of hyperframe 0.
 - While aligned, the counters advance on every valid block. At each wrap to position 0 of a basic frame 0 the block must be a start block. If it is not, the lane returns to hunt and counts a misalignment. A start block anywhere else realigns the lane at once to that block, and counts a misalignment too.
-- Loss of block lock returns the lane to hunt without counting a misalignment.
+- Loss of block lock returns the lane to hunt without counting a misalignment, also when the block that loses it stands at a wrap and is not a start block.
 
 Only aligned blocks go on, each with three flags: control, start (a start block) and filler (a filler block).
 
@@ -127,7 +127,7 @@ Each lane buffers up to 128 blocks, about 350 ns at line rate. The payload is he
 Run state
 ~~~~~~~~~
 
-A lane runs only when all of these hold: its `enable` bit is set, it is aligned, and it has seen `time_tick` in an earlier cycle since the last core reset (the time base has started). A lane that does not run writes nothing, keeps its buffer empty (the read pointer follows the write pointer) and sends nothing. It starts at the next start block for which all the conditions hold, and that start block is the first entry written. The lane runs from the cycle after that write is issued, so a tick in the cycle that issues it sends nothing. This keeps the buffer empty while the lane waits for the first `frame_sync`, so reading never begins with a full buffer. When a condition drops, the lane stops at once and flushes its buffer.
+A lane runs only when all of these hold: its `enable` bit is set, it is aligned, and it has seen `time_tick` in an earlier cycle since the last core reset (the time base has started). A lane that does not run writes nothing, keeps its buffer empty (the read pointer follows the write pointer) and sends nothing. It starts at the next start block for which all the conditions hold, and that start block is the first entry written. The lane runs from the cycle after that write is issued, so a tick in the cycle that issues it sends nothing. This keeps the buffer empty while the lane waits for the first `frame_sync`, so reading never begins with a full buffer. When a condition drops, the lane stops at once and flushes its buffer: a block valid at the port in cycle c that costs the lane its lock or its alignment stops it from cycle c+3, so its last decision falls in cycle c+2.
 
 A write that finds the buffer full (f = 128) is an overflow. The block is dropped, the overflow is counted, and the lane stops and flushes as above, so it restarts clean at the next start block, like a lane after any other stop.
 
@@ -180,7 +180,7 @@ Time base and pace
 Start and alignment
 ~~~~~~~~~~~~~~~~~~~
 
-After a core reset the time base holds `time_count` at 0 and sends no tick until it starts. It starts at the first `frame_sync`, or, when the `free_run` control bit is set, in the cycle after the write that sets it lands, with `time_count` 0 and a tick. A `free_run` start samples no frame number. The local frame number keeps its reset value, so the first frame after such a start is frame 0, whatever the `frame_number` port holds. Let s be the cycle in which `frame_sync` is 1 at the port. The port is registered, and the alignment sets `time_count` to 0, p to 0 and the accumulator to 0 in cycle s+2, with a tick in that cycle. The local frame number takes the value of `frame_number` sampled with `frame_sync`. From then on `time_count` counts every cycle and wraps at 2^32. p counts to `frame_length` - 1 and wraps to 0, where the local frame number advances (modulo 4,096) and the accumulator restarts at 0. The restart changes nothing when `frame_length` is a multiple of 53,125.
+After a core reset the time base holds `time_count` at 0 and sends no tick until it starts. It starts at the first `frame_sync`, or, when the `free_run` control bit is set, in the cycle after the write that sets it lands, with `time_count` 0 and a tick. A `free_run` start samples no frame number. The local frame number keeps its reset value, so the first frame after such a start is frame 0, whatever the `frame_number` port holds. Let s be the cycle in which `frame_sync` is 1 at the port. The port is registered, the registered `frame_sync` is judged in cycle s+1 with the control values of that cycle, and the alignment sets `time_count` to 0, p to 0 and the accumulator to 0 in cycle s+2, with a tick in that cycle. The local frame number takes the value of `frame_number` sampled with `frame_sync`. From then on `time_count` counts every cycle and wraps at 2^32. p counts to `frame_length` - 1 and wraps to 0, where the local frame number advances (modulo 4,096) and the accumulator restarts at 0. The restart changes nothing when `frame_length` is a multiple of 53,125.
 
 A later `frame_sync` is on the boundary when p wraps to 0 in cycle s+2, which is exactly a multiple of `frame_length` cycles after the `frame_sync` that last aligned the time base. It changes nothing. After a `free_run` start, the same rule applies to the grid that the start set up. When `frame_length` is written below the current position, p wraps to 0 in the next cycle. A `frame_sync` off the boundary is counted in `sync_errors`, sets the sticky `sync_error` bit, and realigns the time base exactly as the first one did, including the new frame number. The tick that the new grid would put in the cycle right after a tick is dropped, so two ticks are never adjacent and no lane reads twice in two cycles. Delay readings across the realignment are marked by the lanes.
 
