@@ -48,7 +48,7 @@ top-scan: $(TOP_DIR)/4_1_scan.odb
 top-cts: $(TOP_DIR)/4_2_cts.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_2_route.odb
-top-eco: $(TOP_DIR)/5_3_eco.odb
+top-eco: $(TOP_DIR)/5_4_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 top: top-gds top-clock-pins
@@ -131,7 +131,8 @@ $(TOP_DIR)/4_2_cts.odb: $(TOP_DIR)/cts.stamp
 
 # GLOBAL ROUTE
 # The shift session lists the endpoints that shift leaves short of hold, and the stage buffers them first.
-$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_2_cts.odb $(TOP_LATE) flow/common/hold_buffers.tcl flow/top/shift_hold.tcl \
+$(TOP_DIR)/global_route.stamp: $(TOP_DIR)/4_2_cts.odb $(TOP_DIR)/partition_latency.txt $(TOP_LATE) \
+  signoff/ccb_partition.budgets.toml flow/common/hold_buffers.tcl flow/top/shift_hold.tcl flow/top/port_budgets.tcl \
   flow/top/global_route.tcl FORCE
 	$(top_stamp)
 
@@ -175,13 +176,34 @@ TOP_ECO_INPUT ?= 5_2_balance
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/$(TOP_ECO_INPUT).spef $(TOP_DIR)/$(TOP_ECO_INPUT).odb $(TOP_DIR)/partition_latency.txt \
   $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/top/eco_vt.tcl flow/common/checks.tcl \
-  flow/top/shift_hold.tcl flow/top/early_inputs.tcl signoff/ccb_partition.budgets.toml flow/top/reroute.tcl flow/top/eco.tcl FORCE
+  flow/top/shift_hold.tcl flow/top/port_budgets.tcl flow/top/early_inputs.tcl signoff/ccb_partition.budgets.toml flow/top/reroute.tcl flow/top/eco.tcl FORCE
 	$(top_stamp)
 
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.stamp $(TOP_DIR)/reports/5_2_route_clock_pins.rpt
 	SHIFT_HOLD_STAGE=$(TOP_ECO_INPUT) $(call top_run,5_3_shift_hold,flow/top/shift_hold.tcl)
 	ECO_INPUT=$(TOP_ECO_INPUT) $(call top_run,5_3_eco,flow/top/eco.tcl,$(TOP_ROUTE_THREADS))
 	cat $(TOP_DIR)/reports/5_3_eco_summary.rpt
+
+# SECOND TIMING ECO
+# The first pass repairs what the balanced extraction shows, and its reroute can move other paths under the
+# margins (two hold endpoints in run 73). The same stage runs again on the first pass's extraction.
+$(TOP_DIR)/extract_eco.stamp: $(TOP_DIR)/5_3_eco.odb $(TOP_COMMON) flow/top/extract.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/5_3_eco.spef: $(TOP_DIR)/extract_eco.stamp
+	EXTRACT_STAGE=5_3_eco $(call top_run,5_3_extract,flow/top/extract.tcl)
+
+$(TOP_DIR)/eco2.stamp: $(TOP_DIR)/5_3_eco.spef $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/partition_latency.txt \
+  $(TOP_LATE) flow/common/eco.tcl flow/common/hold_buffers.tcl flow/top/eco_vt.tcl flow/common/checks.tcl \
+  flow/top/shift_hold.tcl flow/top/port_budgets.tcl flow/top/early_inputs.tcl signoff/ccb_partition.budgets.toml \
+  flow/top/reroute.tcl flow/top/eco.tcl FORCE
+	$(top_stamp)
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/eco2.stamp
+	SHIFT_HOLD_STAGE=5_3_eco SHIFT_HOLD_OUT=5_4_shift_hold $(call top_run,5_4_shift_hold,flow/top/shift_hold.tcl)
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_SHIFT_HOLD=5_4_shift_hold ECO_PREFIX=eco2 \
+	  $(call top_run,5_4_eco,flow/top/eco.tcl,$(TOP_ROUTE_THREADS))
+	cat $(TOP_DIR)/reports/5_4_eco_summary.rpt
 
 # CLOCK PIN FIGURES
 # The load on each clock pin's net and the arrival at the spine's registers, on the routed top's extraction and
@@ -201,7 +223,7 @@ $(TOP_DIR)/reports/6_final_clock_pins.rpt: $(TOP_DIR)/6_final.odb $(TOP_LATE) fl
 	$(call top_clock_pins,6_final)
 
 # FILL, CHECKS AND EXTRACTED TIMING
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_3_eco.odb $(PARTITION_SCAN_REPORT) $(TOP_LATE) flow/common/checks.tcl \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_4_eco.odb $(PARTITION_SCAN_REPORT) $(TOP_LATE) flow/common/checks.tcl \
   flow/top/scan_chains.tcl flow/top/final.tcl FORCE
 	$(top_stamp)
 

@@ -10,7 +10,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 read_corner_views
-read_db $out_dir/5_3_eco.odb
+read_db $out_dir/5_4_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/sdc/kearsarge_ccb_func.sdc
 source $platform_dir/setRC.tcl

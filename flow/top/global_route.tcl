@@ -3,6 +3,7 @@ source $::env(ROOT)/flow/top/views.tcl
 source $::env(ROOT)/flow/top/corners.tcl
 source $::env(ROOT)/flow/top/reports.tcl
 source $::env(ROOT)/flow/common/hold_buffers.tcl
+source $::env(ROOT)/flow/top/port_budgets.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -69,6 +70,14 @@ foreach inst [$block getInsts] {
 }
 puts "global route: $blockages blockages over the partitions"
 
+# PORT BUDGETS
+# The figures of the partition's port budgets on the placement estimate, for the record; the delays and resizing
+# that they call for are made on the global route's estimate below.
+estimate_parasitics -placement
+set budget_groups [port_budget_groups]
+set budget_shift [signoff_reference_shift]
+report_port_budgets [port_budget_figures $budget_groups {lane_*} $budget_shift] $report_dir/5_1_port_budgets_placed.rpt
+
 # SHIFT HOLD
 # The func repair below sees no hold check on the reset inputs, which the tester drives in step with the clock in
 # shift. The shift session run just before this one lists the endpoints under 15 ps of hold on the clock-tree
@@ -112,6 +121,22 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint
 }
 close $handle
 insert_shift_hold_buffers $report_dir/5_1_scan_input_hold.txt $scan_hold_margin grt_scan_hold
+
+# PORT BUDGETS ON THE GLOBAL ROUTE
+# Counted from sign-off's reference register, the lane inputs come before their budget's minimum at FF. Their early
+# margin and that of the fabric outputs add up to a constant that the clock balance can't change (plan.rst, Clock
+# balance), and the lane inputs' late margin at SS leaves room for about twice the delay they need at FF, so they
+# take BUFx2 in LVT, whose delay grows least from FF to SS among the top's cells. Fabric outputs into tap stations
+# clocked late need more hold than their budget allows, and have some 240 ps of late margin, so they take BUFx2 in
+# RVT. Both aim at 6 ps inside the minimum and keep 6 ps (lane inputs 3 ps) under the maximum. Inputs from the spine's registers that
+# come within 6 ps of their maximum have the weak buffers and inverters in front of them resized.
+set budget_shift [signoff_reference_shift]
+set figures [port_budget_figures $budget_groups {lane_*} $budget_shift]
+report_port_budgets $figures $report_dir/5_1_port_budgets_repaired.rpt
+close [open $report_dir/5_1_port_budget_delays.txt w]
+port_budget_delays $figures {lane_*} 6.0 3.0 BUFx2_ASAP7_75t_L 13.0 30.0 grt_budget $report_dir/5_1_port_budget_delays.txt
+port_budget_delays $figures {fabric_*} 6.0 6.0 BUFx2_ASAP7_75t_R 15.0 40.0 grt_budget $report_dir/5_1_port_budget_delays.txt
+port_budget_late_repair $figures {core_reset time_* reg_*} 6.0
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
@@ -124,4 +149,9 @@ repair_antennas
 check_antennas
 
 write_stage_summary 5_1_global_route $report_dir
+report_port_budgets [port_budget_figures $budget_groups {lane_*} $budget_shift] $report_dir/5_1_port_budgets.rpt
+set budget_buffers [get_cells -quiet grt_budget_*]
+if {[llength $budget_buffers]} {
+  unset_dont_touch $budget_buffers
+}
 write_db $out_dir/5_1_global_route.odb
