@@ -38,16 +38,22 @@ proc port_budget_groups {} {
 
 # SIGN-OFF'S REFERENCE REGISTER
 # The top's SDC counts its core_clk port delays from the spine register nearest the spine's mean clock arrival
-# (at_mean_arrival). Sign-off reads one corner per session and takes the register nearest that corner's mean; a
-# session that reads both corners takes the register nearest both means, which at FF was 19.8 ps later on the
-# rebuilt top of release 1.2 (313.5 against 293.7 ps). The result is {corner ps}: what to add to an arrival launched
-# at a core_clk port in this session to count it from sign-off's reference register.
+# (at_mean_arrival), chosen when the SDC is read. Sign-off reads the parasitics first and one corner per session,
+# and takes the register nearest that corner's mean. A flow session reads the SDC before its parasitics, and both
+# corners, so its register is another one: at SS on the final extraction of run 76, row_time_count[56] with a late
+# arrival of 504.7 ps against 529.6 ps for sign-off's. The result is {corner ps}: what to add to an arrival launched
+# at a core_clk port in this session to count it from sign-off's reference register. The session's register is the
+# one that the SDC took, which at_mean_arrival records; it is not chosen again here.
 proc signoff_reference_shift {} {
+  set taken [array names ::clock_arrival::chosen core_clk,*]
+  if {[llength $taken] != 1} {
+    error "port budgets: the SDC took [llength $taken] reference registers for core_clk, not one"
+  }
+  set session $::clock_arrival::chosen([lindex $taken 0])
   lassign [::clock_arrival::measure core_clk] name pins means
   if {![dict size $means]} {
     error "port budgets: core_clk is not propagated or reaches no spine register"
   }
-  set session [lindex [at_mean_arrival core_clk] end]
   set session_times [dict get [::clock_arrival::at_vertex [lindex [$session vertices] 0] rise 1] core_clk]
   set shift {}
   foreach corner [dict keys $means] {
