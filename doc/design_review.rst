@@ -116,7 +116,7 @@ The plan was reviewed before design work by reading only, against the requiremen
      - Balancing the spine's register mean to the partitions' moves the spine 13.7 ps later against them at FF. The `lane_*` inputs gain early margin, but the `fabric_*` outputs go from -29.5 to -43.2 ps against their minimum of -40, and their flat hold at FF to about -0.4 ps.
      - serious
      - The target is a window derived from the budget table (early figures at FF, late at SS), where the tightest group keeps the most margin (plan.rst, Clock balance). With the flat timing counting port delays from the top's own reference register, the `lane_*` and `fabric_*` early margins add up to 0.5 ps at any offset, so the balance window is set by the `time_*` and `fabric_*` groups and the lane inputs need delay of their own at the top.
-     - budget table of the rebuilt top (run 73), flat timing at SS and FF; the lane inputs' early margin is open (`signoff/pending`)
+     - budget table of the rebuilt tops (runs 73 and 76), flat timing at SS and FF. Run 76 put delay in front of the lane inputs at the global route and behind the fabric outputs at the ECO (plan.rst, Port budget delays): the lane inputs come at -11.1 ps early (within) and 489.2 ps late against 480, which is open (`signoff/pending`)
    * - B2
      - The balance took the partitions' arrival as the midpoint of their Liberty clock tree arcs (223.3 and 137.5 ps), while budgets and sign-off count from the register mean (212.7 and 129.9 ps).
      - serious
@@ -136,7 +136,7 @@ The plan was reviewed before design work by reading only, against the requiremen
      - The reroute held kept wires as special wiring at drawn width, so the router kept them at LEF spacing only, and a rerouted net ran 0.024 um beside the `apb_clk` pin's wire.
      - serious
      - Kept nets with a non-default rule are held by same-layer obstructions grown by the rule's extra spacing. A rerouted net still inside a rule is released and routed again, and the log gives each layer's closest approach. Both clock pin nets carry a double-spacing rule from the tree stage.
-     - run 71 (release 1.1's change rerouted: closest approach 0.053 um or more against 0.036 um, `apb_clk` load back to 5.53 fF), ECO stage log of run 73
+     - run 71 (release 1.1's change rerouted: closest approach 0.053 um or more against 0.036 um, `apb_clk` load back to 5.53 fF), ECO stage logs of runs 73 and 76 (in run 76 one rerouted net came inside a rule and was routed again)
    * - B6
      - No partition checksum of release 1.0.1 was committed, the partition stream differs in its dates on every build, and the partition's bench reads the spine's RTL.
      - moderate
@@ -161,7 +161,7 @@ The plan was reviewed before design work by reading only, against the requiremen
      - The global route had no overflow, yet the detailed route took 23 passes with the box's markers from pass 8 to 16, so a fix can't be judged at global route.
      - moderate
      - Each pass's markers in the box show the cause: the north station's fence kept every clock and delay buffer added for the station after placement just south of its edge. The fence is released once placement is done, and the fix is judged by a detailed route.
-     - run 72 (cause and screen), run 73 (pass count and markers in the box)
+     - run 72 (cause and screen), run 73 (pass count and markers in the box), run 76 (15 passes with 2,148 delay buffers added at the global route)
    * - B11
      - Release 1.1's commit was not built from its own clean clone: the clone was made at `c1e362f` and moved to `f63ce3a` during the run.
      - minor

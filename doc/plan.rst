@@ -459,7 +459,7 @@ At FF the tightest pair is the `lane_*` inputs, with -10.0 + Δ ps of early marg
 
 On release 1.1's figures the offset alone can't give every group 6 ps. The `lane_*` inputs and the `fabric_*` outputs need 11.5 ps more early margin at FF between them, from delay outside the partitions on the lane input paths (the port drivers of the early input swaps) or on the fabric output paths. The window at FF is derived again from the budget table once that delay is in. At the present offset the lane inputs keep 30.4 ps and the fabric outputs 236.1 ps of late margin at SS.
 
-A trial on release 1.0.1's routed top (run 75) gave 2,144 lane pins 2,757 delay buffers by ECO and brought the `lane_*` inputs to 5.1 ps of early and 0.3 ps of late margin, every other group within. Until the flow adds that delay, the balance chain is set by the groups that the offset can serve. At FF they are the `time_*` inputs early, which keep 6 ps down to an offset of -12.4 ps, and the `fabric_*` outputs early, up to -9.2 ps. At SS the `scan_out*` outputs late allow -47.5 ps, and the upper bound of +1.9 ps holds back 10 ps of the lane inputs' late margin for the delay that their early margin needs. The tree stage and the balance ECO work to this window (`flow/top/balance.tcl`):
+A trial on release 1.0.1's routed top (run 75) gave 2,144 lane pins 2,757 delay buffers by ECO and brought the `lane_*` inputs to 5.1 ps of early and 0.3 ps of late margin, every other group within. The flow now adds such delay (Port budget delays below), and the balance chain is still set by the groups that the offset can serve. At FF they are the `time_*` inputs early, which keep 6 ps down to an offset of -12.4 ps, and the `fabric_*` outputs early, up to -9.2 ps. At SS the `scan_out*` outputs late allow -47.5 ps, and the upper bound of +1.9 ps holds back 10 ps of the lane inputs' late margin for the delay that their early margin needs. The tree stage and the balance ECO work to this window (`flow/top/balance.tcl`):
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +521,24 @@ Balance ECO
 Where the routed and extracted top lies outside the window, `flow/top/balance_eco.tcl` changes the balance chain at the root and nothing else. It adds, removes or resizes buffers with the same search, judging each step by the change of the placement estimate added to the extracted figures, legalizes the chain, reroutes with the top's ECO reroute, extracts and measures again. The order is balance ECO, extraction, then the timing ECO with the early input swaps, so that no hold fix is made against a clock that moves afterwards. Inside the window the routed database and its extraction pass on unchanged.
 
 In a trial on release 1.0.1's routed top (`5_2_route.odb` with its extraction, -12.6 ps at SS and -13.7 ps at FF) the balance ECO resized the third and fourth buffers to `BUFx24` (LVT) and `BUFx4` (RVT) and rerouted 9 nets, with every other wire kept. Its extraction gave -1.6 ps at SS and -9.0 ps at FF against the -1.0 ps and -8.8 ps that the search predicted, 1.0 ps inside the window, in 15 minutes at four threads. On the rebuilt top of run 73 the routed extraction sat at -13.3 ps (SS) and -16.2 ps (FF). The ECO added a fifth buffer (`BUFx6f`, LVT), rerouted 10 nets and extracted -8.1 ps and -10.6 ps, 1.4 ps inside.
+
+
+Port budget delays
+~~~~~~~~~~~~~~~~~~
+
+`flow/top/port_budgets.tcl` reads the partition's port budgets at the partition pins in a top session, as the budget table counts them: an input's arrival, or the output delay that an output's required time allows, less the partition's register mean at the pin's corner, early at FF and late at SS. The `lane_*` inputs are launched at `core_clk` ports, whose delays count from the reference register (Window above), which the SDC takes when it is read. Sign-off reads the parasitics first and one corner per session, and takes the register nearest that corner's mean. A flow session reads the SDC before its parasitics, so its register is chosen on arrivals without wires: on run 76's final extraction `row_time_count[56]`, 21.9 ps earlier at SS and 19.6 ps earlier at FF than sign-off's. Each lane figure is moved by the difference of the two registers' arrivals at its corner. The flow of run 76 (commit `c2ba633`) compared sign-off's register with the one that a second call of `at_mean_arrival` took with the parasitics in place, not with the one that the SDC had taken, so its lane figures were about 20 ps early: on the final extraction it gave -29.5 ps and 460.6 ps where the corrected measure gives -9.8 ps and 482.3 ps and the flat timing -11.1 ps and 489.2 ps. The flat timing counts at the cell inside the partition that faces the pin, so its late figures include the partition's wire from the pin, some 7 ps at SS on the latest lane pin. The measure was corrected after run 76 (`signoff_reference_shift`) and has not yet been used in a build.
+
+Two steps use the figures:
+
+- The global route stage, on the global route's estimate and after its own repair, puts delay buffers in front of each `lane_*` input (`BUFx2` in LVT) and behind each `fabric_*` output (`BUFx2` in RVT) that comes less than 6 ps above its minimum at FF, one buffer for every 13 ps (lane) or 15 ps (fabric) it lacks, as far as the late figure at SS keeps 3 ps (lane) or 6 ps (fabric) under the maximum after 30 or 40 ps per buffer. It also resizes weak buffers and inverters in front of `core_reset`, `time_*` and `reg_*` inputs that come within 6 ps of their maximum. In run 76 it resized three cells in front of `u_partition_e0/core_reset`, whose figure on the global route's estimate went from 483.0 to 488.1 ps in the same step: the path's delay lies in a long wire behind a `BUFx16f` that drives 11 loads, which resizing does not shorten. On the extraction the first timing ECO pass took it from 484.3 to 465.3 ps (which of its changes did so was not traced), and the flat timing of the result has it at 467.5 ps, within.
+- Each timing ECO pass, on the extraction, adds delay behind the fabric outputs the same way, with 3 ps inside each bound. It leaves the lane inputs, whose buffers and reroute would outlast the stage, and does not resize.
+
+The lane inputs are bound at both ends. Their window at a pin, from the earliest arrival at FF to the latest at SS, is the port's 380 ps of external delay spread, the top's own path at SS less at FF, and the derates on the reference register's clock path: 5% of about 520 ps at SS and 320 ps at FF, some 42 ps in all, against the budget's 492 ps. A `BUFx2` adds about twice as much at SS as at FF, so the delay that an early pin can take is short. In run 76 the uncorrected measure put every lane pin about 20 ps earlier than it was, and the global route stage gave 2,109 of the 2,144 lane pins one `BUFx2` in LVT (35 had no room). With the ECO's RVT swaps of their drivers, the flat timing of the result has the lane inputs at -11.1 ps at their earliest, within the minimum, and at 489.2 ps at their latest, 9.2 ps over the maximum: more delay than they needed.
+
+Timing ECO
+~~~~~~~~~~
+
+The timing ECO (`flow/top/eco.tcl`) runs twice, on the balanced extraction (`5_3_eco`) and again on the first pass's extraction (`5_4_eco`), because the first pass repairs only what its own extraction shows and its reroute can move other paths under the margins (two hold endpoints of run 73 fell to -4.0 ps that way). Each pass swaps launching registers and data path cells of hold paths under 2 ps to RVT, swaps the drivers of partition inputs within 3 ps of their early bound to RVT where the late figure keeps 10 ps, repairs the nets that have a pin over 288 ps of slew at SS (90% of the 320 ps limit) with every other net held dont_touch, adds fabric output delay (Port budget delays), puts delay buffers at the func hold endpoints under 2 ps and the shift ones under 5 ps, legalizes only what changed and reroutes only the touched nets with every other wire held. In run 76 the first pass changed 438 cells and rerouted 944 nets, and the second 5 cells and 17 nets.
 
 Budgets
 -------

@@ -114,10 +114,10 @@ says = "in the sampling cycle"
 
 # RELEASED ABSTRACT
 # views/kearsarge_ccb.lef is the top's abstract as make handoff writes it (flow/handoff.mk), committed unchanged, so
-# that every later build must write the same view. Against release 1.1's abstract (run 67) the rebuilt top of run 73
-# keeps every one of the 4,595 pins shape for shape. Only obstructions that reach into the 0.5 um edge ring differ,
-# where the abstract keeps the routed shapes as drawn (doc/handoff.rst, Abstracts), because the route is new. The
-# view was renewed from run 73 for that reason.
+# that every later build must write the same view. Against release 1.1's abstract (run 67) the rebuilt tops of runs 73
+# and 76 keep every one of the 4,595 pins shape for shape. Only obstructions that reach into the 0.5 um edge ring
+# differ, where the abstract keeps the routed shapes as drawn (doc/handoff.rst, Abstracts), because the route is new.
+# The view was renewed from run 76 for that reason.
 [[rebuilt]]
 committed = "views/kearsarge_ccb.lef"
 built = "build/handoff/kearsarge_ccb/kearsarge_ccb.lef"
