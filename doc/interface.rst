@@ -465,6 +465,9 @@ Register fields and the hardware
    * - write to a counter or another read-only field
      - ignored without error, and the counter goes on counting
      - `+test=registers`
+   * - write to any register other than `PHY_ENABLE`
+     - `PHY_ENABLE` and `lane_phy_enable` keep their value
+     - `+test=registers` (a write with every byte strobe set to each other spine register, read-write and read-only, and to one lane's `LANE_CONTROL` in each partition, each followed by a look at `lane_phy_enable` and a read of `PHY_ENABLE`)
    * - read of `FILL`, `LANE_STATUS` or `PHY_READY` while it changes
      - returns the value of the sampling cycle. `PHY_READY` is `lane_phy_ready` one cycle late. Each sticky bit is set one cycle after its event shows in the live bits, and `running` and `FILL` show a stop one cycle after `aligned` falls, so for one sampling cycle a read can show `block_lock` 0 with `lock_lost` still 0, or `aligned` 0 with `running` 1 and the fill before the flush
      - `+test=target` (`FILL` within T - 2 and T + 1), `+test=lock` (hyperframe count before or after the read)
@@ -500,7 +503,7 @@ Register fields and the hardware
      - nothing
    * - register written just before a core reset
      - the reset returns it to its reset value, and `lane_phy_enable` falls to 0
-     - `+test=core_reset` (`LANE_CONTROL` in the stepped trials, `PHY_ENABLE` in test mode)
+     - `+test=core_reset` (`LANE_CONTROL` in the stepped trials, `PHY_ENABLE` in test mode, once with a lane write after it and once as the last transfer before the reset, with `lane_phy_enable` watched for 100 cycles after the reset)
 
 Time capture
 ~~~~~~~~~~~~

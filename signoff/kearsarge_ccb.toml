@@ -112,6 +112,18 @@ patch = "tests/faults/capture_never.patch"
 command = "make bench-test BENCH_TEST=capture"
 says = "in the sampling cycle"
 
+[[fault]]
+name = "phy_enable_any_spine_write_registers"
+patch = "tests/faults/phy_enable_any_spine_write.patch"
+command = "make bench-test BENCH_TEST=registers"
+says = "expected a5a5ff3c"
+
+[[fault]]
+name = "phy_enable_any_spine_write_core_reset"
+patch = "tests/faults/phy_enable_any_spine_write.patch"
+command = "make bench-test BENCH_TEST=core_reset"
+says = "that followed a PHY_ENABLE write"
+
 # RELEASED ABSTRACT
 # views/kearsarge_ccb.lef is the top's abstract as make handoff writes it (flow/handoff.mk), committed unchanged, so
 # that every later build must write the same view. Against release 1.1's abstract (run 67) the rebuilt tops of runs 73

@@ -976,6 +976,14 @@ module ccb_tb;
     u_apb.expect_read(lane_address(k, offset), expected, $sformatf("lane %0d %s", k, what), mask);
   endtask
 
+  // PHY_ENABLE at the ports and by a read, after a transfer that must have left it.
+  task automatic expect_phy_enable(logic [31:0] expected, string what);
+    if (lane_phy_enable !== expected) begin
+      fail($sformatf("lane_phy_enable %08h %s, expected %08h", lane_phy_enable, what, expected));
+    end
+    expect_register(PHY_ENABLE_ADDRESS, expected, $sformatf("PHY_ENABLE %s", what));
+  endtask
+
   function automatic apb_transfer_t transfer(bit write, logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
     apb_transfer_t t;
     t.write = write;
@@ -1795,6 +1803,26 @@ module ccb_tb;
     expect_lane(15, LANE_CONTROL, LANE_CONTROL_RESET, "LANE_CONTROL after a test mode core reset");
     expect_lane(16, LANE_CONTROL, LANE_CONTROL_RESET, "LANE_CONTROL after a test mode core reset");
 
+    // A core reset whose last transfer before it was a PHY_ENABLE write: PHY_ENABLE and lane_phy_enable
+    // stay 0 after the reset until PHY_ENABLE is written again.
+    write_register(PHY_ENABLE_ADDRESS, 32'h3C3C_A5A5);
+    wait_cycles(5);
+    if (lane_phy_enable !== 32'h3C3C_A5A5) begin
+      fail($sformatf("lane_phy_enable %08h before a test mode reset after a PHY_ENABLE write", lane_phy_enable));
+    end
+    pulse_core_reset(5.0 * core_period);
+    wait_cycles(12);
+    for (int c = 0; c < 100; c++) begin
+      if (lane_phy_enable !== '0) begin
+        fail($sformatf("lane_phy_enable %08h %0d cycles after a test mode core reset that followed a PHY_ENABLE write",
+                       lane_phy_enable, c + 12));
+        break;
+      end
+      wait_cycles(1);
+    end
+    await_any_completion("a test mode core reset after a PHY_ENABLE write");
+    expect_register(PHY_ENABLE_ADDRESS, 0, "PHY_ENABLE after a test mode core reset that followed a PHY_ENABLE write");
+
     // A write still requested when the short reset ends must not be executed after it.
     for (int offset = 16; offset <= 30; offset += 2) begin
       test_mode_reset_trial(offset);
@@ -2113,6 +2141,37 @@ module ccb_tb;
     lane_phy_ready = 32'hEDCB_A987;
     wait_cycles(10);
     expect_register(PHY_READY_ADDRESS, 32'hEDCB_A987, "PHY_READY after a change");
+
+    // PHY_ENABLE KEPT
+    // A write to any other register, with every byte strobe set and data unlike PHY_ENABLE's, leaves
+    // PHY_ENABLE and lane_phy_enable as they are. The read-write spine registers are written with the
+    // values they hold, so that the rest of the run is not disturbed.
+    write_register(FRAME_LENGTH_ADDRESS, 32'h0012_0000);
+    expect_phy_enable(32'hA5A5_FF3C, "after a FRAME_LENGTH write");
+    write_register(TIME_CONTROL_ADDRESS, 32'hFFFF_FFFE);
+    expect_phy_enable(32'hA5A5_FF3C, "after a TIME_CONTROL write");
+    write_register(TIME_STATUS_ADDRESS, 32'h0000_0000);
+    expect_phy_enable(32'hA5A5_FF3C, "after a TIME_STATUS write");
+    write_register(PHY_READY_ADDRESS, 32'h0000_0000);
+    expect_phy_enable(32'hA5A5_FF3C, "after a PHY_READY write");
+    write_register(BRIDGE_ID_ADDRESS, 32'h5A5A_00C3);
+    expect_phy_enable(32'hA5A5_FF3C, "after a BRIDGE_ID write");
+    write_register(FRAME_NUMBER_ADDRESS, 32'h0F0F_1E1E);
+    expect_phy_enable(32'hA5A5_FF3C, "after a FRAME_NUMBER write");
+    write_register(SYNC_ERRORS_ADDRESS, 32'h8181_4242);
+    expect_phy_enable(32'hA5A5_FF3C, "after a SYNC_ERRORS write");
+    write_register(TIME_COUNT_ADDRESS, 32'h2424_9999);
+    expect_phy_enable(32'hA5A5_FF3C, "after a TIME_COUNT write");
+    write_register(CAPTURE_FRAME_ADDRESS, 32'h6666_0101);
+    expect_phy_enable(32'hA5A5_FF3C, "after a CAPTURE_FRAME write");
+    write_register(CAPTURE_POSITION_ADDRESS, 32'h1818_7E7E);
+    expect_phy_enable(32'hA5A5_FF3C, "after a CAPTURE_POSITION write");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int k;
+      k = p * LANES_PER_PARTITION + (p + 2) % LANES_PER_PARTITION;
+      write_register(lane_address(k, LANE_CONTROL), unique_control(k));
+      expect_phy_enable(32'hA5A5_FF3C, $sformatf("after a lane %0d LANE_CONTROL write", k));
+    end
 
     // UNMAPPED ADDRESSES
     unmapped = '{16'h0004, 16'h00FC, 16'h0120, 16'h0208, 16'h0FFC, 16'h1000, 16'h4000, 16'h7FFC,
