@@ -456,6 +456,12 @@ Register fields and the hardware
    * - clearing write without the strobe of byte 1, or with 0 in the bit
      - the bit stays set
      - `+test=lock`, `+test=registers`
+   * - write to another spine register with bit 8 and the strobe of byte 1 set, while `sync_error` is set
+     - `sync_error` stays set
+     - `+test=registers` (`PHY_ENABLE` and `TIME_CONTROL`)
+   * - `frame_sync` off the boundary when the last transfer was a clearing write of `TIME_STATUS`
+     - `sync_error` is set again and stays set until the next clearing write
+     - `+test=registers`
    * - counter (`SLIP_COUNT`, `FILLER_COUNT`, `ERROR_COUNT`, `SYNC_ERRORS`) read in the cycle of its increment
      - returns the value before that increment. The next read shows it. Both halves of `FILLER_COUNT` and of `ERROR_COUNT` are taken in the same cycle.
      - `+test=ppm`, `+test=target`, `+test=workload`, `+test=lock` (each read lies between the counts seen at the ports before and after it). The exact cycle is not aimed at

@@ -124,6 +124,12 @@ patch = "tests/faults/phy_enable_any_spine_write.patch"
 command = "make bench-test BENCH_TEST=core_reset"
 says = "that followed a PHY_ENABLE write"
 
+[[fault]]
+name = "status_clear_any_spine_write"
+patch = "tests/faults/status_clear_any_spine_write.patch"
+command = "make bench-test BENCH_TEST=registers"
+says = "after a clearing write"
+
 # RELEASED ABSTRACT
 # views/kearsarge_ccb.lef is the top's abstract as make handoff writes it (flow/handoff.mk), committed unchanged, so
 # that every later build must write the same view. Against release 1.1's abstract (run 67) the rebuilt tops of runs 73

@@ -2039,6 +2039,7 @@ module ccb_tb;
     bit error;
     longint earlier;
     longint sync_at;
+    longint late_sync_at;
     logic [15:0] unmapped [$];
     watchdog_ns = 130000.0;
 
@@ -2274,12 +2275,30 @@ module ccb_tb;
     if (longint'(data) < earlier - (sync_at + 4502) || longint'(data) > cycle - (sync_at + 4502)) begin
       fail($sformatf("TIME_COUNT %0d after realignment outside %0d to %0d", data, earlier - (sync_at + 4502), cycle - (sync_at + 4502)));
     end
+    // Writes to other spine registers with bit 8 and the strobe of byte 1 set leave sync_error.
+    write_register(PHY_ENABLE_ADDRESS, 32'hA5A5_FF3C);
+    expect_register(TIME_STATUS_ADDRESS, 32'h101, "sync_error after a PHY_ENABLE write with bit 8 set");
+    write_register(TIME_CONTROL_ADDRESS, 32'h0000_0100);
+    expect_register(TIME_STATUS_ADDRESS, 32'h101, "sync_error after a TIME_CONTROL write with bit 8 set");
     write_register(TIME_STATUS_ADDRESS, 32'h0000_0100, 4'b0001);
     expect_register(TIME_STATUS_ADDRESS, 32'h101, "sync_error after a write without its byte strobe");
     write_register(TIME_STATUS_ADDRESS, 32'h0000_0000, 4'b0010);
     expect_register(TIME_STATUS_ADDRESS, 32'h101, "sync_error after writing 0");
     write_register(TIME_STATUS_ADDRESS, 32'h0000_0100, 4'b0010);
     expect_register(TIME_STATUS_ADDRESS, 32'h001, "sync_error after writing 1");
+
+    // A clearing write that is the last transfer before an off-boundary frame_sync does not keep the
+    // new sync_error from being set.
+    write_register(TIME_STATUS_ADDRESS, 32'h0000_0100, 4'b0010);
+    late_sync_at = cycle + 40;
+    if ((late_sync_at - (sync_at + 4502)) % 1000 > 900) late_sync_at += 200;
+    schedule_sync(late_sync_at, 12'h2AA);
+    wait_until(late_sync_at + 300);
+    expect_register(TIME_STATUS_ADDRESS, 32'h101, "sync_error set by a frame_sync after a clearing write");
+    expect_register(SYNC_ERRORS_ADDRESS, 2, "SYNC_ERRORS after a frame_sync that followed a clearing write");
+    expect_register(FRAME_NUMBER_ADDRESS, 32'h2AA, "FRAME_NUMBER after a frame_sync that followed a clearing write");
+    write_register(TIME_STATUS_ADDRESS, 32'h0000_0100, 4'b0010);
+    expect_register(TIME_STATUS_ADDRESS, 32'h001, "sync_error after writing 1 again");
     write_register(TIME_CONTROL_ADDRESS, 32'h1);
     expect_register(TIME_CONTROL_ADDRESS, 32'h1, "TIME_CONTROL free_run");
 
