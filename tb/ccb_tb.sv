@@ -2040,6 +2040,16 @@ module ccb_tb;
     longint earlier;
     longint sync_at;
     longint late_sync_at;
+    // The ten spine registers other than PHY_ENABLE, each with data unlike PHY_ENABLE's, and the
+    // read-write ones with the values they hold at that point of the run.
+    logic [15:0] other_addresses [10] = '{FRAME_LENGTH_ADDRESS, TIME_CONTROL_ADDRESS, TIME_STATUS_ADDRESS,
+                                          PHY_READY_ADDRESS, BRIDGE_ID_ADDRESS, FRAME_NUMBER_ADDRESS,
+                                          SYNC_ERRORS_ADDRESS, TIME_COUNT_ADDRESS, CAPTURE_FRAME_ADDRESS,
+                                          CAPTURE_POSITION_ADDRESS};
+    logic [31:0] other_data [10] = '{32'h0012_0000, 32'hFFFF_FFFE, 32'h0000_0000, 32'h0000_0000, 32'h5A5A_00C3,
+                                     32'h0F0F_1E1E, 32'h8181_4242, 32'h2424_9999, 32'h6666_0101, 32'h1818_7E7E};
+    string other_names [10] = '{"FRAME_LENGTH", "TIME_CONTROL", "TIME_STATUS", "PHY_READY", "BRIDGE_ID",
+                                "FRAME_NUMBER", "SYNC_ERRORS", "TIME_COUNT", "CAPTURE_FRAME", "CAPTURE_POSITION"};
     logic [15:0] unmapped [$];
     watchdog_ns = 130000.0;
 
@@ -2144,29 +2154,12 @@ module ccb_tb;
     expect_register(PHY_READY_ADDRESS, 32'hEDCB_A987, "PHY_READY after a change");
 
     // PHY_ENABLE KEPT
-    // A write to any other register, with every byte strobe set and data unlike PHY_ENABLE's, leaves
-    // PHY_ENABLE and lane_phy_enable as they are. The read-write spine registers are written with the
-    // values they hold, so that the rest of the run is not disturbed.
-    write_register(FRAME_LENGTH_ADDRESS, 32'h0012_0000);
-    expect_phy_enable(32'hA5A5_FF3C, "after a FRAME_LENGTH write");
-    write_register(TIME_CONTROL_ADDRESS, 32'hFFFF_FFFE);
-    expect_phy_enable(32'hA5A5_FF3C, "after a TIME_CONTROL write");
-    write_register(TIME_STATUS_ADDRESS, 32'h0000_0000);
-    expect_phy_enable(32'hA5A5_FF3C, "after a TIME_STATUS write");
-    write_register(PHY_READY_ADDRESS, 32'h0000_0000);
-    expect_phy_enable(32'hA5A5_FF3C, "after a PHY_READY write");
-    write_register(BRIDGE_ID_ADDRESS, 32'h5A5A_00C3);
-    expect_phy_enable(32'hA5A5_FF3C, "after a BRIDGE_ID write");
-    write_register(FRAME_NUMBER_ADDRESS, 32'h0F0F_1E1E);
-    expect_phy_enable(32'hA5A5_FF3C, "after a FRAME_NUMBER write");
-    write_register(SYNC_ERRORS_ADDRESS, 32'h8181_4242);
-    expect_phy_enable(32'hA5A5_FF3C, "after a SYNC_ERRORS write");
-    write_register(TIME_COUNT_ADDRESS, 32'h2424_9999);
-    expect_phy_enable(32'hA5A5_FF3C, "after a TIME_COUNT write");
-    write_register(CAPTURE_FRAME_ADDRESS, 32'h6666_0101);
-    expect_phy_enable(32'hA5A5_FF3C, "after a CAPTURE_FRAME write");
-    write_register(CAPTURE_POSITION_ADDRESS, 32'h1818_7E7E);
-    expect_phy_enable(32'hA5A5_FF3C, "after a CAPTURE_POSITION write");
+    // A write to any other register, with every byte strobe set, leaves PHY_ENABLE and lane_phy_enable
+    // as they are.
+    foreach (other_addresses[i]) begin
+      write_register(other_addresses[i], other_data[i]);
+      expect_phy_enable(32'hA5A5_FF3C, $sformatf("after a %s write", other_names[i]));
+    end
     for (int p = 0; p < PARTITIONS; p++) begin
       int k;
       k = p * LANES_PER_PARTITION + (p + 2) % LANES_PER_PARTITION;
