@@ -65,3 +65,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 75,kearsarge_ccb,7d3bfe7,lane delay trial,13.9,,2.1,,0,,"release 1.0.1's routed top with delay on 2144 lane inputs (2757 cells, 5120 nets rerouted, all kept nets unchanged); flat timing with the top's reference: 9 of 9 groups within, lane_* early -6.9 against -12, late 479.7 against 480; not in the flow"
 76,kearsarge_ccb,c2ba633,rebuild,47.9,0.0,2.0,0,0,4346,"release 1.2 working build on a new machine: partition equal to release 1.0.1; port budget delays at the global route (2109 lane pins and 39 fabric pins, one buffer each), detailed route 15 passes in 48 min; balance ECO to -5.5/-10.3 ps; two timing ECO passes (438 and 5 cells, 944 and 17 nets rerouted) with slew repair and fabric output delay (286 buffers)"
 77,kearsarge_ccb,c2ba633,sign-off,74.2,0.0,2.0,,0,4346,"signoff on run 76: whole run FAIL with 28 passed (slack and electrical only on stale pending rows, levels before the partition sign-off, record); levels/power/ir/record/slack/electrical after the partition sign-off: all pass but record (setup, wire length, cell area moved); partition SIGNOFF PASS 29; flat hold -2.0 ps on 1 endpoint; budget table 1 of 9 over (lane_* late 489.2); SRAM setup derate: 52.8 to 47.8 ps; m6 2.384%; IR 1.534%"
+78,kearsarge_ccb,2f047c4,bench and faults,,,,,,,"PHY_ENABLE kept across writes to the ten other spine registers and eight LANE_CONTROL writes (+test=registers), and 0 after a test mode reset that follows a PHY_ENABLE write (+test=core_reset); sync_error kept across other spine writes and set by a frame_sync after a clearing write (+test=registers); faults 8 of 8 (phy_enable_any_spine_write 36 and 43 failures, status_clear_any_spine_write 5); the same fault in the TIME_CONTROL, FRAME_LENGTH, TIME_COUNT capture and lane decodes was already caught"

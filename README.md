@@ -9,6 +9,7 @@ kearsarge-ccb is the 32-lane CPRI receive clock-compensation bridge of a frontha
 **Release 1.1 (commit `f63ce3a`) is the latest signed-off release. Release 1.2 is not cut yet.** Release 1.2 takes the time capture registers `CAPTURE_FRAME` and `CAPTURE_POSITION`, added in release 1.1 as an ECO on the routed top, into the RTL, and rebuilds the top from it with a clock balance set by measurement. The partition is release 1.0.1's. Main's `make signoff` builds release 1.2. On the working build, made from an empty build folder on a new machine:
 
 - The folded `rtl/`, `tb/` and `model/` equal release 1.1's patched copy file for file (run 68). The capture test checks a `free_run` start at the ports, and a fault that loads the port's frame number on such a start fails it.
+- The bench checks that a write to any other register leaves `PHY_ENABLE` and `lane_phy_enable` as they were, and that a core reset whose last transfer was a `PHY_ENABLE` write leaves both at 0. A one-line fault in `rtl/ccb_phy_control.sv` that lets every spine write, and every cycle in which the register bus still holds `PHY_ENABLE`'s word address, write `PHY_ENABLE` passed every test before; it now fails `+test=registers` and `+test=core_reset`. The same fault in the other register decodes was tried: the one in the `TIME_STATUS` decode also passed every test, and `+test=registers` now checks that `sync_error` survives other spine writes and is set by a `frame_sync` right after a clearing write. Both faults are `[[fault]]` entries of the top's sign-off (run 78, commits `c206f51` to `2f047c4`).
 - The partition rebuilds to release 1.0.1's database, netlist and stream (`make partition-released`, run 76). Its sign-off gave SIGNOFF PASS with `--record` in run 69 (28 checks), and again in run 77 (29 checks, record among them).
 - The rebuilt top (run 76, commit `c2ba633`) has delay buffers on the partitions' lane inputs and fabric outputs for their port budgets, a balance inside the window at -5.5 ps (SS) and -10.3 ps (FF), and two timing ECO passes with slew repair. Its final extraction gives setup +47.9 ps and hold +2.0 ps, and its abstract keeps all 4,595 pins of release 1.1.
 - Its sign-off (run 77) passes every check but record, which finds the rebuilt top's setup slack, wire length and cell area moved from release 1.0.1's row; they are recorded once the top closes. The whole run failed slack and electrical only on pending rows whose items now pass (the rows are removed), and levels because the partition's sign-off had not yet run in the new build folder; a run of levels, power, ir, record, slack and electrical after the partition's sign-off passed all but record. No single whole run has been made with the present pending list. The budget table has 1 of 9 groups over: the lane inputs' latest arrival, 489.2 ps against 480. Flat timing misses hold by 2.0 ps on one endpoint.
